@@ -1,0 +1,133 @@
+Bogra-PFE design review
+=======================
+
+The plan was read against the requirements by reviewers with no part in it, who worked concrete cases through it. Each
+finding below was fixed in the plan before the RTL was written, unless its row says otherwise. The last column names the
+bench run (``+test=NAME``), script or flow run that covers it, and its state in the current tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A registered ``force_ready`` breaks valid/ready. With ready 0, 1, 1, 0 a record is sent twice and the next one is
+       lost, and the safe fix at one record per two cycles makes region_cycles about 33,840.
+     - function, throughput
+     - The pin drives only the load enable of a two-entry output stage. A registered occupancy drives the FIFO pop and
+       the issue credits.
+     - ``backpressure`` (random ``force_ready``, every record once and in order), ``workload`` (region_cycles)
+   * - R2
+     - ``part_ready`` from a flop, with ``part_last`` seen only after its input flop, accepts the next region's first beat
+       while both buffer halves are full.
+     - function
+     - A skid register in the loader.
+     - ``backpressure`` (three region pairs fill both halves under random ``part_valid``)
+   * - R3
+     - A dropped pair takes its slot's control with it: a stale neighbor entry, a missed restart, or all entries stale
+       when home slot 0 is invalid.
+     - function
+     - A dropped pair reaches the accumulators as a zero force and still writes back. Restart, zero replacement and home
+       emission follow the (i, k) counters.
+     - ``drops`` (home 0 invalid, pairs beyond the cutoff at i = 0 and at the last j, back-to-back region pairs)
+   * - R4
+     - A region paired with itself forms each internal pair twice.
+     - function
+     - ``part_self`` with ``part_first``, and the lanes drop pairs whose neighbor index is not above the home index.
+     - ``self_region`` against the model
+   * - R5
+     - Clock gates stop the flops that the synchronous reset must clear, so a reset while idle leaves the loader's phase
+       unchanged and the outputs unknown from a random start.
+     - function, sign-off
+     - Every gate enable is ORed with its domain's synchronized reset, and every pipeline valid flop has a reset.
+     - ``resets_together`` (random start, no unknown control output), four-state reset simulation
+   * - R6
+     - A core reset during a neighbor set makes the loader read neighbor beats as a home set, and the framing never
+       recovers.
+     - function
+     - ``part_first`` marks a region pair's first beat. After a core reset the loader discards beats up to the next
+       ``part_first`` and counts them.
+     - ``core_reset``, ``framing``
+   * - R7
+     - An 8-cycle core reset is shorter than one APB cycle, so a pending read is performed twice and its data changes
+       just before the APB side captures it.
+     - function, crossing
+     - Minimum reset 80 ns. The core reset state is synchronized into the APB side, which ends a pending access with
+       PSLVERR. The core waits for the request to fall after its reset.
+     - ``core_reset_apb``, ``apb_reset``
+   * - R8
+     - With the half select inside the loop stage the read-modify-write loop is about 600 ps derated, and a write lands
+       at the edge of a later read of the same entry that the plan did not stall.
+     - function, loop timing
+     - Half select and zero replacement at the macro output. Old word on a same-edge read. Exact edges and the stall
+       rule in the specification, and the same rule in the model.
+     - ``short_sets`` (m = 2 to 5, data and STALL_COUNT against the model), ``drops`` (m = 1), loop timing report
+   * - R9
+     - With one lane a 512-neighbor region loses half its neighbors while the cycle count still reads 32,768.
+     - function at LANES = 1
+     - One lane takes 256 neighbors per region pair, and a larger region is sent as two region pairs.
+     - one-lane simulation of the ``lanes1`` case in the test target
+   * - R10
+     - Direct table mapping fills the APB space, and a partial write of a table entry writes stale data into the rest.
+     - function
+     - An indirect window with an entry select, eight data registers, commit and readback of whole entries.
+     - ``tables`` (one entry rewritten, every entry read back)
+   * - R11
+     - The table index from the low exponent bits aliases, so r² at the cutoff and below the table use unrelated
+       entries.
+     - function
+     - The index is the exponent less a configured base, clamped at both ends. The cutoff is strict and lies inside the
+       table.
+     - ``drops`` (pairs at the cutoff, just below it, below and above the table)
+   * - R12
+     - Choosing the lane count nearest 80,000 cells drops to one lane whenever two lanes synthesize above 100,800 cells.
+     - target
+     - LANES stays 2 up to about 110,000 synthesized cells.
+     - first synthesis cell count in the run records
+   * - R13
+     - A 560 ps stage budget holds only with SLVT flops and under 17 ps of skew, which breaks the SLVT limit.
+     - target
+     - 520 ps per stage with LVT flops, 30 ps for skew and clock-path OCV.
+     - placed timing at SS, SLVT share script
+   * - R14
+     - The macro Liberty already gives about 3.9 mW per SRAM at 1.4 GHz, and sign-off adds 1.5 mW on top, so a grid sized
+       for 24 mW of macros fails the 3% drop.
+     - target
+     - The grid is sized for the sum, and the macros' clocks are gated by their chip enables.
+     - sign-off power and IR drop on the sustained workload (not yet run)
+   * - R15
+     - One clock gate per lane puts 33,000 cells under one gate, and the tree builder's balance of gated against ungated
+       branches misses the 60 ps skew.
+     - target
+     - Gates cloned at the leaves, about 32 flops each.
+     - clock report at every flop and macro clock pin (not yet run)
+   * - R16
+     - Every macro's pins are on its west edge, so a row rotated to face the logic is 338 um long, and the westernmost
+       macro's pins would face the die edge.
+     - minor
+     - R0 or MY only, each pin edge opening into a channel, the westernmost neighbor buffers MY.
+     - floorplan check script in CI
+   * - S1
+     - A region pair cut between its two sets leaves the loader expecting a neighbor set, so the next home set is stored
+       as neighbors and every later region pair is framed wrongly.
+     - function
+     - A beat with ``part_first`` always starts a new home set and abandons an incomplete region pair. Beats without it
+       are discarded while a home set is due.
+     - ``framing`` (home set followed directly by a new ``part_first``)
+   * - S2
+     - Home and neighbor coordinates have no common origin, so particles in adjoining regions appear far apart or close.
+     - function
+     - Both sets of a region pair use one common origin, and the sender rebases the neighbor set. The specification and
+       the model state it.
+     - ``workload`` (neighbor regions around the home region in one frame)
+   * - S3
+     - Clock insertion has only an upper bound, so two blocks that each sign off can miss the port budgets between them,
+       setup with a late sender and hold with an early one.
+     - target
+     - Every sink of this block and of the blocks it trades data with lies in one insertion window, 320 to 380 ps at
+       SS. The port constraints cover the 30 ps between the mean and either end of the window.
+     - port constraints, clock report (lower bound, not yet run)

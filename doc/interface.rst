@@ -1,0 +1,176 @@
+Bogra-PFE interface
+===================
+
+The engine has a particle input stream on the west edge, a force output stream on the east edge, an APB slave and the
+scan ports on the north edge. Both streams use valid/ready: a transfer happens at a rising edge of ``clk`` where valid
+and ready are both high. The function behind these ports is defined in the Bogra-PFE specification.
+
+Ports
+-----
+
+==================  =====  ======  =========  ==========  ================================================
+Port                Dir    Width   Clock      Edge        Budget
+==================  =====  ======  =========  ==========  ================================================
+clk                 in     1       .          north       core clock, 0.714 ns
+rst_n               in     1       async      north       core reset, active low, at least 80 ns
+apb_clk             in     1       .          north       APB clock, 10 ns
+apb_rst_n           in     1       async      north       APB reset, active low, at least 80 ns
+part_valid          in     1       clk        west        285 ps input delay
+part_data           in     128     clk        west        285 ps input delay
+part_first          in     1       clk        west        285 ps input delay
+part_last           in     1       clk        west        285 ps input delay
+part_self           in     1       clk        west        285 ps input delay
+part_ready          out    1       clk        west        285 ps output delay
+force_valid         out    1       clk        east        355 ps output delay
+force_data          out    128     clk        east        355 ps output delay
+force_ready         in     1       clk        east        355 ps input delay
+apb_psel            in     1       apb_clk    north       4.5 ns input delay
+apb_penable         in     1       apb_clk    north       4.5 ns input delay
+apb_pwrite          in     1       apb_clk    north       4.5 ns input delay
+apb_paddr           in     12      apb_clk    north       4.5 ns input delay
+apb_pwdata          in     32      apb_clk    north       4.5 ns input delay
+apb_prdata          out    32      apb_clk    north       4.5 ns output delay
+apb_pready          out    1       apb_clk    north       4.5 ns output delay
+apb_pslverr         out    1       apb_clk    north       4.5 ns output delay
+scan_en             in     1       .          north       4.5 ns, shift mode
+scan_in             in     16      .          north       4.5 ns, shift mode
+scan_out            out    16      .          north       4.5 ns, shift mode
+==================  =====  ======  =========  ==========  ================================================
+
+Every data input is registered in the first flop after its pin, and every output comes straight from a flop. The one
+exception is ``force_ready``, which drives the load enable of the two-entry output stage.
+
+Particle stream
+---------------
+
+A beat carries two records, record 0 in ``part_data[63:0]`` and record 1 in ``part_data[127:64]``.
+
+=======  ==================================
+Bits     Field
+=======  ==================================
+19:0     x, unsigned
+39:20    y, unsigned
+59:40    z, unsigned
+62:60    species code
+63       valid
+=======  ==================================
+
+``part_first`` marks the first beat of a region pair, which is also the first beat of its home set. ``part_last`` marks
+the last beat of each set. ``part_self`` is sampled with ``part_first`` and marks a region paired with itself, whose
+neighbor set repeats the home set. A set holds two records per beat, so its record count is even. Record ``2b + r`` of a
+set is record ``r`` of its beat ``b``.
+
+Neighbor records are dealt to the lanes in turn: record ``2k`` to lane 0 and ``2k + 1`` to lane 1, each at slot ``k``.
+With one lane, both records of a beat go to lane 0.
+
+=================  ===============  ==========================
+Set                Capacity         Beats
+=================  ===============  ==========================
+home               128 records      64
+neighbor           512 records      256 (128 with one lane)
+=================  ===============  ==========================
+
+The loader takes a neighbor beat per cycle with two lanes. A home beat takes two cycles, since the home buffer stores one
+record per word, and ``part_ready`` is low in the second. ``part_ready`` is also low while the core is in reset and while
+both buffer halves hold region pairs that the lanes have not started.
+
+Force stream
+------------
+
+=========  ====================================================
+Bits       Field
+=========  ====================================================
+31:0       fx, signed
+63:32      fy, signed
+95:64      fz, signed
+117:96     zero
+126:118    index: ``i`` for a home record, ``j`` for a neighbor record
+127        1 for a neighbor record, 0 for a home record
+=========  ====================================================
+
+For each region pair the engine sends one home record per loaded home particle in the order ``i = 0, 1, ..``, then one
+neighbor record per loaded neighbor in the order ``j = 0, 1, ..``. Records of invalid particles are sent like any other,
+with the sums of their dropped pairs (zero). Each component is the partial force in the output's fixed-point unit. The
+reduction router adds the partial forces of the 48 engines.
+
+Registers
+---------
+
+The registers are 32 bits wide at word-aligned byte addresses. They live in the core domain and are reached through the
+APB crossing. Reads of an unlisted address return 0, and writes to it are ignored, both without error. The reset column
+is the value after a core reset, and "kept" marks a register that a core reset leaves as it was (its power-up value is
+undefined). A write to a read-only register is ignored without error. Counters are 16 bits,
+saturate at 0xFFFF, and are cleared by any write.
+
+======  ================  =====  ========  ====================================================================
+Offset  Name              Type   Reset     Fields
+======  ================  =====  ========  ====================================================================
+0x000   ID                RO     .         0x50FE0000 + LANES
+0x004   CTRL              RW     0         bit 0 ENABLE: region pairs may start
+0x008   STATUS            RO     0         bit 0 BUSY (a region pair is in progress), bit 1 LOADED (a region pair
+                                           waits), bit 2 OVERRUN (sticky, cleared by writing 1 to bit 2)
+0x00C   CUTOFF_LO         RW     kept       bits 31:0 of the cutoff square
+0x010   CUTOFF_HI         RW     kept       bits 9:0 are bits 41:32 of the cutoff square
+0x014   TABLE_BASE        RW     kept       bits 5:0, the r² exponent at function table entry 0
+0x018   DISCARD_COUNT     RC     0         beats discarded by the framing rules
+0x01C   CLAMP_COUNT       RC     0         kept pairs whose table index was clamped
+0x020   STALL_COUNT       RC     0         bubbles from the stall rule
+0x024   REGION_COUNT      RC     0         region pairs completed
+0x040   WIN_SEL           RW     kept       bits 7:6 table (0 function, 1 species, 2 fraction), bits 5:0 entry
+0x044   WIN_CMD           WO     .         write 1 to commit the data registers into the entry, 2 to read the
+                                           entry into the data registers
+0x060   WIN_DATA0 .. 7    RW     kept       words 0 to 7 of the entry, at 0x060 + 4w
+======  ================  =====  ========  ====================================================================
+
+Type RC is read-only and cleared by any write. STATUS bit 2 is the only writable bit of STATUS. The ID's low byte gives
+the lane count.
+
+Table window
+~~~~~~~~~~~~
+
+A table entry is written whole: the host selects the entry in ``WIN_SEL``, writes the eight data registers, and writes 1
+to ``WIN_CMD``. A read command copies the entry into the data registers, from lane 0's copy. Both lanes' copies of a table
+are written by one commit. The fraction table has 32 entries of two words (``F0`` in word 0, ``F1`` in word 1). A
+fraction entry select above 31 wraps to its low five bits, and data words 2 to 7 are ignored for it and read back as 0.
+Table select 3 is ignored by both commands. The data registers keep their value after a commit.
+
+APB transfers
+~~~~~~~~~~~~~
+
+The slave follows APB with wait states: ``apb_pready`` is low in the access phase until the transfer completes in the
+core domain, which takes a few cycles of each clock. ``apb_pslverr`` is high with ``apb_pready`` when the transfer had
+no effect, for one of the reasons in the next section.
+
+Where requests meet
+-------------------
+
+==============================================  ====================================================================
+Case                                            Outcome
+==============================================  ====================================================================
+table command, or a write to CUTOFF or          Ends with PSLVERR and has no effect. The engine is idle when
+TABLE_BASE, while the engine is not idle        ENABLE is 0 and no region pair is in progress.
+write to CTRL while a region pair runs          Takes effect at once. Clearing ENABLE lets the running region pair
+                                                finish, and stops the next from starting.
+neighbor entry repeated within the              Distance 1 is forwarded. Distances 2 and 3 stall the issue, one
+read-to-write distance                          bubble per cycle, counted in STALL_COUNT.
+APB access started while the core is in reset  Ends with PSLVERR and has no effect.
+APB access pending when the core enters reset   Ends with PSLVERR, or without it if the core had completed it. A
+                                                write that ends with PSLVERR here may or may not have taken effect,
+                                                and a read that ends with PSLVERR returns 0.
+APB reset during an access                      The access is abandoned without a response. A write that the core
+                                                has already taken stays done, one that it has not is dropped, and
+                                                which one happens is not defined.
+APB access in the first cycle after either      Served normally, once the core has seen the request low.
+reset ends
+``part_first`` in the middle of a set           Abandons the incomplete region pair. The beat starts a new home set
+                                                and is stored.
+beat without ``part_first`` while a home set    Discarded and counted in DISCARD_COUNT. This is the state after a
+is due                                          core reset and after each complete region pair.
+beats past a set's capacity                     Accepted and dropped. The set keeps its first records up to the
+                                                capacity, and STATUS.OVERRUN is set.
+``force_ready`` low during the drain            The drain waits. No record is lost, repeated or reordered.
+core reset while records wait in the output     The records are lost. ``force_valid`` falls.
+FIFO or stage
+counter increment in the cycle of a write       The write wins, and the counter reads 0.
+to that counter
+==============================================  ====================================================================

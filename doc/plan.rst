@@ -1,0 +1,450 @@
+Bogra-PFE specification
+=======================
+
+Bogra-PFE is the pair-force engine of a molecular-dynamics accelerator for ionic materials. The chip carries 48 identical
+engines in its compute array. One engine evaluates the Buckingham and damped shifted-force Coulomb forces between the
+particles of one home region (up to 128) and those of its neighbor region (up to 512), and returns the partial force on
+every particle of both regions. The block is implemented flat on ASAP7 as the level ``pfe`` with the top module ``pfe``.
+It runs at 1.4 GHz (0.714 ns) at the SS corner (0.63 V, 100 C) with 5% OCV, and holds hold at the FF corner.
+
+The port list, the record formats, the register map and the outcome of every conflict are given in the interface
+specification (Bogra-PFE interface). This document defines the function, the arithmetic, the pipeline, the clocks and
+resets, and the floorplan.
+
+Size parameter
+--------------
+
+``LANES`` is the number of pair lanes. It is 2, which gives 16 SRAM macros. One lane is accepted at half the throughput,
+and the size stays at 2 as long as the first synthesis stays under about 110,000 cells. The numbers below are for two
+lanes unless a line says otherwise.
+
+Data flow
+---------
+
+Particle records arrive on the west edge, two 64-bit records per 128-bit beat. A region pair is a home set followed by a
+neighbor set. The loader writes a region pair into the idle half of the double-buffered home and neighbor buffers. When
+a complete region pair is loaded, the engine is enabled and the previous region pair has drained, the halves swap and
+the lanes start on the new one.
+
+For each loaded home particle ``i`` in order, every lane streams its loaded neighbors ``k = 0 .. m-1`` in order, one
+candidate pair per lane per cycle. ``m`` is the number of neighbor beats, so each lane holds ``m`` neighbors. A pair
+formed by lane ``l`` at slot ``k`` has the neighbor index ``j = LANES*k + l``. A full region pair (128 home particles,
+512 neighbors) therefore takes 128 x 256 = 32,768 issue cycles.
+
+Each lane forms the coordinate differences and r² in fixed point, looks up the function table and the species table,
+interpolates, evaluates the repulsion, forms the force over r and scales it by the differences. The forces of all lanes
+are added to the current home particle, and each lane subtracts its force from its neighbor's partial force. A home
+record leaves as soon as its last neighbor has been added. The neighbor records leave at the end of the region pair, one
+per cycle.
+
+===================  =====================================================================  ==================
+Unit                 Function                                                               Instances
+===================  =====================================================================  ==================
+loader               stream input, framing, set sizes, buffer writes, overrun               one
+issue sequencer      (i, k) counters, home record fetch, stall and credit rules, swap        one
+pair lane            differences, r², drop rules, normalization, table lookups,             one per lane
+                     interpolation
+repulsion unit       A·exp(−r/ρ) by range reduction, fraction table in flops                one per lane
+force unit           force over r, scaling by the differences, conversion to fixed point    one per lane
+neighbor accumulator 32-bit saturating read-modify-write in three register files            one per lane
+home accumulator     pre-add of the lanes, 48-bit one-cycle accumulate                      one
+drain                output FIFO, neighbor readout, two-entry output stage                  one
+register bridge      APB slave, request and acknowledge crossing, registers, table window   one
+===================  =====================================================================  ==================
+
+Particle records
+----------------
+
+A record holds three unsigned 20-bit coordinates, a 3-bit species code and a valid bit (see the interface specification
+for the bit positions). Both sets of a region pair use one common origin. The sender rebases the neighbor set into the
+home set's frame before sending, so that the plain difference of two coordinates is the true separation. Coordinates are
+in units of the sender's choosing, and the tables carry the scale. The working examples in this specification and in
+the tests use a coordinate unit of 2⁻¹² Å, so 20 bits span 256 Å.
+
+Number formats
+--------------
+
+================  ============================================================================
+Quantity          Format
+================  ============================================================================
+coordinate        unsigned 20-bit integer
+difference        signed 21-bit integer, home minus neighbor (``dx = x_i − x_j``)
+r²                unsigned 42-bit integer, ``dx² + dy² + dz²``
+cutoff square     unsigned 42-bit integer, register ``CUTOFF``
+table words       FP32 (IEEE 754 single precision encoding)
+lane force        signed 32-bit integer per component
+home sum          signed 48-bit integer per component, saturated to 32 bits on output
+neighbor sum      signed 32-bit integer per component, saturating
+================  ============================================================================
+
+FP32 arithmetic
+~~~~~~~~~~~~~~~
+
+Every floating-point step is one separate multiply (``fmul``) or add (``fadd``). Subtraction ``fsub(a, b)`` is
+``fadd(a, b)`` with the sign bit of ``b`` inverted. Each operation follows these rules, so that the RTL is bit-exact with
+the reference model.
+
+* An operand with exponent field 0 is zero, whatever its sign and mantissa (subnormals flush to zero).
+* An operand with exponent field 255 is taken as the largest finite value of its sign (``0x7F7FFFFF`` or ``0xFF7FFFFF``).
+  No infinity or NaN is produced or propagated.
+* The exact real result is rounded to 24 significant bits, to nearest with ties to even, with an unbounded exponent.
+* A rounded result of zero, or of magnitude below 2⁻¹²⁶, is returned as +0 (exponent and mantissa zero, sign 0).
+* A rounded result of magnitude above the largest finite value is returned as the largest finite value of its sign.
+
+Conversion from an integer to FP32 is used only where it is exact (the differences and the interpolation fractions).
+Conversion from FP32 to a 32-bit integer truncates toward zero and saturates to the range −2³¹ to 2³¹−1.
+
+Pair lane
+---------
+
+Drop rules
+~~~~~~~~~~
+
+A pair is kept when all of the following hold, and dropped otherwise.
+
+* Both records have their valid bit set.
+* The region pair is not marked self, or the neighbor index ``j`` is above the home index ``i``.
+* r² is not zero.
+* r² is strictly less than ``CUTOFF``.
+
+A dropped pair keeps its slot all the way to the accumulators as a force of zero in every component, and it still writes
+its neighbor entry back. The restart of the home sum, the zero replacement of the neighbor entry and the emission of the
+home record follow the slot's (i, k) counters and never depend on whether a pair was kept.
+
+Normalization and table index
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+r² is normalized to FP32 by truncation. Let ``e`` be the bit position of the leading one of r² (0 to 41). The 23-bit
+mantissa field ``M`` is the 23 bits below the leading one, left aligned and truncated (zeros fill in below when
+``e < 23``). The function table has 64 entries, eight per binade of r² over eight binades that start at the exponent
+``TABLE_BASE``.
+
+=================================  ============================  ==================================
+Condition on ``d = e − TABLE_BASE``  Table index                   Interpolation fraction
+=================================  ============================  ==================================
+``0 <= d <= 7``                    ``8*d + M[22:20]``            ``M[19:0] · 2⁻²⁰``
+``d < 0`` (below the table)        0                             0
+``d > 7`` (above the table)        63                            0
+=================================  ============================  ==================================
+
+A kept pair whose index is clamped at either end increments the status counter ``CLAMP_COUNT``. The cutoff square must
+lie inside the table's range, so that no kept pair is above it. The fraction is converted to FP32 exactly.
+
+Function table
+~~~~~~~~~~~~~~
+
+Each entry is 256 bits, eight FP32 words, word ``w`` in bits ``32w+31 .. 32w``. ``r`` stands for the separation.
+
+====  ======================  ================================================
+Word  Name                    Content
+====  ======================  ================================================
+0     ``C0``                  damped shifted-force Coulomb force over r, per unit charge product, at the segment start
+1     ``C1``                  its change over the segment
+2     ``D0``                  r⁻⁸ at the segment start
+3     ``D1``                  its change over the segment
+4     ``R0``                  r at the segment start
+5     ``R1``                  its change over the segment
+6     ``Q0``                  1/r at the segment start
+7     ``Q1``                  its change over the segment
+====  ======================  ================================================
+
+Each tabulated quantity is interpolated as ``V = fadd(V0, fmul(V1, frac))``, which gives ``C``, ``D``, ``R`` and
+``Q``. The host computes the Coulomb term with the erfc damping and the cutoff shift of its choice, and scales all the
+entries so that the force comes out in the output's fixed-point unit.
+
+Species table
+~~~~~~~~~~~~~
+
+The entry is selected by ``{species_i, species_j}``, home species in the upper three bits. The words that the datapath
+reads are these.
+
+====  ==========  ================================================================
+Word  Name        Content
+====  ==========  ================================================================
+0     ``QQ``      charge product
+1     ``AR``      A/ρ
+2     ``K``       log₂(e)/ρ, the inverse range scaled for the power of two
+3     ``C6``      6C
+4     ``FS``      the Buckingham force at the cutoff (repulsion and dispersion), for the shifted-force form
+5 - 7             stored and read back, not used by the datapath (the host keeps the energy shifts there)
+====  ==========  ================================================================
+
+Repulsion unit
+--------------
+
+``exp(−r/ρ)`` is evaluated as ``2^(−t)`` with ``t = fmul(R, K)``. The sign of ``t`` is ignored.
+
+1. If ``|t| >= 64`` the exponential term ``E`` is +0.
+2. Otherwise ``u = floor(|t| · 2¹⁶)``, ``n = u >> 16`` (0 to 63), the segment ``s = u[15:11]`` and the
+   in-segment fraction ``x = u[10:0] · 2⁻¹¹`` (exact in FP32).
+3. ``g = fadd(F0[s], fmul(F1[s], x))`` with the 32-segment fraction table ``F`` (value ``F0`` and change ``F1`` of
+   ``2^(−s/32)`` over the segment), held in flops and loaded through the table window.
+4. Exponent adjust: ``E = g · 2^(−n)`` by subtracting ``n`` from the exponent field of ``g``. If ``g`` is zero or the
+   exponent field would fall to 0 or below, ``E`` is +0.
+
+The repulsion part of the force over r is then
+
+``a = fmul(AR, E)``, ``b = fsub(a, FS)``, ``rep = fmul(b, Q)``.
+
+Force unit
+----------
+
+``c = fmul(QQ, C)``, ``d = fmul(C6, D)``, ``s = fadd(c, rep)`` and the force over r is ``f = fsub(s, d)``. The
+components are ``fx = fmul(f, float(dx))`` and the same for y and z, each converted to a signed 32-bit integer by
+truncation with saturation. A dropped pair gives 0, 0, 0.
+
+Accumulators
+------------
+
+Home sum
+~~~~~~~~
+
+The three 48-bit components ``H`` are updated once per issued slot cycle from the sum ``S`` of all lanes' forces for that
+cycle (sign extended). At the first slot of each home particle (``k = 0``) the old value is replaced by zero (the restart
+select), so ``H = S``. Otherwise ``H = H + S``. Neither the pre-add nor the 48-bit add can overflow for the set sizes of
+this block. After the slot ``k = m − 1`` the home record of particle ``i`` is sent with each component saturated to 32
+bits.
+
+Neighbor sums
+~~~~~~~~~~~~~
+
+Each lane keeps its ``m`` neighbor sums in three 1R1W register files (x, y, z), 128 words of 64 bits, two 32-bit
+entries to a word. Entry ``k`` lies in word ``k >> 1``, in bits 31:0 when ``k`` is even and 63:32 when it is odd, and is
+written through the write mask. At slot ``(i, k)`` the lane computes
+``V = sat32(old − X)``, where ``old`` is 0 when ``i = 0`` (zero replacement) and the stored entry otherwise. No clearing
+pass is needed between region pairs.
+
+Read-modify-write edges
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Let a slot's read address be sampled by the register file at edge ``T``.
+
+=====  =====================================================================================
+Edge   Action
+=====  =====================================================================================
+T      The register file samples the read address (word ``k >> 1``).
+T+1    The half select and the zero replacement, applied at the register file output, are
+       registered. The forward select, a compare of this slot's entry with the entry of the
+       slot read one cycle earlier, computed between T and T+1, is registered with it.
+T+2    The loop stage (forward select, 32-bit subtract, saturation) is registered into the
+       write-stage register, which drives the write address, data and mask pins.
+T+3    The register file writes the word.
+=====  =====================================================================================
+
+The register file returns the old word for a read of a word that is written at the same edge. A second read of the same
+entry therefore sees the new value only at ``T+4`` or later. A read at ``T+1`` is served by the forward select from the
+write-stage register. Reads at ``T+2`` and ``T+3`` would see a stale value.
+
+Stall rule
+~~~~~~~~~~
+
+The issue sequencer does not issue a slot in a cycle when the same neighbor entry was issued two or three cycles earlier.
+It issues nothing in that cycle (a bubble), and each such cycle increments ``STALL_COUNT``. With the force port always
+ready this gives, for a neighbor set of ``m`` beats:
+
+=============  =========================================  ==============================
+``m``          Cycles per home particle                    Stall cycles per region pair
+=============  =========================================  ==============================
+1              1 (forwarded)                               0
+2 or 3         4                                           ``(N_home − 1) · (4 − m)``
+4 and more     ``m``                                        0
+=============  =========================================  ==============================
+
+With full-size regions an entry repeats only every 256 cycles. The reference model predicts the stall count by the same
+rule. With LANES = 1 the smallest ``m`` is 2.
+
+Credits
+~~~~~~~
+
+The pipeline itself never stalls. The issue sequencer holds the slot ``k = m − 1`` of a home particle until the output
+FIFO has a free entry reserved for its home record. The FIFO is deep enough that with the force port always ready and
+``m >= 2`` no such wait occurs. With ``m = 1`` the home records outrun the FIFO and the waits are not predicted by the
+model. A credit wait is not counted in ``STALL_COUNT``.
+
+Drain and swap
+--------------
+
+After the last slot of a region pair has been written back, the drain reads the neighbor entries in the order
+``j = 0, 1, .. N − 1`` and sends one neighbor record per cycle into the output FIFO. When the last neighbor record is in
+the FIFO the region pair is complete, ``REGION_COUNT`` is incremented, and the next loaded region pair may start. The
+neighbor entries of an unused lane slot are never sent, since every set holds ``LANES`` records per beat.
+
+Output port
+-----------
+
+The output FIFO feeds a two-entry output stage. The ``force_ready`` pin drives only the load enable of the output stage
+(load when the stage is empty or the port is ready). A registered copy of the stage's occupancy drives the FIFO pop, so
+the pin reaches only the output stage flops. The stage sends one record per cycle while ``force_ready`` is high.
+
+Throughput
+----------
+
+The bench figures are defined over the sustained workload: back-to-back full-size region pairs with the force port
+always ready.
+
+======================  =================================================================  =======
+Figure                  Definition                                                         Limit
+======================  =================================================================  =======
+``pair_cycles``         cycles from a region pair's first issued slot to its last, both     32,768
+                        counted
+``region_cycles``       cycles from one region pair's first issued slot to the next one's   33,536
+======================  =================================================================  =======
+
+The bench measures both at the force port. Every home record leaves at the same latency after its last slot, so
+``pair_cycles`` is the time from the first home record to the last plus ``m``, and ``region_cycles`` is the time between
+the first home records of consecutive region pairs.
+
+``region_cycles`` is 32,768 plus the pipeline latency, the 512-cycle drain and the swap. The latency budget that follows
+is ``33,536 − 32,768 − 512 = 256`` cycles for the pipeline, the write-back and the swap together.
+
+Pipeline
+--------
+
+Stage budget
+~~~~~~~~~~~~
+
+====================================================  ===========
+Item                                                  ps
+====================================================  ===========
+period                                                714
+setup uncertainty                                     21
+clock-to-output, LVT scan flop                        80
+setup, LVT scan flop                                  30
+skew and clock-path OCV                               30
+5% OCV on the data path (of about 550)                28
+logic and wire per stage                              about 520
+====================================================  ===========
+
+Flops, clock buffers and hold buffers are LVT. SLVT is kept for the logic that needs it, within 28% of the cells. A
+macro read has a stage of its own: the macro's clock-to-output (218 ps in its typical view, 240 ps with the 10%
+derate) leaves about 300 ps for the wire and the half select or the first logic ahead of the register at its pins.
+
+Stages per operator
+~~~~~~~~~~~~~~~~~~~
+
+Every FP32 multiply takes at least two stages and every FP32 add at least two. The number of stages per operator and the
+full lane latency are fixed after the first placed timing and are listed in the RTL design notes of the pair lane.
+
+One-cycle loops
+~~~~~~~~~~~~~~~
+
+Two loops cannot be pipelined.
+
+* Home accumulate. The lanes' forces are registered in each lane, carried to the accumulator and summed in a pre-add
+  stage outside the loop. The loop is the 48-bit add of that sum and the restart select, on a parallel-prefix adder. Its
+  flops are placed together at the east center of the die.
+* Neighbor read-modify-write. The loop stage is the forward select, the 32-bit subtract and the saturation into the
+  write-stage register.
+
+Memories
+--------
+
+All memories are ASAP7 platform macros behind the project's wrappers. The macros ship only a typical timing view, so
+sign-off derates them by 10%, and every figure that depends on them is an estimate. The project has its own simulation
+model of each macro with the LEF's pins. The register file model returns the old word on a read of a word written at the
+same edge, and writes only the bits that the mask selects.
+
+======================  =====================  =====  ======================  ===========================
+Role                    Macro                  Count  Written by              Read by
+======================  =====================  =====  ======================  ===========================
+home buffer, double     fakeram7_128x64        2      loader                  issue sequencer, once per
+                                                                              home particle
+neighbor buffer, double fakeram_256x64         4      loader                  its lane, every cycle
+function table          fakeram7_64x256        2      register bridge         its lane, every cycle
+species table           fakeram7_64x256        2      register bridge         its lane, every cycle
+neighbor force x, y, z  fakeregfile_128x64     6      neighbor accumulator    accumulator and drain
+======================  =====================  =====  ======================  ===========================
+
+Each macro's clock is gated by its chip enable inside its wrapper, so the idle halves of the double buffers and an idle
+table take no clock. The home buffer takes two cycles per home beat, since its word holds one record. The tables are
+written and read only while the engine is idle, through the table window.
+
+Clocks, resets and modes
+------------------------
+
+=========================  ==========  ============  ============
+Clock                      Port        Function      Scan shift
+=========================  ==========  ============  ============
+core clock ``clk``         clk         0.714 ns      10 ns
+APB clock ``apb_clk``      apb_clk     10 ns         10 ns
+=========================  ==========  ============  ============
+
+The two clocks are asynchronous. The modes are ``func`` (scan_en held at 0) and ``shift`` (scan_en held at 1, both clocks
+at 100 MHz from the tester). Uncertainty is 21 ps for setup and 10 ps for hold on every clock in both modes.
+
+Resets
+~~~~~~
+
+Each domain has its own reset, ``rst_n`` for the core and ``apb_rst_n`` for the APB side, both active low and
+asynchronous at the pins. Each passes through a two-flop synchronizer of its domain, whose output is the synchronous
+reset of every flop in that domain. Every clock gate's enable is ORed with its domain's synchronized reset, so that the
+reset reaches every flop, and every pipeline valid flop has a reset.
+
+* A core reset alone clears the loader, the issue sequencer, the lanes' control, the accumulators' control and the drain.
+  It drops ``part_ready`` and ``force_valid``, and it keeps the table contents and the configuration registers that it
+  does not list as reset (the interface specification gives each register's reset). The loader then expects a
+  ``part_first`` beat.
+* An APB reset alone clears the APB side of the bridge and leaves the core running. An access in progress is abandoned
+  without a response.
+* The core reset state is synchronized into the APB side. An access that is pending when the core enters reset, or that
+  starts while it is in reset, ends with PSLVERR and has no effect. After its reset the core side waits for the request
+  to be low before it accepts another.
+
+The minimum length of either reset is 80 ns. The APB side needs two ``apb_clk`` cycles to see the core reset through its
+synchronizer and one more to end a pending access, 30 ns with a cycle of phase uncertainty. The core side needs two
+``clk`` cycles to see the APB request fall. 80 ns (112 ``clk`` cycles, 8 ``apb_clk`` cycles) covers both with more than
+twice the margin.
+
+Scan
+~~~~
+
+Full scan uses ASAP7 SDFH flops, which give only QN, so a chain inverts at every flop. Clock gates are ICG cells with
+their test enable on ``scan_en``. There are 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``. Chain 15 holds the
+APB domain alone and chains 0 to 14 the core domain, balanced within 5%. No chain crosses a domain, and none ends on a
+synchronizer's first stage. The chains are stitched by location after the first global placement. The RTL declares the
+scan ports and ties ``scan_out`` low.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates stop the lanes between region pairs, the loader when no beat arrives, and the table staging registers between
+writes. Gates are cloned at the leaves, each driving about 32 flops, so that gated and ungated sinks sit at the same depth
+of the tree and the skew limit holds.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with the long side east-west, sized for 62% utilization at the first floorplan, counting
+cells and macros over the core. Signals use M1 to M7. M8 and M9 carry the chip's power grid, and the supply pins are on
+M9.
+
+Data flows from west to east. Lane 0 takes the south half and lane 1 the north half as its mirror image. Each lane's
+macros stand in a row along its long edge, in data-flow order from west to east: the two neighbor buffers, the species
+table, the function table and the three register files. Every macro keeps orientation R0 or MY, so that its M4 pins stay
+along the preferred direction. All the macros have their pins on the west edge. The westernmost neighbor buffers are MY,
+with their pins facing east, and each other pin edge opens into a channel of at least 10 um that holds the logic it
+talks to. The two home buffers sit at the west edge between the rows, beside the loader and the particle pins. The home
+accumulator, the output FIFO and the force pins are at the east center. The register bridge sits near the APB pins at
+the north edge.
+
+========================  ===================================
+Interface                 Edge
+========================  ===================================
+particle input            west
+force output              east
+APB, scan                 north
+clocks and resets         north, at the center
+========================  ===================================
+
+The clock enters at the center of the north edge. The tree is built on M5 and above for the insertion limit of 380 ps at
+every flop and macro clock pin with skew within 60 ps.
+
+The distribution tile and the reduction router are built to the same insertion window, 320 to 380 ps at SS at every
+sink. A port budget counts from the mean arrival at the block's registers, so the sender's and the receiver's arrivals
+can differ from it by up to 30 ps each way. The port constraints carry that 30 ps on top of the specification's
+budgets: input and output maximum delays are 30 ps longer, and minimum delays 30 ps below zero. The clock report checks
+the lower end of the window too. The macros' clock pins are hung on the register tree after it is
+built, so that they are balanced with the flops.
+
+The power grid has M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps up to the supply pins on M9. Static IR
+drop is at most 3% per rail with each SRAM counted at 1.5 mW on top of the placeholder power of its Liberty view.
