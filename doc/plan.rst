@@ -27,7 +27,8 @@ a complete region pair is loaded, the engine is enabled and the previous region 
 the lanes start on the new one.
 
 For each loaded home particle ``i`` in order, every lane streams its loaded neighbors ``k = 0 .. m-1`` in order, one
-candidate pair per lane per cycle. ``m`` is the number of neighbor beats, so each lane holds ``m`` neighbors. A pair
+candidate pair per lane per cycle. ``m`` is the number of neighbor records that each lane holds: the number of neighbor
+beats with two lanes, and twice that with one lane. A pair
 formed by lane ``l`` at slot ``k`` has the neighbor index ``j = LANES*k + l``. A full region pair (128 home particles,
 512 neighbors) therefore takes 128 x 256 = 32,768 issue cycles.
 
@@ -252,6 +253,9 @@ ready this gives, for a neighbor set of ``m`` beats:
 
 With full-size regions an entry repeats only every 256 cycles. The reference model predicts the stall count by the same
 rule. With LANES = 1 the smallest ``m`` is 2.
+
+Credit waits (below) can add or absorb bubbles when ``m`` is 1, or when ``m`` is 2 or 3 and the force port is throttled.
+The model's count holds when neither happens.
 
 Credits
 ~~~~~~~
