@@ -1,0 +1,247 @@
+module pfe_repulsion #(
+  parameter int MUL_STAGES = 2,
+  parameter int ADD_STAGES = 3
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        enable,
+
+  input  logic [31:0] value_r,
+  input  logic [31:0] value_q,
+  // species words, already finite
+  input  logic [31:0] word_ar,
+  input  logic [31:0] word_k,
+  input  logic [31:0] word_fs,
+
+  // fraction table window
+  input  logic        table_write,
+  input  logic        table_read,
+  input  logic [4:0]  table_entry,
+  input  logic [63:0] table_write_data,
+  output logic [63:0] table_read_data,
+
+  output logic [31:0] repulsion
+);
+
+  localparam int G_STAGES = MUL_STAGES + ADD_STAGES;
+
+  logic pipe_clk;
+
+  pfe_clock_gate u_gate (
+    .clk      (clk),
+    .enable   (enable | rst),
+    .scan_en  (scan_en),
+    .gated_clk(pipe_clk)
+  );
+
+  // fraction table, F0 in the low word and F1 in the high word
+  // each word has its own gate, with no reset term, because a core reset keeps the table
+  logic [63:0] fraction_table [32];
+
+  for (genvar e = 0; e < 32; e++) begin : g_entry
+    for (genvar w = 0; w < 2; w++) begin : g_word
+      logic        word_clk;
+      logic [31:0] stored;
+
+      pfe_clock_gate u_gate (
+        .clk      (clk),
+        .enable   (table_write && table_entry == 5'(e)),
+        .scan_en  (scan_en),
+        .gated_clk(word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        stored <= table_write_data[32*w +: 32];
+      end
+
+      assign fraction_table[e][32*w +: 32] = stored;
+    end
+  end
+
+  // t = R K
+  logic [31:0] t;
+
+  pfe_fmul #(
+    .STAGES  (MUL_STAGES),
+    .A_FINITE(1'b1),
+    .B_FINITE(1'b1)
+  ) u_t (
+    .clk    (pipe_clk),
+    .a      (word_k),
+    .b      (value_r),
+    .product(t)
+  );
+
+  // u = floor(|t| 2^16), zero for |t| below 2^-16, out of range from 64 up
+  logic [7:0]  shift;
+  logic [21:0] shifted;
+  logic        out_of_range_u;
+  logic [21:0] u;
+
+  assign shift = 8'd134 - t[30:23];
+  assign shifted = 22'({1'b1, t[22:0]} >> shift[4:0]);
+
+  always_ff @(posedge pipe_clk) begin
+    out_of_range_u <= t[30:23] > 8'd132;
+    u <= shift > 8'd23 ? 22'd0 : shifted;
+  end
+
+  // segment lookup, shared with the window readback
+  logic [31:0] x_value;
+  logic [4:0]  segment;
+  logic [31:0] start_s;
+  logic [31:0] change_s;
+  logic [31:0] x_s;
+  logic [5:0]  n_s;
+  logic        out_of_range_s;
+
+  pfe_fp_from_int #(
+    .WIDTH(11),
+    .SCALE(11)
+  ) u_x (
+    .sign     (1'b0),
+    .magnitude(u[10:0]),
+    .value    (x_value)
+  );
+
+  assign segment = table_read ? table_entry : u[15:11];
+
+  always_ff @(posedge pipe_clk) begin
+    start_s <= fraction_table[segment][31:0];
+    change_s <= fraction_table[segment][63:32];
+    x_s <= x_value;
+    n_s <= u[21:16];
+    out_of_range_s <= out_of_range_u;
+  end
+
+  assign table_read_data = {change_s, start_s};
+
+  // g = F0 + F1 x
+  logic [31:0] change_x;
+  logic [31:0] start_delay [MUL_STAGES];
+  logic [31:0] g;
+
+  pfe_fmul #(
+    .STAGES (MUL_STAGES),
+    .B_WIDTH(11)
+  ) u_change (
+    .clk    (pipe_clk),
+    .a      (change_s),
+    .b      (x_s),
+    .product(change_x)
+  );
+
+  logic [31:0] start_finite;
+
+  pfe_fp_finite u_start (
+    .value (start_s),
+    .finite(start_finite)
+  );
+
+  always_ff @(posedge pipe_clk) begin
+    start_delay[0] <= start_finite;
+    for (int s = 1; s < MUL_STAGES; s++)
+      start_delay[s] <= start_delay[s-1];
+  end
+
+  pfe_fadd #(
+    .STAGES  (ADD_STAGES),
+    .A_FINITE(1'b1),
+    .B_FINITE(1'b1)
+  ) u_g (
+    .clk(pipe_clk),
+    .a  (start_delay[MUL_STAGES-1]),
+    .b  (change_x),
+    .sum(g)
+  );
+
+  // E = g 2^-n on the exponent field
+  logic [5:0]  n_delay [G_STAGES];
+  logic        out_of_range_delay [G_STAGES];
+  logic [8:0]  e_field;
+  logic        e_zero;
+  logic [31:0] e_value;
+
+  always_ff @(posedge pipe_clk) begin
+    n_delay[0] <= n_s;
+    out_of_range_delay[0] <= out_of_range_s;
+    for (int s = 1; s < G_STAGES; s++) begin
+      n_delay[s] <= n_delay[s-1];
+      out_of_range_delay[s] <= out_of_range_delay[s-1];
+    end
+  end
+
+  assign e_field = {1'b0, g[30:23]} - {3'd0, n_delay[G_STAGES-1]};
+  assign e_zero = out_of_range_delay[G_STAGES-1] | (g[30:23] == 8'd0) | e_field[8] | (e_field == 9'd0);
+  assign e_value = {g[31], e_zero ? 8'd0 : e_field[7:0], g[22:0]};
+
+  // a = AR E
+  localparam int AR_DELAY = MUL_STAGES + 2 + G_STAGES;
+
+  logic [31:0] ar_delay [AR_DELAY];
+  logic [31:0] a_value;
+
+  always_ff @(posedge pipe_clk) begin
+    ar_delay[0] <= word_ar;
+    for (int s = 1; s < AR_DELAY; s++)
+      ar_delay[s] <= ar_delay[s-1];
+  end
+
+  pfe_fmul #(
+    .STAGES  (MUL_STAGES),
+    .A_FINITE(1'b1),
+    .B_FINITE(1'b1)
+  ) u_a (
+    .clk    (pipe_clk),
+    .a      (ar_delay[AR_DELAY-1]),
+    .b      (e_value),
+    .product(a_value)
+  );
+
+  // b = a - FS
+  localparam int FS_DELAY = AR_DELAY + MUL_STAGES;
+
+  logic [31:0] fs_delay [FS_DELAY];
+  logic [31:0] b_value;
+
+  always_ff @(posedge pipe_clk) begin
+    fs_delay[0] <= word_fs;
+    for (int s = 1; s < FS_DELAY; s++)
+      fs_delay[s] <= fs_delay[s-1];
+  end
+
+  pfe_fadd #(
+    .STAGES  (ADD_STAGES),
+    .A_FINITE(1'b1),
+    .B_FINITE(1'b1)
+  ) u_b (
+    .clk(pipe_clk),
+    .a  (a_value),
+    .b  (fs_delay[FS_DELAY-1] ^ 32'h80000000),
+    .sum(b_value)
+  );
+
+  // rep = b Q
+  localparam int Q_DELAY = FS_DELAY + ADD_STAGES;
+
+  logic [31:0] q_delay [Q_DELAY];
+
+  always_ff @(posedge pipe_clk) begin
+    q_delay[0] <= value_q;
+    for (int s = 1; s < Q_DELAY; s++)
+      q_delay[s] <= q_delay[s-1];
+  end
+
+  pfe_fmul #(
+    .STAGES  (MUL_STAGES),
+    .A_FINITE(1'b1),
+    .B_FINITE(1'b1)
+  ) u_rep (
+    .clk    (pipe_clk),
+    .a      (b_value),
+    .b      (q_delay[Q_DELAY-1]),
+    .product(repulsion)
+  );
+
+endmodule

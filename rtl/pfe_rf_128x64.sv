@@ -1,0 +1,35 @@
+module pfe_rf_128x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask
+);
+
+  logic macro_clk;
+
+  // one gate for both ports, open for a read or a write
+  pfe_clock_gate u_gate (
+    .clk      (clk),
+    .enable   (read_enable | write_enable),
+    .scan_en  (scan_en),
+    .gated_clk(macro_clk)
+  );
+
+  fakeregfile_128x64 u_macro (
+    .rclk     (macro_clk),
+    .wclk     (macro_clk),
+    .ren_in   (read_enable),
+    .wen_in   (write_enable),
+    .raddr_in (read_address),
+    .waddr_in (write_address),
+    .wdata_in (write_data),
+    .wmask_in (write_mask),
+    .rdata_out(read_data)
+  );
+
+endmodule
