@@ -71,8 +71,11 @@ neighbor           512 records      256 (128 with one lane)
 =================  ===============  ==========================
 
 The loader takes a neighbor beat per cycle with two lanes. A home beat takes two cycles, since the home buffer stores one
-record per word, and ``part_ready`` is low in the second. ``part_ready`` is also low while the core is in reset and while
-both buffer halves hold region pairs that the lanes have not started.
+record per word, and ``part_ready`` is low in the second. ``part_ready`` is also low while the core is in reset.
+
+The loader writes only the half that the lanes are not using. A complete region pair that the lanes have not started
+holds the loader, even when the other half is empty because nothing has run since reset: the loader then takes at most
+two more beats, into its input and skid registers, and holds ``part_ready`` low until the lanes start that region pair.
 
 Force stream
 ------------
