@@ -1,0 +1,50 @@
+GATESYN      := gatesyn
+POPPY        := poppy
+EQCHECK      := eqcheck
+LAYPNR       := laypnr
+OPENROAD_EXE := $(shell command -v $(LAYPNR))
+
+TOOL_VERSIONS = $(GATESYN) --version; $(POPPY) --version; $(EQCHECK) --version
+
+ASAP7_LIBS  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_NAMES := fakeram7_128x64 fakeram_256x64 fakeram7_64x256 fakeregfile_128x64
+SYNTH_LIBS  := $(foreach group,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz \
+                 OA_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib SIMPLE_LVT_SS_nldm_211120.lib.gz \
+                 AO_SLVT_SS_nldm_211120.lib.gz INVBUF_SLVT_SS_nldm_220122.lib.gz OA_SLVT_SS_nldm_211120.lib.gz \
+                 SIMPLE_SLVT_SS_nldm_211120.lib.gz,$(ASAP7_LIBS)/asap7sc7p5t_$(group)) \
+               $(foreach macro,$(MACRO_NAMES),$(ASAP7_LIBS)/$(macro).lib)
+
+# synthesis
+$(SYNTH_DIR)/pfe.v: $(STAMPS)/synth.sum
+	rm -rf $(SYNTH_DIR)/stages && mkdir -p $(SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^Note: \[FLOW-040\]|^Warning' $(SYNTH_DIR)/synth.log || true
+	cat $(SYNTH_DIR)/cell_count.txt
+
+# rtl simulation, one run per bench entry
+# a failing run keeps its log and is not repeated until an input changes, and the sim target judges the logs
+$(SIM_DIR)/%.log: $(STAMPS)/sim.sum
+	@mkdir -p $(SIM_DIR)/cache
+	$(POPPY) sim --timescale 1ns/1ps --cache $(SIM_DIR)/cache --threads 1 --top $(BENCH_TOP) --seed 1 \
+	  $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) +test=$* +period_ns=$(CORE_PERIOD_NS) > $@.new 2>&1 || true
+	mv $@.new $@
+
+# equivalence of the synthesized netlist with the rtl
+# the checker refuses links and inputs in its working folder, so it works in the real folder with its inputs in in/
+EQUIV_DIR := $(realpath $(BUILD))/eqcheck
+$(EQUIV_DIR)/result.txt: $(STAMPS)/equiv.sum
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(GATESYN) ref --top pfe $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
+	sed -e '/^module pfe(/,/);/{s/, *scan_out\b//;s/\bscan_out, *//}' -e 's/^\( *\)output \(\[15:0\] \)\?scan_out;/\1wire \2scan_out;/' \
+	  $(SYNTH_DIR)/pfe.v > $(EQUIV_DIR)/in/pfe.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@LIBS@|$(SYNTH_LIBS:%=%,)|' -e 's|, *\]|]|' tools/pfe.eqcheck.yaml > $(EQUIV_DIR)/in/job.yaml
+	cd $(EQUIV_DIR) && $(EQCHECK) --config in/job.yaml > eqcheck.log 2>&1; echo "exit $$?" > result.new
+	tail -5 $(EQUIV_DIR)/eqcheck.log
+	mv $(EQUIV_DIR)/result.new $@
+
+# layout flow
+# the stock flow runs on the router through OPENROAD_EXE, and flow/flow.mk adds the design's settings
+FLOW_MAKE ?= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(OPENROAD_EXE)
