@@ -1,0 +1,89 @@
+include = "signoff/pfe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/pfe.v"
+def = "build/flow/results/asap7/pfe/base/6_final.def"
+gds = "build/flow/results/asap7/pfe/base/6_final.gds"
+
+# the specification's limits budget the scan ports in shift mode alone; in func they carry no function and are held
+# to the particle port budget, on the clock of their chain
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pfe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pfe_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[allow]]
+what = "constant_output"
+names = ["force_data[96]", "force_data[97]", "force_data[98]", "force_data[99]", "force_data[100]", "force_data[101]", "force_data[102]", "force_data[103]", "force_data[104]", "force_data[105]", "force_data[106]", "force_data[107]", "force_data[108]", "force_data[109]", "force_data[110]", "force_data[111]", "force_data[112]", "force_data[113]", "force_data[114]", "force_data[115]", "force_data[116]", "force_data[117]"]
+reason = "bits 117 to 96 of every force record are zero by the interface"
+
+# reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and enters its own domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "in shift every synchronizer flop takes its scan input, so the reset pins reach no flop"
+
+# handshake between the apb bridge and the registers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req"]
+reason = "the apb request enters the core through u_regs.u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack"]
+reason = "the core acknowledge enters the apb side through u_apb.u_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.second_stage_n"]
+reason = "the core reset state enters the apb side through u_apb.u_core_rst_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_write"]
+reason = "the command words hold from before the request rises until the acknowledge falls, and the core takes them when its synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.resp_rdata", "u_regs.resp_err"]
+reason = "the response holds while the acknowledge is up, and the bridge takes it when its synchronized acknowledge is seen"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout flow, and the RTL ties scan_out low"
