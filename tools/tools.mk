@@ -4,6 +4,8 @@ EQCHECK      := eqcheck
 LAYPNR       := laypnr
 OPENROAD_EXE := $(shell command -v $(LAYPNR))
 
+SYNTH_VERSION = $(GATESYN) --version
+SIM_VERSION   = $(POPPY) --version
 TOOL_VERSIONS = $(GATESYN) --version; $(POPPY) --version; $(EQCHECK) --version
 
 ASAP7_LIBS  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -40,7 +42,7 @@ $(EQUIV_DIR)/result.txt: $(STAMPS)/equiv.sum
 	sed -e '/^module pfe(/,/);/{s/, *scan_out\b//;s/\bscan_out, *//}' -e 's/^\( *\)output \(\[15:0\] \)\?scan_out;/\1wire \2scan_out;/' \
 	  $(SYNTH_DIR)/pfe.v > $(EQUIV_DIR)/in/pfe.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	sed -e 's|@LIBS@|$(SYNTH_LIBS:%=%,)|' -e 's|, *\]|]|' tools/pfe.eqcheck.yaml > $(EQUIV_DIR)/in/job.yaml
+	sed -e 's|@LIBS@|$(SYNTH_LIBS:%=%,)|' -e 's|, *\]|]|' tools/equiv_job.yaml > $(EQUIV_DIR)/in/job.yaml
 	cd $(EQUIV_DIR) && $(EQCHECK) --config in/job.yaml > eqcheck.log 2>&1; echo "exit $$?" > result.new
 	tail -5 $(EQUIV_DIR)/eqcheck.log
 	mv $(EQUIV_DIR)/result.new $@
