@@ -39,13 +39,13 @@ endef
 always:
 
 $(STAMPS)/synth.sum: always
-	$(call input_sum,design.json tools/tools.mk tools/synth.tcl $(FUNC_SDC) $(RTL_FILES),$(GATESYN) --version)
+	$(call input_sum,design.json tools/tools.mk tools/synth.tcl $(FUNC_SDC) $(RTL_FILES),$(SYNTH_VERSION))
 
 $(STAMPS)/sim.sum: always
-	$(call input_sum,design.json tools/tools.mk $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(CASE_FILES),$(POPPY) --version)
+	$(call input_sum,design.json tools/tools.mk $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(CASE_FILES),$(SIM_VERSION))
 
 $(STAMPS)/equiv.sum: $(SYNTH_DIR)/pfe.v always
-	$(call input_sum,$(SYNTH_DIR)/pfe.v tools/tools.mk tools/pfe.eqcheck.yaml $(RTL_FILES),$(TOOL_VERSIONS))
+	$(call input_sum,$(SYNTH_DIR)/pfe.v tools/tools.mk tools/equiv_job.yaml $(RTL_FILES),$(TOOL_VERSIONS))
 
 PLACED_DEF := $(BUILD)/flow/pfe_placed.def
 
