@@ -1,3 +1,4 @@
+import math
 import random
 from pathlib import Path
 
@@ -391,7 +392,358 @@ def lanes1():
     return case
 
 
-BUILDERS = (workload, tables_case, backpressure, short_sets, self_region, drops, framing, core_reset, lanes1)
+# extremes
+
+LARGEST = (1 << 20) - 1
+WIDEST_CUTOFF = (1 << 42) - 1
+EXTREME_BASE = 24
+FUNCTION_WORDS = ("C0", "C1", "D0", "D1", "R0", "R1", "Q0", "Q1")
+SPECIES_WORDS = ("QQ", "AR", "K", "C6", "FS")
+FRACTION_BITS_ENTRIES = [8 * binade + 1 for binade in range(8)]
+
+# Special fraction segments start here, and no other pair may reach them, since an exponent-255 F0 or F1 would
+# drive its repulsion term to the top of the range.
+SPECIAL_SEGMENT = 26
+
+
+def word_255(index):
+    mantissas = (0x000000, 0x400000, 0x000001, 0x7FFFFF, 0x2AAAAA, 0x555555, 0x123456, 0x6EDCBA)
+    return (index & 1) << 31 | 0xFF << 23 | mantissas[index % 8]
+
+
+def subnormal_word(index):
+    # the odd positions hold a change word, which only survives the fraction multiply with a large mantissa
+    mantissas = (0x000001, 0x7FFFFF, 0x400000, 0x6ABCDE, 0x1FFFFF, 0x7C0001, 0x0F0F0F, 0x700000)
+    return (index >> 1 & 1) << 31 | mantissas[index % 8]
+
+
+def power(scale, exponent):
+    return model.float_bits(math.ldexp(scale, exponent))
+
+
+def offset_in(rng, low, high):
+    while True:
+        start = rng.randrange(low, high)
+        radius = math.isqrt(start)
+        dy = rng.randrange(radius // 2 + 1)
+        dz = rng.randrange(radius // 3 + 1)
+        dx = math.isqrt(start - dy * dy - dz * dz - 1) + 1
+        if dx * dx + dy * dy + dz * dz < high:
+            delta = [dx, dy, dz]
+            rng.shuffle(delta)
+            return [d * rng.choice((-1, 1)) for d in delta]
+
+
+class Probe:
+    def __init__(self, entry, code, fractions=(0.05, 0.95), segment=None):
+        self.entry = entry
+        self.code = code
+        self.fractions = fractions
+        self.segment = segment
+
+
+class Layout:
+    def __init__(self, seed):
+        self.rng = random.Random(seed)
+        self.tables = model.Tables(
+            [self.near_one(127 - (index & 1)) for index in range(64)],
+            [self.near_one(127 - (index & 1)) for index in range(64)],
+            values.fraction_table(),
+        )
+        taken = FRACTION_BITS_ENTRIES + [63]
+        self.free = iter(sorted((e for e in range(64) if e not in taken), key=lambda e: (e & 7, e >> 3)))
+        self.specials = []
+        self.near_ones = []
+
+    def near_one(self, exponent):
+        return [self.rng.getrandbits(1) << 31 | exponent << 23 | self.rng.getrandbits(23) for _ in range(8)]
+
+    def function_entry(self, words=None, **named):
+        entry = next(self.free)
+        if words:
+            self.tables.function[entry] = words
+        for name, word in named.items():
+            self.tables.function[entry][FUNCTION_WORDS.index(name)] = word
+        return entry
+
+    def species_entry(self, home, code, words=None, **named):
+        index = home << 3 | code
+        if words:
+            self.tables.species[index] = words
+        for name, word in named.items():
+            self.tables.species[index][SPECIES_WORDS.index(name)] = word
+        return index
+
+    def place(self, home, probes, home_code):
+        neighbors = []
+        for probe in probes:
+            binade, segment = probe.entry >> 3, probe.entry & 7
+            exponent = EXTREME_BASE + binade
+            start = (8 + segment) << (exponent - 3)
+            low = start + int(probe.fractions[0] * (1 << (exponent - 3)))
+            high = start + int(probe.fractions[1] * (1 << (exponent - 3)))
+            for _ in range(2):
+                while True:
+                    delta = offset_in(self.rng, low, high)
+                    neighbor = pack_record(*(home[a] - delta[a] for a in range(3)), probe.code)
+                    step = model.pair_trace(pack_record(*home, home_code), neighbor, self.tables, WIDEST_CUTOFF,
+                                            EXTREME_BASE)
+                    reached = step.get("segment")
+                    if probe.segment is None:
+                        fits = reached is None or reached < SPECIAL_SEGMENT
+                    else:
+                        fits = reached == probe.segment
+                    size = max(abs(step[axis]) for axis in ("fx", "fy", "fz"))
+                    if fits and 256 <= size < 1 << 26:
+                        break
+                assert step["index"] == probe.entry and not step["clamped"]
+                neighbors.append(neighbor)
+        return neighbors
+
+
+def far_home(rng, home):
+    return [home[a] + rng.choice((-1, 1)) * ((1 << 18) + rng.randrange(1 << 17)) for a in range(3)]
+
+
+def near_center(rng):
+    return [CENTER + rng.randrange(-(1 << 15), 1 << 15) for _ in range(3)]
+
+
+def extreme_differences(rng):
+    top = LARGEST
+    homes = [(0, 0, 0), (top, top, top)]
+    homes += [[rng.randrange(1 << 17, top - (1 << 17)) for _ in range(3)] for _ in range(2)]
+    lanes = []
+    for _ in range(2):
+        points = []
+        for axis in range(3):
+            for k in range(16, 20):
+                for high in (False, True):
+                    spread = 1 << (k - 3)
+                    size = (1 << k) + (rng.randrange(1, 1 << 13) if k == 16 else rng.randrange(-spread, spread))
+                    small = [rng.randrange(1000) for _ in range(3)]
+                    point = [top - s for s in small] if high else small
+                    point[axis] = top - size if high else size
+                    points.append(point)
+            small = [rng.randrange(1000) for _ in range(3)]
+            point = list(small)
+            point[axis] = top
+            points.append(point)
+            point = [top - s for s in small]
+            point[axis] = 0
+            points.append(point)
+        points += [[top] * 3, [0] * 3]
+        points += [[rng.randrange(top + 1) for _ in range(3)] for _ in range(2)]
+        lanes.append(points)
+    neighbors = []
+    for first, second in zip(*lanes):
+        neighbors += [pack_record(*first, rng.randrange(8)), pack_record(*second, rng.randrange(8))]
+    return [pack_record(*home, 0) for home in homes], neighbors
+
+
+def extremes():
+    case = Case("extremes", "Widest differences under the largest cutoff, every leading-one position of the "
+                "interpolation fraction, and exponent-255, subnormal and near-one table words.")
+    layout = Layout(seed=10)
+    tables = layout.tables
+    rng = layout.rng
+    tiny = power(1.0, -125)
+    huge = power(1.0, 125)
+
+    # far pairs clamp to entry 63 with a force over r of a few units
+    far = pack_record(1 << 17, 0, 0, 0)
+    origin = pack_record(0, 0, 0, 0)
+    for code in range(8):
+        while True:
+            tables.species[code] = layout.near_one(127 - (code & 1))
+            step = model.pair_trace(far, origin | code << 60, tables, WIDEST_CUTOFF, EXTREME_BASE)
+            segment = step.get("segment")
+            if 1 <= abs(model.fp32_value(step["f"])) <= 6 and (segment is None or segment < SPECIAL_SEGMENT):
+                break
+
+    # fraction bits: zero change words scale the force with the fraction alone
+    for binade, entry in enumerate(FRACTION_BITS_ENTRIES):
+        scale = power(1.25, -(binade // 2))
+        tables.function[entry] = [0, scale, 0, scale ^ model.SIGN, 0, 0, 0, 0]
+    for group in range(8):
+        layout.species_entry(1, group, QQ=power(1.0, 25 - 3 * group), C6=power(1.0, 24 - 3 * group))
+
+    # function words with partners that bring the force back to a few units
+    partners = [dict(QQ=tiny), dict(C6=tiny), dict(K=power(1.125, -126)), dict(AR=tiny, FS=power(-1.5, -125)),
+                dict(QQ=huge), dict(C6=huge), dict(K=huge), dict(FS=power(-1.0, 125))]
+    for code, words in enumerate(partners):
+        layout.species_entry(2, code, **words)
+    function_probes = []
+    for w, name in enumerate(FUNCTION_WORDS):
+        pair = FUNCTION_WORDS[w ^ 1]
+        entry = layout.function_entry(**{name: word_255(w)})
+        layout.specials.append(("255", model.FUNCTION, entry, w))
+        function_probes.append(Probe(entry, w >> 1, (0.25, 0.95) if w & 1 else (0.05, 0.95)))
+        entry = layout.function_entry(**{name: subnormal_word(w), pair: 0})
+        layout.specials.append(("subnormal", model.FUNCTION, entry, w))
+        function_probes.append(Probe(entry, 4 + (w >> 1), (0.7, 0.98) if w & 1 else (0.05, 0.95)))
+
+    # species words, the first half
+    one = power(1.0, 0)
+    species_probes = []
+    index = layout.species_entry(3, 0, QQ=word_255(0))
+    tables.species[index][5:] = [word_255(w) for w in range(5, 8)]
+    layout.specials.append(("255", model.SPECIES, index, 0))
+    species_probes.append(Probe(layout.function_entry(C0=power(1.25, -125), C1=0), 0))
+    index = layout.species_entry(3, 1, QQ=subnormal_word(0))
+    tables.species[index][5:] = [subnormal_word(w) for w in range(5, 8)]
+    layout.specials.append(("subnormal", model.SPECIES, index, 0))
+    species_probes.append(Probe(layout.function_entry(C0=huge, C1=0), 1))
+    layout.specials.append(("255", model.SPECIES, layout.species_entry(3, 2, AR=word_255(1), K=one), 1))
+    species_probes.append(Probe(layout.function_entry(R0=power(63.25, 0), R1=0, Q0=power(1.5, -64), Q1=0), 2))
+    layout.specials.append(("subnormal", model.SPECIES, layout.species_entry(3, 3, AR=subnormal_word(1), FS=0), 1))
+    species_probes.append(Probe(layout.function_entry(R0=0, R1=0, Q0=huge, Q1=0), 3))
+    layout.specials.append(("255", model.SPECIES, layout.species_entry(3, 4, K=word_255(2)), 2))
+    species_probes.append(Probe(layout.function_entry(R0=power(1.125, -126), R1=0), 4))
+    for code, exponent in ((5, 127), (6, 126)):
+        index = layout.species_entry(3, code, layout.near_one(exponent))
+        entry = layout.function_entry(layout.near_one(exponent))
+        layout.near_ones += [(model.FUNCTION, entry, w) for w in range(8)]
+        layout.near_ones += [(model.SPECIES, index, w) for w in range(5)]
+        species_probes.append(Probe(entry, code))
+
+    # species words, the second half, and the fraction table
+    other_probes = []
+    layout.specials.append(("subnormal", model.SPECIES, layout.species_entry(4, 0, K=subnormal_word(2)), 2))
+    other_probes.append(Probe(layout.function_entry(R0=power(1.25, 125), R1=0), 0))
+    layout.specials.append(("255", model.SPECIES, layout.species_entry(4, 1, C6=word_255(3)), 3))
+    other_probes.append(Probe(layout.function_entry(D0=power(1.25, -125), D1=0), 1))
+    layout.specials.append(("subnormal", model.SPECIES, layout.species_entry(4, 2, C6=subnormal_word(3)), 3))
+    other_probes.append(Probe(layout.function_entry(D0=huge, D1=0), 2))
+    layout.specials.append(("255", model.SPECIES, layout.species_entry(4, 3, FS=word_255(4)), 4))
+    other_probes.append(Probe(layout.function_entry(Q0=power(1.25, -125), Q1=0), 3))
+    layout.specials.append(("subnormal", model.SPECIES, layout.species_entry(4, 4, FS=subnormal_word(4), AR=0), 4))
+    other_probes.append(Probe(layout.function_entry(Q0=huge, Q1=0), 4))
+    layout.species_entry(4, 5, AR=power(1.0, -123), K=one)
+    layout.species_entry(4, 6, AR=huge, K=one)
+    layout.species_entry(4, 7, K=one)
+    fraction = tables.fraction
+    fraction[26][1] = power(-0.6875, 0)
+    fraction[27][1] = power(1.375, 0)
+    fraction[28][0] = word_255(0)
+    fraction[29][1] = word_255(1)
+    fraction[30] = [subnormal_word(2), 0]
+    fraction[31] = [0, subnormal_word(7)]
+    layout.specials += [("255", model.FRACTION, 28, 0), ("255", model.FRACTION, 29, 1),
+                        ("subnormal", model.FRACTION, 30, 0), ("subnormal", model.FRACTION, 31, 1)]
+    layout.near_ones += [(model.FRACTION, 0, 0), (model.FRACTION, 26, 0), (model.FRACTION, 26, 1),
+                         (model.FRACTION, 27, 0), (model.FRACTION, 27, 1)]
+    for segment, code, whole, inside in ((26, 7, 2, 1024), (27, 7, 2, 1024), (28, 5, 3, 1024), (29, 5, 3, 1024),
+                                         (30, 6, 0, 1024), (31, 6, 0, 1741)):
+        t = whole + (segment * 2048 + inside) / 65536
+        other_probes.append(Probe(layout.function_entry(R0=model.float_bits(t), R1=0), code, segment=segment))
+
+    # region pairs
+    case.tables = tables
+    case.regs = setup_writes(tables, cutoff=WIDEST_CUTOFF, table_base=EXTREME_BASE)
+    pairs = [extreme_differences(rng)]
+
+    home = near_center(rng)
+    neighbors = []
+    for lane in range(2):
+        for position in range(21):
+            binade = (position + 3 * lane) % 8
+            exponent = EXTREME_BASE + binade
+            start = 9 << (exponent - 3)
+            if position < 20:
+                low, high = start + (1 << position << (exponent - 23)), start + (2 << position << (exponent - 23))
+            else:
+                low, high = start, start + (1 << (exponent - 23))
+            delta = offset_in(rng, low, high)
+            code = position // 3 if position < 20 else 0
+            neighbors.append(pack_record(*(home[a] - delta[a] for a in range(3)), code))
+    neighbors = [record for both in zip(neighbors[:21], neighbors[21:]) for record in both]
+    pairs.append(([pack_record(*home, 1), pack_record(*far_home(rng, home), 0)], neighbors))
+
+    for home_code, probes in ((2, function_probes), (3, species_probes), (4, other_probes)):
+        home = near_center(rng)
+        records = [pack_record(*home, home_code), pack_record(*far_home(rng, home), 0)]
+        if home_code & 1:
+            records.reverse()
+        pairs.append((records, layout.place(home, probes, home_code)))
+    for home_records, neighbor_records in pairs:
+        case.beats += region_pair(home_records, neighbor_records)
+
+    check_extremes(case, layout, pairs)
+    return case
+
+
+def pair_steps(tables, pairs):
+    steps = []
+    for number, (home, neighbors) in enumerate(pairs):
+        for i, h in enumerate(home):
+            for j, n in enumerate(neighbors):
+                step = model.pair_trace(h, n, tables, WIDEST_CUTOFF, EXTREME_BASE, False, i, j)
+                if step["keep"]:
+                    steps.append((number, j & 1, step))
+    return steps
+
+
+def check_extremes(case, layout, pairs):
+    records = case.evaluate().records
+    steps = pair_steps(layout.tables, pairs)
+
+    # nothing saturates
+    for _, _, step in steps:
+        assert max(abs(step[axis]) for axis in ("fx", "fy", "fz")) < 1 << 28
+    for record in records:
+        assert all(abs(value) < model.INT32_MAX for value in model.unpack_force(record)[:3])
+
+    # every bit of every difference both ways in each lane
+    seen = set()
+    for number, lane, step in steps:
+        if number == 0:
+            assert step["clamped"] and step["index"] == 63
+            for axis in ("dx", "dy", "dz"):
+                for bit in range(21):
+                    seen.add((lane, axis, bit, step[axis] >> bit & 1))
+    assert len(seen) == 2 * 3 * 21 * 2
+
+    # every leading one of the fraction and a zero fraction in each lane
+    leading = set()
+    for number, lane, step in steps:
+        if number == 1 and step["index"] in FRACTION_BITS_ENTRIES:
+            leading.add((lane, (step["mantissa"] & 0xFFFFF).bit_length()))
+    assert leading == {(lane, position) for lane in range(2) for position in range(21)}
+
+    # a misread special word changes neighbor records in both lanes
+    def lanes_changed(table, entry, w, word):
+        tables = layout.tables.copy()
+        words = tables.read_entry(table, entry)
+        words[w] = word
+        tables.write_entry(table, entry, words)
+        engine = model.Engine(case.lanes)
+        for address, data in setup_writes(tables, cutoff=WIDEST_CUTOFF, table_base=EXTREME_BASE):
+            engine.apb_write(address, data)
+        for beat in case.beats:
+            engine.beat_word(beat)
+        return {r >> 118 & 1 for r, s in zip(records, engine.records) if r != s and r >> 127}
+
+    for kind, table, entry, w in layout.specials:
+        word = layout.tables.read_entry(table, entry)[w]
+        if kind == "255":
+            misreads = [word & 0x807FFFFF | 253 << 23]
+
+            # R and K reach only t, whose sign the repulsion unit ignores
+            if (table, w) not in ((model.FUNCTION, 4), (model.FUNCTION, 5), (model.SPECIES, 2)):
+                misreads.append(word ^ model.SIGN)
+        else:
+            misreads = [word | 1 << 23]
+        for misread in misreads:
+            assert lanes_changed(table, entry, w, misread) == {0, 1}, (kind, table, entry, w)
+    for table, entry, w in layout.near_ones:
+        word = layout.tables.read_entry(table, entry)[w]
+        assert word >> 23 & 0xFF in (126, 127)
+        assert lanes_changed(table, entry, w, model.MAX_FINITE | word & model.SIGN) == {0, 1}, (table, entry, w)
+
+
+BUILDERS = (workload, tables_case, backpressure, short_sets, self_region, drops, framing, core_reset, lanes1,
+            extremes)
 
 
 def main():
