@@ -50,6 +50,7 @@
       "+test=short_sets",
       "+test=self_region",
       "+test=drops",
+      "+test=extremes",
       "+test=framing",
       "+test=core_reset",
       "+test=apb_reset",

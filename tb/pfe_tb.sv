@@ -793,6 +793,7 @@ module pfe_tb;
     int polls = 0;
     bit found;
     logic [31:0] cutoff_low;
+    logic [31:0] cutoff_high;
     logic [31:0] table_base;
 
     data = '0;
@@ -817,6 +818,10 @@ module pfe_tb;
     apb_write_refused(RegCutoffLow, cutoff_low ^ 32'h0001_0001, "CUTOFF_LO write while a region pair runs");
     if (found)
       apb_expect(RegCutoffLow, cutoff_low, '1, "CUTOFF_LO after a refused write");
+    cutoff_high = last_write_to(RegCutoffHigh, found);
+    apb_write_refused(RegCutoffHigh, cutoff_high ^ 32'h1, "CUTOFF_HI write while a region pair runs");
+    if (found)
+      apb_expect(RegCutoffHigh, cutoff_high, 32'h3FF, "CUTOFF_HI after a refused write");
     table_base = last_write_to(RegTableBase, found);
     apb_write_refused(RegTableBase, table_base ^ 32'h1, "TABLE_BASE write while a region pair runs");
     if (found)
@@ -1225,7 +1230,7 @@ module pfe_tb;
       "tables": run_tables();
       "backpressure": run_backpressure();
       "short_sets": run_short_sets();
-      "self_region", "drops": run_plain(test_name);
+      "self_region", "drops", "extremes": run_plain(test_name);
       "framing": run_framing();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
