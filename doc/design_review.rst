@@ -87,7 +87,8 @@ bench run (``+test=NAME``), script or flow run that covers it, and its state in 
      - Choosing the lane count nearest 80,000 cells drops to one lane whenever two lanes synthesize above 100,800 cells.
      - target
      - LANES stays 2 up to about 110,000 synthesized cells.
-     - first synthesis cell count in the run records
+     - The first synthesis gave 130,085 cells and the second 116,856, above the bar. Two lanes are kept for the
+       throughput goals, with the reason in the run records (first synthesis).
    * - R13
      - A 560 ps stage budget holds only with SLVT flops and under 17 ps of skew, which breaks the SLVT limit.
      - target

@@ -80,16 +80,16 @@ two more beats, into its input and skid registers, and holds ``part_ready`` low 
 Force stream
 ------------
 
-=========  ====================================================
+=========  ===========================================================
 Bits       Field
-=========  ====================================================
+=========  ===========================================================
 31:0       fx, signed
 63:32      fy, signed
 95:64      fz, signed
 117:96     zero
 126:118    index: ``i`` for a home record, ``j`` for a neighbor record
 127        1 for a neighbor record, 0 for a home record
-=========  ====================================================
+=========  ===========================================================
 
 For each region pair the engine sends one home record per loaded home particle in the order ``i = 0, 1, ..``, then one
 neighbor record per loaded neighbor in the order ``j = 0, 1, ..``. Records of invalid particles are sent like any other,
@@ -105,25 +105,25 @@ is the value after a core reset, and "kept" marks a register that a core reset l
 undefined). A write to a read-only register is ignored without error. Counters are 16 bits,
 saturate at 0xFFFF, and are cleared by any write.
 
-======  ================  =====  ========  ====================================================================
+======  ================  =====  ========  ======================================================================
 Offset  Name              Type   Reset     Fields
-======  ================  =====  ========  ====================================================================
+======  ================  =====  ========  ======================================================================
 0x000   ID                RO     .         0x50FE0000 + LANES
 0x004   CTRL              RW     0         bit 0 ENABLE: region pairs may start
 0x008   STATUS            RO     0         bit 0 BUSY (a region pair is in progress), bit 1 LOADED (a region pair
                                            waits), bit 2 OVERRUN (sticky, cleared by writing 1 to bit 2)
-0x00C   CUTOFF_LO         RW     kept       bits 31:0 of the cutoff square
-0x010   CUTOFF_HI         RW     kept       bits 9:0 are bits 41:32 of the cutoff square
-0x014   TABLE_BASE        RW     kept       bits 5:0, the r² exponent at function table entry 0
+0x00C   CUTOFF_LO         RW     kept      bits 31:0 of the cutoff square
+0x010   CUTOFF_HI         RW     kept      bits 9:0 are bits 41:32 of the cutoff square
+0x014   TABLE_BASE        RW     kept      bits 5:0, the r² exponent at function table entry 0
 0x018   DISCARD_COUNT     RC     0         beats discarded by the framing rules
 0x01C   CLAMP_COUNT       RC     0         kept pairs whose table index was clamped
 0x020   STALL_COUNT       RC     0         bubbles from the stall rule
 0x024   REGION_COUNT      RC     0         region pairs completed
-0x040   WIN_SEL           RW     kept       bits 7:6 table (0 function, 1 species, 2 fraction), bits 5:0 entry
+0x040   WIN_SEL           RW     kept      bits 7:6 table (0 function, 1 species, 2 fraction), bits 5:0 entry
 0x044   WIN_CMD           WO     .         write 1 to commit the data registers into the entry, 2 to read the
                                            entry into the data registers
-0x060   WIN_DATA0 .. 7    RW     kept       words 0 to 7 of the entry, at 0x060 + 4w
-======  ================  =====  ========  ====================================================================
+0x060   WIN_DATA0 .. 7    RW     kept      words 0 to 7 of the entry, at 0x060 + 4w
+======  ================  =====  ========  ======================================================================
 
 Type RC is read-only and cleared by any write. STATUS bit 2 is the only writable bit of STATUS. The ID's low byte gives
 the lane count.
@@ -156,7 +156,7 @@ write to CTRL while a region pair runs          Takes effect at once. Clearing E
                                                 finish, and stops the next from starting.
 neighbor entry repeated within the              Distance 1 is forwarded. Distances 2 and 3 stall the issue, one
 read-to-write distance                          bubble per cycle, counted in STALL_COUNT.
-APB access started while the core is in reset  Ends with PSLVERR and has no effect.
+APB access started while the core is in reset   Ends with PSLVERR and has no effect.
 APB access pending when the core enters reset   Ends with PSLVERR, or without it if the core had completed it. A
                                                 write that ends with PSLVERR here may or may not have taken effect,
                                                 and a read that ends with PSLVERR returns 0.

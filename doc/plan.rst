@@ -38,20 +38,20 @@ are added to the current home particle, and each lane subtracts its force from i
 record leaves as soon as its last neighbor has been added. The neighbor records leave at the end of the region pair, one
 per cycle.
 
-===================  =====================================================================  ==================
-Unit                 Function                                                               Instances
-===================  =====================================================================  ==================
-loader               stream input, framing, set sizes, buffer writes, overrun               one
-issue sequencer      (i, k) counters, home record fetch, stall and credit rules, swap        one
-pair lane            differences, r², drop rules, normalization, table lookups,             one per lane
-                     interpolation
-repulsion unit       A·exp(−r/ρ) by range reduction, fraction table in flops                one per lane
-force unit           force over r, scaling by the differences, conversion to fixed point    one per lane
-neighbor accumulator 32-bit saturating read-modify-write in three register files            one per lane
-home accumulator     pre-add of the lanes, 48-bit one-cycle accumulate                      one
-drain                output FIFO, neighbor readout, two-entry output stage                  one
-register bridge      APB slave, request and acknowledge crossing, registers, table window   one
-===================  =====================================================================  ==================
+====================  =====================================================================  ==================
+Unit                  Function                                                               Instances
+====================  =====================================================================  ==================
+loader                stream input, framing, set sizes, buffer writes, overrun               one
+issue sequencer       (i, k) counters, home record fetch, stall and credit rules, swap       one
+pair lane             differences, r², drop rules, normalization, table lookups,             one per lane
+                      interpolation
+repulsion unit        A·exp(−r/ρ) by range reduction, fraction table in flops                one per lane
+force unit            force over r, scaling by the differences, conversion to fixed point    one per lane
+neighbor accumulator  32-bit saturating read-modify-write in three register files            one per lane
+home accumulator      pre-add of the lanes, 48-bit one-cycle accumulate                      one
+drain                 output FIFO, neighbor readout, two-entry output stage                  one
+register bridge       APB slave, request and acknowledge crossing, registers, table window   one
+====================  =====================================================================  ==================
 
 Particle records
 ----------------
@@ -120,13 +120,13 @@ mantissa field ``M`` is the 23 bits below the leading one, left aligned and trun
 ``e < 23``). The function table has 64 entries, eight per binade of r² over eight binades that start at the exponent
 ``TABLE_BASE``.
 
-=================================  ============================  ==================================
+===================================  ============================  ==================================
 Condition on ``d = e − TABLE_BASE``  Table index                   Interpolation fraction
-=================================  ============================  ==================================
-``0 <= d <= 7``                    ``8*d + M[22:20]``            ``M[19:0] · 2⁻²⁰``
-``d < 0`` (below the table)        0                             0
-``d > 7`` (above the table)        63                            0
-=================================  ============================  ==================================
+===================================  ============================  ==================================
+``0 <= d <= 7``                      ``8*d + M[22:20]``            ``M[19:0] · 2⁻²⁰``
+``d < 0`` (below the table)          0                             0
+``d > 7`` (above the table)          63                            0
+===================================  ============================  ==================================
 
 A kept pair whose index is clamped at either end increments the status counter ``CLAMP_COUNT``. The cutoff square must
 lie inside the table's range, so that no kept pair is above it. The fraction is converted to FP32 exactly.
@@ -136,9 +136,9 @@ Function table
 
 Each entry is 256 bits, eight FP32 words, word ``w`` in bits ``32w+31 .. 32w``. ``r`` stands for the separation.
 
-====  ======================  ================================================
+====  ======================  ========================================================================================
 Word  Name                    Content
-====  ======================  ================================================
+====  ======================  ========================================================================================
 0     ``C0``                  damped shifted-force Coulomb force over r, per unit charge product, at the segment start
 1     ``C1``                  its change over the segment
 2     ``D0``                  r⁻⁸ at the segment start
@@ -147,7 +147,7 @@ Word  Name                    Content
 5     ``R1``                  its change over the segment
 6     ``Q0``                  1/r at the segment start
 7     ``Q1``                  its change over the segment
-====  ======================  ================================================
+====  ======================  ========================================================================================
 
 Each tabulated quantity is interpolated as ``V = fadd(V0, fmul(V1, frac))``, which gives ``C``, ``D``, ``R`` and
 ``Q``. The host computes the Coulomb term with the erfc damping and the cutoff shift of its choice, and scales all the
@@ -159,16 +159,16 @@ Species table
 The entry is selected by ``{species_i, species_j}``, home species in the upper three bits. The words that the datapath
 reads are these.
 
-====  ==========  ================================================================
-Word  Name        Content
-====  ==========  ================================================================
-0     ``QQ``      charge product
-1     ``AR``      A/ρ
-2     ``K``       log₂(e)/ρ, the inverse range scaled for the power of two
-3     ``C6``      6C
-4     ``FS``      the Buckingham force at the cutoff (repulsion and dispersion), for the shifted-force form
-5 - 7             stored and read back, not used by the datapath (the host keeps the energy shifts there)
-====  ==========  ================================================================
+=====  ==========  =========================================================================================
+Word   Name        Content
+=====  ==========  =========================================================================================
+0      ``QQ``      charge product
+1      ``AR``      A/ρ
+2      ``K``       log₂(e)/ρ, the inverse range scaled for the power of two
+3      ``C6``      6C
+4      ``FS``      the Buckingham force at the cutoff (repulsion and dispersion), for the shifted-force form
+5 - 7              stored and read back, not used by the datapath (the host keeps the energy shifts there)
+=====  ==========  =========================================================================================
 
 Repulsion unit
 --------------
@@ -244,11 +244,11 @@ It issues nothing in that cycle (a bubble), and each such cycle increments ``STA
 ready this gives, for a neighbor set of ``m`` beats:
 
 =============  =========================================  ==============================
-``m``          Cycles per home particle                    Stall cycles per region pair
+``m``          Cycles per home particle                   Stall cycles per region pair
 =============  =========================================  ==============================
-1              1 (forwarded)                               0
-2 or 3         4                                           ``(N_home − 1) · (4 − m)``
-4 and more     ``m``                                        0
+1              1 (forwarded)                              0
+2 or 3         4                                          ``(N_home − 1) · (4 − m)``
+4 and more     ``m``                                      0
 =============  =========================================  ==============================
 
 With full-size regions an entry repeats only every 256 cycles. The reference model predicts the stall count by the same
@@ -289,9 +289,9 @@ always ready.
 ======================  =================================================================  =======
 Figure                  Definition                                                         Limit
 ======================  =================================================================  =======
-``pair_cycles``         cycles from a region pair's first issued slot to its last, both     32,768
+``pair_cycles``         cycles from a region pair's first issued slot to its last, both    32,768
                         counted
-``region_cycles``       cycles from one region pair's first issued slot to the next one's   33,536
+``region_cycles``       cycles from one region pair's first issued slot to the next one's  33,536
 ======================  =================================================================  =======
 
 The bench measures both at the force port. Every home record leaves at the same latency after its last slot, so
@@ -326,8 +326,29 @@ derate) leaves about 300 ps for the wire and the half select or the first logic 
 Stages per operator
 ~~~~~~~~~~~~~~~~~~~
 
-Every FP32 multiply takes at least two stages and every FP32 add at least two. The number of stages per operator and the
-full lane latency are fixed after the first placed timing and are listed in the RTL design notes of the pair lane.
+Every FP32 multiply takes at least two stages and every FP32 add at least two. The counts below met timing at the first
+placement and are parameters of the lane (``MUL_STAGES``, ``ADD_STAGES``), from which its latency follows.
+
+=============================================================  ======
+Operator                                                       Stages
+=============================================================  ======
+neighbor buffer read, data registered at the macro             1
+differences                                                    1
+squares to five rows, then the r² add                          2
+cutoff compare and leading one                                 1
+table index and fraction                                       1
+function and species table reads, fraction to FP32 alongside   1
+fmul: Booth digits and compressor tree, then add, round, pack  2
+fadd: compare and align, add and leading zeros, normalize      3
+and round
+range reduction, then the fraction table lookup                2
+FP32 to int32 into the lane's output flops                     1
+=============================================================  ======
+
+A slot presented to a lane gives its result 39 cycles later. The home record follows its last slot by 45 cycles, and the
+drain starts 48 cycles after the last slot. The output FIFO holds 16 records. A home record holds its credit for the
+lane latency plus 8 cycles, and with ``m >= 2`` a home particle takes at least 4 cycles, so up to 12 credits are in use
+and two entries are spare.
 
 One-cycle loops
 ~~~~~~~~~~~~~~~
@@ -348,16 +369,16 @@ sign-off derates them by 10%, and every figure that depends on them is an estima
 model of each macro with the LEF's pins. The register file model returns the old word on a read of a word written at the
 same edge, and writes only the bits that the mask selects.
 
-======================  =====================  =====  ======================  ===========================
-Role                    Macro                  Count  Written by              Read by
-======================  =====================  =====  ======================  ===========================
-home buffer, double     fakeram7_128x64        2      loader                  issue sequencer, once per
-                                                                              home particle
-neighbor buffer, double fakeram_256x64         4      loader                  its lane, every cycle
-function table          fakeram7_64x256        2      register bridge         its lane, every cycle
-species table           fakeram7_64x256        2      register bridge         its lane, every cycle
-neighbor force x, y, z  fakeregfile_128x64     6      neighbor accumulator    accumulator and drain
-======================  =====================  =====  ======================  ===========================
+======================================  =====================  =====  ======================  ===========================
+Role                                    Macro                  Count  Written by              Read by
+======================================  =====================  =====  ======================  ===========================
+home buffer, double                     fakeram7_128x64        2      loader                  issue sequencer, once per
+                                                                                              home particle
+neighbor buffer, double fakeram_256x64                         4      loader                  its lane, every cycle
+function table                          fakeram7_64x256        2      register bridge         its lane, every cycle
+species table                           fakeram7_64x256        2      register bridge         its lane, every cycle
+neighbor force x, y, z                  fakeregfile_128x64     6      neighbor accumulator    accumulator and drain
+======================================  =====================  =====  ======================  ===========================
 
 Each macro's clock is gated by its chip enable inside its wrapper, so the idle halves of the double buffers and an idle
 table take no clock. The home buffer takes two cycles per home beat, since its word holds one record. The tables are
@@ -412,7 +433,8 @@ Clock gating
 ~~~~~~~~~~~~
 
 Clock gates stop the lanes between region pairs, the loader when no beat arrives, and the table staging registers between
-writes. Gates are cloned at the leaves, each driving about 32 flops, so that gated and ungated sinks sit at the same depth
+writes. Each word of the fraction table has a gate of its own, opened only by a write to its entry. A core reset must
+keep the table, so these gates alone have no reset term. Gates are cloned at the leaves, each driving about 32 flops, so that gated and ungated sinks sit at the same depth
 of the tree and the skew limit holds.
 
 Floorplan

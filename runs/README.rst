@@ -1,0 +1,17 @@
+Run records
+===========
+
+One row per layout or synthesis run that decided something. Slacks are in ps at the SS corner, with ideal clocks
+until the clock tree exists. Overflow and DRC count stay empty until a run reaches global and detailed routing. Area
+is the cell and macro area that the stage reports. The record named in the last column gives the cause, the fix and
+the figures before and after.
+
+====  =======  ===================  =====  =====  =====  ========  =====  ==========  ===============================
+Run   Commit   Stage reached        WNS    TNS    Hold   Overflow  DRC    Area um2    Record
+====  =======  ===================  =====  =====  =====  ========  =====  ==========  ===============================
+1     none     synthesis            .      .      .      .         .      30,363      first synthesis: 130,085 cells
+2     daaafe3  synthesis            .      .      .      .         .      28,758      fraction table gates: 116,856
+3     3c882f7  placement            +21.5  0      .      .         .      31,699      first placement
+====  =======  ===================  =====  =====  =====  ========  =====  ==========  ===============================
+
+The records are ``first_synthesis.rst`` (runs 1 and 2) and ``first_placement.rst`` (run 3).

@@ -1,0 +1,66 @@
+# Bogra-PFE
+
+Bogra-PFE is the Buckingham-Coulomb pair-force engine of a molecular-dynamics accelerator, one of 48 in its compute
+array. It takes a home region of up to 128 particles and a neighbor region of up to 512 on a 128-bit stream, evaluates
+every pair in two FP32 pair lanes at one pair per lane per cycle, and returns the partial force on each particle. The
+block is flat on ASAP7 at 1.4 GHz with 16 SRAM macros. It is not signed off: it has been placed, and the clock tree and
+routing are still to come.
+
+![Placed layout of pfe: lane 0 macros along the south edge, lane 1 along the north edge, home buffers at the west](doc/images/pfe_placed.png)
+
+The picture is the placed design of run 3 (commit 3c882f7).
+
+## Targets
+
+| Target | Limit | Measured | Run, commit | State |
+|---|---|---|---|---|
+| core clock, setup at SS | 0.714 ns | +21.5 ps worst slack, 0 TNS, ideal clocks | run 3, 3c882f7 | placed only |
+| home accumulate loop | one cycle | +65.3 ps | run 3, 3c882f7 | placed only |
+| neighbor read-modify-write loop | one cycle | +40.0 ps | run 3, 3c882f7 | placed only |
+| hold at SS and FF | 0 ps | not measured | . | open |
+| pair_cycles (one full region pair) | 32,768 | 32,768 | bench workload, 7d8c6ed | met in RTL |
+| region_cycles (sustained) | 33,536 | 33,337 | bench workload, 7d8c6ed | met in RTL |
+| synthesized cells | plan 110,000 (limit 240,000) | 116,856 | run 2, daaafe3 | over the plan, see runs/first_synthesis.rst |
+| SLVT share | 28% of cells | 9.3% placed, 17.9% synthesized | runs 2 and 3 | met so far |
+| outline | 2:1, 62% at the floorplan | 1.975:1, 62.0% | run 3, 3c882f7 | met |
+| macros | 16 | 16 | run 3, 3c882f7 | met |
+| clock insertion and skew | 320 to 380 ps, 60 ps | no tree yet | . | open |
+| static IR drop | 3% per rail | not measured | . | open |
+| routing layers | M1 to M7 | not routed | . | open |
+| DRC and LVS | clean | no GDS yet | . | open |
+
+The slacks are at placement with ideal clocks and rest on the macros' typical timing view with a 10% derate, so they
+are estimates. Every check that waits for a routed layout is listed in signoff/pending.
+
+## What is here
+
+| Folder | Content |
+|---|---|
+| doc/ | the specification (plan.rst), the interface (interface.rst) and the review table (design_review.rst) |
+| model/ | the bit-exact reference model and the generator of tests/cases/ |
+| rtl/, sim/ | the RTL, and simulation models of the SRAM macros and the clock gate cell |
+| tb/ | the self-checking testbench, eleven runs |
+| constraints/ | one SDC per mode, func and shift |
+| flow/, scripts/ | floorplan, power grid, pins, scan and placement scripts, the floorplan check and the picture |
+| tools/ | the synthesis script, the make include and the equivalence job, with the tools' versions |
+| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| runs/ | the table of runs and a record of each run that decided something |
+
+## Building and testing
+
+The build needs the installed EDA tools listed in tools/README.rst, the OpenROAD flow scripts in `$FLOW_HOME`, and the
+machine's `signoff` command, which is the project's sign-off. Only a `SIGNOFF PASS` from it counts as signed off.
+
+    make test
+
+runs the model's own checks, every bench run in the simulator, the bench and mutants in the sign-off command, the lock
+and design checks, synthesis with its equivalence proof, the layout through placement with the floorplan check, and
+the early sign-off run on the placed design. `make signoff` runs the whole sign-off, which fails today on the items in
+signoff/pending. Results go to `build/`.
+
+## Open items
+
+* Clock tree, routing, GDS and the full sign-off.
+* Mutants: 25 of 30 caught in the first run, against 26 needed; the bench is being extended.
+* The synthesized size is above the plan's 110,000 cells, for the reason given in runs/first_synthesis.rst.
+* The RTL is not frozen.
