@@ -61,6 +61,6 @@ signoff/pending. Results go to `build/`.
 ## Open items
 
 * Clock tree, routing, GDS and the full sign-off.
-* Mutants: 25 of 30 caught in the first run, against 26 needed; the bench is being extended.
+* Three control mutants survive (tb/README.rst gives each and why), while both mutant bars pass.
 * The synthesized size is above the plan's 110,000 cells, for the reason given in runs/first_synthesis.rst.
 * The RTL is not frozen.
