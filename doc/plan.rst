@@ -228,7 +228,7 @@ T+1    The half select and the zero replacement, applied at the register file ou
        registered. The forward select, a compare of this slot's entry with the entry of the
        slot read one cycle earlier, computed between T and T+1, is registered with it.
 T+2    The loop stage (forward select, 32-bit subtract, saturation) is registered into the
-       write-stage register, which drives the write address, data and mask pins.
+       write-stage register and into a copy of it, which drives the write data pins.
 T+3    The register file writes the word.
 =====  =====================================================================================
 
@@ -359,7 +359,8 @@ Two loops cannot be pipelined.
   stage outside the loop. The loop is the 48-bit add of that sum and the restart select, on a parallel-prefix adder. Its
   flops are placed together at the east center of the die.
 * Neighbor read-modify-write. The loop stage is the forward select, the 32-bit subtract and the saturation into the
-  write-stage register.
+  write-stage register. The register file's data pins need hold buffers, so they are driven by a copy of that register,
+  and the loop register feeds only the forward select.
 
 Memories
 --------

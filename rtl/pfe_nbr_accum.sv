@@ -49,6 +49,12 @@ module pfe_nbr_accum (
   logic [31:0] write_x;
   logic [31:0] write_y;
   logic [31:0] write_z;
+  logic [31:0] next_x;
+  logic [31:0] next_y;
+  logic [31:0] next_z;
+  logic [31:0] pins_x;
+  logic [31:0] pins_y;
+  logic [31:0] pins_z;
   logic [63:0] write_mask;
 
   logic [63:0] file_x;
@@ -143,11 +149,22 @@ module pfe_nbr_accum (
       write_valid <= operand_valid;
   end
 
+  assign next_x = operand_forward[0] ? subtract_saturate(write_x, operand_x) : subtract_saturate(operand_old_x, operand_x);
+  assign next_y = operand_forward[1] ? subtract_saturate(write_y, operand_y) : subtract_saturate(operand_old_y, operand_y);
+  assign next_z = operand_forward[2] ? subtract_saturate(write_z, operand_z) : subtract_saturate(operand_old_z, operand_z);
+
   always_ff @(posedge clk) begin
     write_k <= operand_k;
-    write_x <= operand_forward[0] ? subtract_saturate(write_x, operand_x) : subtract_saturate(operand_old_x, operand_x);
-    write_y <= operand_forward[1] ? subtract_saturate(write_y, operand_y) : subtract_saturate(operand_old_y, operand_y);
-    write_z <= operand_forward[2] ? subtract_saturate(write_z, operand_z) : subtract_saturate(operand_old_z, operand_z);
+    write_x <= next_x;
+    write_y <= next_y;
+    write_z <= next_z;
+  end
+
+  // a copy of the write stage drives the register file pins, so that their hold buffers stay out of the loop
+  always_ff @(posedge clk) begin
+    pins_x <= next_x;
+    pins_y <= next_y;
+    pins_z <= next_z;
   end
 
   assign write_mask = write_k[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
@@ -160,7 +177,7 @@ module pfe_nbr_accum (
     .read_data    (file_x),
     .write_enable (write_valid),
     .write_address(write_k[7:1]),
-    .write_data   ({write_x, write_x}),
+    .write_data   ({pins_x, pins_x}),
     .write_mask   (write_mask)
   );
 
@@ -172,7 +189,7 @@ module pfe_nbr_accum (
     .read_data    (file_y),
     .write_enable (write_valid),
     .write_address(write_k[7:1]),
-    .write_data   ({write_y, write_y}),
+    .write_data   ({pins_y, pins_y}),
     .write_mask   (write_mask)
   );
 
@@ -184,7 +201,7 @@ module pfe_nbr_accum (
     .read_data    (file_z),
     .write_enable (write_valid),
     .write_address(write_k[7:1]),
-    .write_data   ({write_z, write_z}),
+    .write_data   ({pins_z, pins_z}),
     .write_mask   (write_mask)
   );
 
