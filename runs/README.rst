@@ -11,7 +11,10 @@ Run   Commit   Stage reached        WNS    TNS    Hold   Overflow  DRC    Area u
 ====  =======  ===================  =====  =====  =====  ========  =====  ==========  ===============================
 1     none     synthesis            .      .      .      .         .      30,363      first synthesis: 130,085 cells
 2     daaafe3  synthesis            .      .      .      .         .      28,758      fraction table gates: 116,856
-3     3c882f7  placement            +21.5  0      .      .         .      31,699      first placement
+3     3c882f7  placement            +21.5  0      .      .         .      31,699      first placement (scan false path)
+4     5da5903  placement            +9.8   0      .      .         .      31,719      first placement
+5     6a2a978  placement            +20.9  0      .      .         .      31,803      neighbor pins copy
 ====  =======  ===================  =====  =====  =====  ========  =====  ==========  ===============================
 
-The records are ``first_synthesis.rst`` (runs 1 and 2) and ``first_placement.rst`` (run 3).
+The records are ``first_synthesis.rst`` (runs 1 and 2) and ``first_placement.rst`` (runs 3 to 5). Runs 4 and 5 are the
+CI target (``make test``) on a clean clone of the commit named.

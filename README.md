@@ -8,22 +8,22 @@ routing are still to come.
 
 ![Placed layout of pfe: lane 0 macros along the south edge, lane 1 along the north edge, home buffers at the west](doc/images/pfe_placed.png)
 
-The picture is the placed design of run 3 (commit 3c882f7).
+The picture is the placed design of run 5 (commit 6a2a978).
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| core clock, setup at SS | 0.714 ns | +21.5 ps worst slack, 0 TNS, ideal clocks | run 3, 3c882f7 | placed only |
-| home accumulate loop | one cycle | +65.3 ps | run 3, 3c882f7 | placed only |
-| neighbor read-modify-write loop | one cycle | +40.0 ps | run 3, 3c882f7 | placed only |
+| core clock, setup at SS | 0.714 ns | +20.9 ps worst slack, 0 TNS, ideal clocks | run 5, 6a2a978 | placed only |
+| home accumulate loop | one cycle | +56.9 ps | run 5, 6a2a978 | placed only |
+| neighbor read-modify-write loop | one cycle | +97.2 ps | run 5, 6a2a978 | placed only |
 | hold at SS and FF | 0 ps | not measured | . | open |
-| pair_cycles (one full region pair) | 32,768 | 32,768 | bench workload, 7d8c6ed | met in RTL |
-| region_cycles (sustained) | 33,536 | 33,337 | bench workload, 7d8c6ed | met in RTL |
-| synthesized cells | plan 110,000 (limit 240,000) | 116,856 | run 2, daaafe3 | over the plan, see runs/first_synthesis.rst |
-| SLVT share | 28% of cells | 9.3% placed, 17.9% synthesized | runs 2 and 3 | met so far |
-| outline | 2:1, 62% at the floorplan | 1.975:1, 62.0% | run 3, 3c882f7 | met |
-| macros | 16 | 16 | run 3, 3c882f7 | met |
+| pair_cycles (one full region pair) | 32,768 | 32,768 | bench workload, 6a2a978 | met in RTL |
+| region_cycles (sustained) | 33,536 | 33,337 | bench workload, 6a2a978 | met in RTL |
+| synthesized cells | plan 110,000 (limit 240,000) | 116,506 | run 5, 6a2a978 | over the plan, see runs/first_synthesis.rst |
+| SLVT share | 28% of cells | 18.0% placed, 17.3% synthesized | run 5, 6a2a978 | met so far |
+| outline | 2:1, 62% at the floorplan | 1.975:1, 62.0% | run 5, 6a2a978 | met |
+| macros | 16 | 16 | run 5, 6a2a978 | met |
 | clock insertion and skew | 320 to 380 ps, 60 ps | no tree yet | . | open |
 | static IR drop | 3% per rail | not measured | . | open |
 | routing layers | M1 to M7 | not routed | . | open |
