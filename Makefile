@@ -22,7 +22,8 @@ BENCH_RUNS     := $(call design," ".join(p.partition("=")[2] for p in d["bench"]
 CORE_PERIOD_NS := $(call design,d["clocks"][0]["period_ns"])
 MODEL_FILES    := $(sort $(wildcard sim/*.sv))
 CASE_FILES     := $(shell find tests/cases -type f | sort)
-SIM_LOGS       := $(BENCH_RUNS:%=$(SIM_DIR)/%.log)
+SIM_RUNS       := $(BENCH_RUNS) lanes1
+SIM_LOGS       := $(SIM_RUNS:%=$(SIM_DIR)/%.log)
 
 include tools/tools.mk
 
@@ -42,7 +43,7 @@ $(STAMPS)/synth.sum: always
 	$(call input_sum,design.json tools/tools.mk tools/synth.tcl $(FUNC_SDC) $(RTL_FILES),$(SYNTH_VERSION))
 
 $(STAMPS)/sim.sum: always
-	$(call input_sum,design.json tools/tools.mk $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(CASE_FILES),$(SIM_VERSION))
+	$(call input_sum,design.json tools/tools.mk $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(CASE_FILES) tests/lanes1/pfe_one_lane.sv,$(SIM_VERSION))
 
 $(STAMPS)/equiv.sum: $(SYNTH_DIR)/pfe.v always
 	$(call input_sum,$(SYNTH_DIR)/pfe.v tools/tools.mk tools/equiv_job.yaml $(RTL_FILES),$(TOOL_VERSIONS))
@@ -61,7 +62,7 @@ $(STAMPS)/bench.sum: always
 synth: $(SYNTH_DIR)/pfe.v
 
 sim: $(SIM_LOGS)
-	@passed=0; failed=0; for run in $(BENCH_RUNS); do \
+	@passed=0; failed=0; for run in $(SIM_RUNS); do \
 	  if [ "$$(tail -n 1 $(SIM_DIR)/$$run.log)" = "BENCH PASS" ]; then passed=$$((passed + 1)); echo "pass  $$run"; \
 	  else failed=$$((failed + 1)); echo "FAIL  $$run ($(SIM_DIR)/$$run.log)"; fi; done; \
 	echo "bench: $$passed passed, $$failed failed"; [ $$failed = 0 ]

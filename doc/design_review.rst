@@ -70,7 +70,7 @@ bench run (``+test=NAME``), script or flow run that covers it, and its state in 
      - With one lane a 512-neighbor region loses half its neighbors while the cycle count still reads 32,768.
      - function at LANES = 1
      - One lane takes 256 neighbors per region pair, and a larger region is sent as two region pairs.
-     - one-lane simulation of the ``lanes1`` case in the test target
+     - ``lanes1`` case on a one-lane build in the test target (``make sim``)
    * - R10
      - Direct table mapping fills the APB space, and a partial write of a table entry writes stale data into the rest.
      - function

@@ -608,8 +608,9 @@ module pfe_tb;
       fail($sformatf("STATUS.OVERRUN reads %b, expected %0d", data[2], status_expected[5]));
   endtask
 
+  // the lanes1 case runs on a one-lane build
   task automatic check_identity();
-    apb_expect(RegId, IdValue, '1, "ID");
+    apb_expect(RegId, test_name == "lanes1" ? IdValue - 32'd1 : IdValue, '1, "ID");
   endtask
 
   // reset pulses
@@ -1230,7 +1231,7 @@ module pfe_tb;
       "tables": run_tables();
       "backpressure": run_backpressure();
       "short_sets": run_short_sets();
-      "self_region", "drops", "extremes": run_plain(test_name);
+      "self_region", "drops", "extremes", "lanes1": run_plain(test_name);
       "framing": run_framing();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
