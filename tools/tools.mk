@@ -32,6 +32,14 @@ $(SIM_DIR)/%.log: $(STAMPS)/sim.sum
 	  $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) +test=$* +period_ns=$(CORE_PERIOD_NS) > $@.new 2>&1 || true
 	mv $@.new $@
 
+# the lanes1 case on a one-lane build of the same bench
+$(SIM_DIR)/lanes1.log: $(STAMPS)/sim.sum
+	@mkdir -p $(SIM_DIR)/cache
+	$(POPPY) sim --timescale 1ns/1ps --cache $(SIM_DIR)/cache --threads 1 --top $(BENCH_TOP) --top pfe_one_lane --seed 1 \
+	  $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) tests/lanes1/pfe_one_lane.sv +test=lanes1 +period_ns=$(CORE_PERIOD_NS) \
+	  > $@.new 2>&1 || true
+	mv $@.new $@
+
 # equivalence of the synthesized netlist with the rtl
 # the checker refuses links and inputs in its working folder, so it works in the real folder with its inputs in in/
 EQUIV_DIR := $(realpath $(BUILD))/eqcheck
