@@ -57,7 +57,7 @@ $(STAMPS)/bench.sum: always
 	$(call input_sum,design.json $(SIGNOFF) signoff/pfe.limits.toml $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(CASE_FILES),signoff --version)
 
 # stages
-.PHONY: synth sim bench model equiv early signoff check test clean
+.PHONY: synth sim bench model equiv early clock signoff check test clean
 
 synth: $(SYNTH_DIR)/pfe.v
 
@@ -88,6 +88,14 @@ model:
 
 early: $(BUILD)/signoff/pfe.early/report.json
 
+# clock tree and global route, with the clock report at both corners and no negative slack after global route
+GROUTE_TIMING := $(BUILD)/flow/reports/asap7/pfe/base/5_1_grt_timing.rpt
+
+clock: layout-clock-groute
+	@head -n 2 $(GROUTE_TIMING)
+	@awk 'NR <= 2 && ($$3 != "WNS" || $$10 != "WNS") { bad = 1 } NR <= 2 && ($$4 < 0 || $$11 < 0) { bad = 1 } \
+	  END { if (NR < 2) bad = 1; exit bad }' $(GROUTE_TIMING) || { echo 'negative slack after global route'; exit 1; }
+
 check:
 	@diff <(tr ' ' '\n' <<< '$(RTL_FILES)' | sort) <(ls rtl/*.sv | sort) || { echo 'design.json does not list rtl/*.sv'; exit 1; }
 	signoff validate $(SIGNOFF)
@@ -98,7 +106,7 @@ signoff:
 
 # what CI runs
 test:
-	@passed=0; failed=0; for step in model sim check bench synth equiv layout early; do \
+	@passed=0; failed=0; for step in model sim check bench synth equiv layout early clock; do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "failed: make $$step"; fi; done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed = 0 ]

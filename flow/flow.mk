@@ -26,7 +26,7 @@ FLOW_LEFS     := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 FLOW_OPEN := env LEF_FILES='$(FLOW_LEFS)' QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 # inputs of each stage, by content
-FLOW_COMMON           := $(FLOW_CONFIG) $(FLOW_ROOT)/flow/rc.tcl $(wildcard $(FLOW_ROOT)/tools/hooks/*.tcl)
+FLOW_COMMON           := $(FLOW_CONFIG) $(FLOW_SDC) $(FLOW_ROOT)/flow/rc.tcl $(wildcard $(FLOW_ROOT)/tools/hooks/*.tcl)
 FLOW_IMPORT_INPUTS    := $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_ROOT)/flow/import.tcl $(FLOW_COMMON)
 FLOW_FLOORPLAN_INPUTS := $(FLOW_RESULTS)/1_synth.odb $(FLOW_COMMON) \
   $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl scan.tcl pins.tcl pdn.tcl)
@@ -34,22 +34,53 @@ FLOW_PLACE_INPUTS     := $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_COMMON) \
   $(addprefix $(FLOW_ROOT)/flow/,scan.tcl repair.tcl)
 FLOW_REPORT_INPUTS    := $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/report.tcl $(FLOW_COMMON)
 FLOW_PICTURE_INPUTS   := $(FLOW_PLACED) $(FLOW_ROOT)/scripts/layout_picture.tcl
+FLOW_CTS_INPUTS       := $(FLOW_RESULTS)/3_place.odb $(FLOW_SDC) $(FLOW_COMMON) \
+  $(addprefix $(FLOW_ROOT)/flow/,cts.tcl cts_repair.tcl timing_report.tcl)
+FLOW_GROUTE_INPUTS    := $(FLOW_RESULTS)/4_cts.odb $(FLOW_COMMON) \
+  $(addprefix $(FLOW_ROOT)/flow/,groute.tcl timing_report.tcl)
+
+# Settings of the clock tree and global route reach only those stages, so that the placement's sums stay put.
+# The SRAM gates come off the tree before it is built and go back on after it, and timing is repaired at both
+# corners on the built tree with the port budgets read again.
+FLOW_CTS_SETTINGS := PRE_CTS_TCL=$(FLOW_ROOT)/flow/cts.tcl POST_CTS_TCL=$(FLOW_ROOT)/flow/cts_repair.tcl \
+  SKIP_CTS_REPAIR_TIMING=1 FUNC_SDC_FILE=$(FLOW_SDC) HOLD_SLACK_MARGIN=10 CLOCK_INSERTION=350 \
+  TIMING_REPORT=4_cts_timing.rpt CLOCK_DELAY_CELL=BUFx4_ASAP7_75t_L MACRO_CLOCK_CELL=BUFx12_ASAP7_75t_L \
+  MACRO_TAP_CELL=BUFx4_ASAP7_75t_L \
+  'CTS_ARGS=-buf_list BUFx12_ASAP7_75t_L -max_skew 40'
+FLOW_GROUTE_SETTINGS := PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/groute.tcl HOLD_SLACK_MARGIN=10 \
+  POST_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/timing_report.tcl TIMING_REPORT=5_1_grt_timing.rpt
+
+# clock report at SS and FF, with the window and skew limits of the clock tree
+FLOW_LIB_DIR   := $(FLOW_PLATFORM)/lib/NLDM
+flow_corner_libs = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT, \
+  $(wildcard $(FLOW_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))) \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz \
+  $(foreach macro,fakeram7_128x64 fakeram_256x64 fakeram7_64x256 fakeregfile_128x64,$(FLOW_LIB_DIR)/$(macro).lib)
+CLOCK_WINDOW   ?= 320 380
+CLOCK_SKEW     ?= 60
+FLOW_CLOCK_REPORT = env LEF_FILES='$(FLOW_LEFS)' SLOW_LIBS='$(call flow_corner_libs,SS)' \
+  FAST_LIBS='$(call flow_corner_libs,FF)' SDC_FILE=$(FLOW_SDC) PLATFORM_DIR=$(FLOW_PLATFORM) \
+  RCX_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules \
+  $(OPENROAD_EXE) -exit $(FLOW_ROOT)/scripts/clock_report.tcl
 
 # A stage's sum is rewritten only when its inputs' content or the settings change, and the stage follows its sum.
 define flow_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) | cut -d ' ' -f 1; echo '$(FLOW_DONT_USE) $(FLOW_CORES)'; $(OPENROAD_EXE) -version; } > $@.new
+	@{ sha256sum $(1) | cut -d ' ' -f 1; echo '$(FLOW_DONT_USE) $(FLOW_CORES)'; $(if $(2),echo '$(2)';) \
+	  $(OPENROAD_EXE) -version; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 .PHONY: layout layout-floorplan layout-place layout-report layout-picture layout-check layout-check-rotated \
-  layout-clean flow-force
+  layout-clean flow-force layout-cts layout-groute layout-clock layout-clock-groute layout-clock-tight
 
 layout: layout-report layout-picture layout-check
 layout-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 layout-place: $(FLOW_RESULTS)/3_place.odb
 layout-report: $(FLOW_PLACED)
 layout-picture: $(FLOW_PICTURE)
+layout-cts: $(FLOW_RESULTS)/4_cts.odb
+layout-groute: $(FLOW_RESULTS)/5_1_grt.odb
 
 flow-force:
 
@@ -68,6 +99,12 @@ $(FLOW_STAMPS)/report.sum: $(FLOW_RESULTS)/3_place.odb flow-force
 $(FLOW_STAMPS)/picture.sum: $(FLOW_PLACED) flow-force
 	$(call flow_sum,$(FLOW_PICTURE_INPUTS))
 
+$(FLOW_STAMPS)/cts.sum: $(FLOW_RESULTS)/3_place.odb flow-force
+	$(call flow_sum,$(FLOW_CTS_INPUTS),$(FLOW_CTS_SETTINGS))
+
+$(FLOW_STAMPS)/groute.sum: $(FLOW_RESULTS)/4_cts.odb flow-force
+	$(call flow_sum,$(FLOW_GROUTE_INPUTS),$(FLOW_GROUTE_SETTINGS))
+
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/import.sum
 	$(if $(OPENROAD_EXE),,$(error OPENROAD_EXE names no router))
 	mkdir -p $(FLOW_RESULTS)
@@ -80,6 +117,12 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sum
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sum
 	$(FLOW_MAKE) do-place
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sum
+	$(FLOW_MAKE) $(FLOW_CTS_SETTINGS) do-cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/groute.sum
+	$(FLOW_MAKE) $(FLOW_GROUTE_SETTINGS) do-grt
 
 $(FLOW_PLACED): $(FLOW_STAMPS)/report.sum
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report.tcl RUN_LOG_NAME_STEM=3_report
@@ -96,6 +139,18 @@ layout-check-rotated: $(FLOW_PLACED)
 	sed -E '/u_species\.u_macro fakeram7_64x256/s/\) N /) E /' $(FLOW_PLACED) > $(FLOW_BUILD)/pfe_rotated.def
 	! env DEF_FILE=$(FLOW_BUILD)/pfe_rotated.def SYNTH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OPEN) \
 	  $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+# the clock report on the built tree, and on a copy of the limits tightened so far that it has to fail
+layout-clock: $(FLOW_RESULTS)/4_cts.odb
+	env DB_FILE=$< CLOCK_WINDOW='$(CLOCK_WINDOW)' CLOCK_SKEW=$(CLOCK_SKEW) REPORT_FILE=$(FLOW_REPORTS)/4_clock.rpt \
+	  $(FLOW_CLOCK_REPORT)
+
+layout-clock-groute: $(FLOW_RESULTS)/5_1_grt.odb
+	env DB_FILE=$< CLOCK_WINDOW='$(CLOCK_WINDOW)' CLOCK_SKEW=$(CLOCK_SKEW) REPORT_FILE=$(FLOW_REPORTS)/5_clock.rpt \
+	  $(FLOW_CLOCK_REPORT)
+
+layout-clock-tight: $(FLOW_RESULTS)/4_cts.odb
+	! env DB_FILE=$< CLOCK_WINDOW='340 360' CLOCK_SKEW=10 $(FLOW_CLOCK_REPORT)
 
 layout-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_STAMPS) \

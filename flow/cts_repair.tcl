@@ -1,0 +1,272 @@
+set block [ord::get_db_block]
+
+# rising-edge arrival of clk at a pin, midway between early and late, or empty where clk does not rise there
+proc clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc slack_summary {label} {
+  foreach scene [sta::scenes] {
+    utl::report [format "Clock tree: %s at %s, setup WNS %.1f TNS %.1f, hold WNS %.1f ps" $label [$scene name] \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+  }
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc iterm_center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc flop_arrivals {} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set arrival [clock_arrival [get_pins "[$inst getName]/CLK"] slow]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  utl::report [format "Clock tree: %d flops of clk from %.1f to %.1f ps at SS, mean %.1f" [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  return $arrivals
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc macro_arrival {pins} {
+  return [mean [lmap pin $pins {clock_arrival [get_pins $pin] slow}]]
+}
+
+proc macro_summary {} {
+  foreach entry $::macro_gates {
+    lassign $entry name
+    set tap [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+    foreach iterm [$tap getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[[[$iterm getInst] findITerm A] getNet] getName]
+      }
+    }
+    foreach pin [dict get $::macro_pins $name] {
+      utl::report [format "Clock tree: %-48s from %-28s %6.1f ps at SS" $pin $driver \
+        [clock_arrival [get_pins $pin] slow]]
+    }
+  }
+}
+
+# Port budgets count from the mean arrival at the registers, so the constraints are read again on the built tree,
+# and once more before repair. scan_en stays free, as in placement, so that repair also buffers it and times the
+# shift paths.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# The tree alone comes in below the insertion window, so a chain of buffers at the port delays it as a whole
+# until the flops' mean arrival sits near the window's center.
+set target $::env(CLOCK_INSERTION)
+set root [[$block findBTerm clk] getNet]
+set arrival [mean [flop_arrivals]]
+set stage 15.0
+set delays {}
+while {$arrival + $stage / 2 < $target && [llength $delays] < 12} {
+  set buffer [insert_buffer -net [$root getName] -buffer_cell $::env(CLOCK_DELAY_CELL) -buffer_name clk_delay \
+    -net_name clk_delay]
+  lappend delays $buffer
+  detailed_placement
+  estimate_parasitics -placement
+  set previous $arrival
+  set arrival [mean [flop_arrivals]]
+  set stage [expr {$arrival - $previous}]
+}
+# Legalizing around the repair buffers later would push these away from the port and slow the whole tree.
+foreach buffer $delays {
+  $buffer setPlacementStatus FIRM
+}
+if {[llength $delays] > 0} {
+  set_dont_touch $delays
+}
+set flop_mean $arrival
+utl::report [format "Clock tree: %d delay buffers at the port, flops' mean %.1f ps at SS" [llength $delays] $flop_mean]
+
+# taps: the outputs of the ungated register tree, found from the port through buffers alone
+set taps {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets] > 0} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || ![string match BUF* [$master getName]]} {
+        continue
+      }
+      set output [[$iterm getInst] findITerm Y]
+      set arrival [clock_arrival [get_pins [pin_name $output]] slow]
+      if {$arrival ne ""} {
+        lappend taps [list [$output getNet] {*}[iterm_center $output] $arrival]
+      }
+      lappend next [$output getNet]
+    }
+  }
+  set nets $next
+}
+utl::report "Clock tree: [llength $taps] buffer outputs on the ungated tree"
+
+# An SRAM's clock pins load a gate of the smallest drive by far too much, so a buffer at the pins drives them, and
+# the gate moves beside it, which leaves the long wire to a buffer of the tree.
+set macro_buffers {}
+set ::macro_pins [dict create]
+foreach entry $::macro_gates {
+  lassign $entry name
+  set gate [$block findInst $name]
+  set net [[$gate findITerm GCLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      dict lappend ::macro_pins $name [pin_name $iterm]
+    }
+  }
+  set location [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] \
+    [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]]
+  lappend macro_buffers [insert_buffer -net [$net getName] -buffer_cell $::env(MACRO_CLOCK_CELL) \
+    -buffer_name macro_clock -net_name macro_clock -location $location]
+  $gate setLocation [$box xMin] [$box yMin]
+}
+detailed_placement
+foreach buffer $macro_buffers {
+  $buffer setPlacementStatus FIRM
+}
+set_dont_touch $macro_buffers
+
+# Each SRAM gate hangs on the register tree through a buffer of its own beside a tap, so that the long wire to the
+# gate loads no branch of flops. Wire and load move the arrival too much for a model, so up to eight taps are
+# tried and timed, and the one that brings the macro closest to the flops' mean is kept.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {100 * $dbu}]
+set gate_delay 90.0
+set tap_buffers {}
+foreach entry $::macro_gates {
+  lassign $entry name
+  set clock_input [[$block findInst $name] findITerm CLK]
+  lassign [iterm_center $clock_input] x y
+  set candidates {}
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y arrival
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    if {$distance * $dbu <= $reach} {
+      lappend candidates [list $tap [expr {$arrival + 0.2 * $distance}]]
+    }
+  }
+  if {[llength $candidates] == 0} {
+    utl::error FLW 731 "No tap of the clock tree lies within reach of $name."
+  }
+
+  # After each try the offset from a tap's arrival to the macro is taken from the timing, and the next try is the
+  # untried tap that this offset puts closest to the mean.
+  set offset $gate_delay
+  set tried {}
+  set buffer ""
+  set best ""
+  set best_error 1e9
+  for {set try 0} {$try < 8 && $best_error > 3.0 && [llength $candidates] > 0} {incr try} {
+    set ranked [lsort -real -index 1 [lmap candidate $candidates {
+      list [lindex $candidate 0] [expr {abs([lindex $candidate 1] + $offset - $flop_mean)}] [lindex $candidate 1]
+    }]]
+    lassign [lindex $ranked 0] tap _ estimate
+    set candidates [lmap candidate [lrange $ranked 1 end] {list [lindex $candidate 0] [lindex $candidate 2]}]
+    lassign $tap net tap_x tap_y
+    if {$buffer eq ""} {
+      $clock_input connect $net
+      set buffer [insert_buffer -load_pins [get_pins "$name/CLK"] -buffer_cell $::env(MACRO_TAP_CELL) \
+        -buffer_name macro_tap -net_name macro_tap -location [list [expr {$tap_x / double($dbu)}] \
+        [expr {$tap_y / double($dbu)}]]]
+      lappend tap_buffers $buffer
+      set buffer_input [$buffer findITerm A]
+    } else {
+      $buffer_input disconnect
+      $buffer_input connect $net
+      $buffer setPlacementStatus PLACED
+      $buffer setLocation $tap_x $tap_y
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set arrival [macro_arrival [dict get $::macro_pins $name]]
+    utl::report [format "Clock tree: try %s from %s, %.1f ps" $name [$net getName] $arrival]
+    set offset [expr {$arrival - $estimate}]
+    lappend tried [list $tap [expr {$arrival - $flop_mean}]]
+    if {abs($arrival - $flop_mean) < $best_error} {
+      set best_error [expr {abs($arrival - $flop_mean)}]
+      set best $tap
+    }
+  }
+
+  # Where no tap comes close, the latest early one is taken and delay buffers before the gate make up the rest.
+  if {$best_error > 10.0} {
+    set latest -1e9
+    foreach entry $tried {
+      lassign $entry tap error
+      if {$error < 0 && $error > $latest} {
+        set latest $error
+        set best $tap
+      }
+    }
+  }
+  lassign $best net tap_x tap_y
+  $buffer_input disconnect
+  $buffer_input connect $net
+  $buffer setPlacementStatus PLACED
+  $buffer setLocation $tap_x $tap_y
+  detailed_placement
+  $buffer setPlacementStatus FIRM
+  estimate_parasitics -placement
+  set arrival [macro_arrival [dict get $::macro_pins $name]]
+  set stage 25.0
+  while {$arrival + $stage / 2 < $flop_mean} {
+    set delay [insert_buffer -load_pins [get_pins "$name/CLK"] -buffer_cell $::env(CLOCK_DELAY_CELL) \
+      -buffer_name macro_delay -net_name macro_delay -location [list [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}]]]
+    lappend tap_buffers $delay
+    detailed_placement
+    $delay setPlacementStatus FIRM
+    estimate_parasitics -placement
+    set previous $arrival
+    set arrival [macro_arrival [dict get $::macro_pins $name]]
+    set stage [expr {$arrival - $previous}]
+  }
+}
+set_dont_touch $tap_buffers
+estimate_parasitics -placement
+macro_summary
+flop_arrivals
+
+read_sdc $::env(FUNC_SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+slack_summary "before repair"
+set hold_report $::env(REPORTS_DIR)/4_hold_before_repair.rpt
+report_checks -path_delay min -group_path_count 40 -format end -digits 1 > $hold_report
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 >> $hold_report
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+slack_summary "after repair"
+flop_arrivals
+macro_summary
+source [file join [file dirname [info script]] timing_report.tcl]
