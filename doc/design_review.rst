@@ -104,8 +104,9 @@ bench run (``+test=NAME``), script or flow run that covers it, and its state in 
      - One clock gate per lane puts 33,000 cells under one gate, and the tree builder's balance of gated against ungated
        branches misses the 60 ps skew.
      - target
-     - Gates cloned at the leaves, about 32 flops each.
-     - clock report at every flop and macro clock pin (not yet run)
+     - Gates cloned at the leaves, about 32 flops each. Not done for the lanes' pipeline gates: the tree builder made
+       no copies, and the tree met the skew limit without them.
+     - clock report at every flop and macro clock pin: 28.5 ps of skew after global route (run records, clock tree)
    * - R16
      - Every macro's pins are on its west edge, so a row rotated to face the logic is 338 um long, and the westernmost
        macro's pins would face the die edge.
@@ -131,4 +132,4 @@ bench run (``+test=NAME``), script or flow run that covers it, and its state in 
      - target
      - Every sink of this block and of the blocks it trades data with lies in one insertion window, 320 to 380 ps at
        SS. The port constraints cover the 30 ps between the mean and either end of the window.
-     - port constraints, clock report (lower bound, not yet run)
+     - port constraints, clock report (every sink between 336 and 365 ps at SS after global route)

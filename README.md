@@ -3,8 +3,8 @@
 Bogra-PFE is the Buckingham-Coulomb pair-force engine of a molecular-dynamics accelerator, one of 48 in its compute
 array. It takes a home region of up to 128 particles and a neighbor region of up to 512 on a 128-bit stream, evaluates
 every pair in two FP32 pair lanes at one pair per lane per cycle, and returns the partial force on each particle. The
-block is flat on ASAP7 at 1.4 GHz with 16 SRAM macros. It is not signed off: it has been placed, and the clock tree and
-routing are still to come.
+block is flat on ASAP7 at 1.4 GHz with 16 SRAM macros. It is not signed off: it has been placed, clock-tree built and
+globally routed, and detailed routing, the GDS and the sign-off run are still to come.
 
 ![Placed layout of pfe: lane 0 macros along the south edge, lane 1 along the north edge, home buffers at the west](doc/images/pfe_placed.png)
 
@@ -14,22 +14,23 @@ The picture is the placed design of run 5 (commit 6a2a978).
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| core clock, setup at SS | 0.714 ns | +20.9 ps worst slack, 0 TNS, ideal clocks | run 5, 6a2a978 | placed only |
+| core clock, setup at SS | 0.714 ns | +11.8 ps worst slack, 0 TNS, after global route | run 6, cd3861d | not routed |
 | home accumulate loop | one cycle | +56.9 ps | run 5, 6a2a978 | placed only |
 | neighbor read-modify-write loop | one cycle | +97.2 ps | run 5, 6a2a978 | placed only |
-| hold at SS and FF | 0 ps | not measured | . | open |
+| hold at SS and FF | 0 ps | +27.9 ps SS, +10.0 ps FF, after global route | run 6, cd3861d | not routed |
 | pair_cycles (one full region pair) | 32,768 | 32,768 | bench workload, 6a2a978 | met in RTL |
 | region_cycles (sustained) | 33,536 | 33,337 | bench workload, 6a2a978 | met in RTL |
 | synthesized cells | plan 110,000 (limit 240,000) | 116,506 | run 5, 6a2a978 | over the plan, see runs/first_synthesis.rst |
 | SLVT share | 28% of cells | 18.0% placed, 17.3% synthesized | run 5, 6a2a978 | met so far |
 | outline | 2:1, 62% at the floorplan | 1.975:1, 62.0% | run 5, 6a2a978 | met |
 | macros | 16 | 16 | run 5, 6a2a978 | met |
-| clock insertion and skew | 320 to 380 ps, 60 ps | no tree yet | . | open |
+| clock insertion and skew | 320 to 380 ps, 60 ps | 336 to 365 ps at SS, 28.5 ps skew | run 6, cd3861d | met before routing |
 | static IR drop | 3% per rail | not measured | . | open |
-| routing layers | M1 to M7 | not routed | . | open |
+| routing layers | M1 to M7 | global route on M2 to M7, no overflow | run 6, cd3861d | not detail routed |
 | DRC and LVS | clean | no GDS yet | . | open |
 
-The slacks are at placement with ideal clocks and rest on the macros' typical timing view with a 10% derate, so they
+The slacks of run 6 use wires estimated from the global routes, the loops' figures are from placement with ideal
+clocks, and all of them rest on the macros' typical timing view with a 10% derate, so they
 are estimates. Every check that waits for a routed layout is listed in signoff/pending.
 
 ## What is here
@@ -55,12 +56,13 @@ machine's `signoff` command, which is the project's sign-off. Only a `SIGNOFF PA
 
 runs the model's own checks, every bench run in the simulator, the bench and mutants in the sign-off command, the lock
 and design checks, synthesis with its equivalence proof, the layout through placement with the floorplan check, and
-the early sign-off run on the placed design. `make signoff` runs the whole sign-off, which fails today on the items in
+the early sign-off run on the placed design, then the clock tree and global route with the clock report, and fails on
+negative slack after global route. `make signoff` runs the whole sign-off, which fails today on the items in
 signoff/pending. Results go to `build/`.
 
 ## Open items
 
-* Clock tree, routing, GDS and the full sign-off.
+* Detailed routing, the GDS and the full sign-off.
 * Three control mutants survive (tb/README.rst gives each and why), while both mutant bars pass.
 * The synthesized size is above the plan's 110,000 cells, for the reason given in runs/first_synthesis.rst.
 * The RTL is not frozen.
