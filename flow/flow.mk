@@ -38,6 +38,9 @@ FLOW_CTS_INPUTS       := $(FLOW_RESULTS)/3_place.odb $(FLOW_SDC) $(FLOW_COMMON) 
   $(addprefix $(FLOW_ROOT)/flow/,cts.tcl cts_repair.tcl timing_report.tcl)
 FLOW_GROUTE_INPUTS    := $(FLOW_RESULTS)/4_cts.odb $(FLOW_COMMON) \
   $(addprefix $(FLOW_ROOT)/flow/,groute.tcl timing_report.tcl)
+FLOW_ROUTE_INPUTS     := $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_COMMON)
+FLOW_ROUTED_INPUTS    := $(FLOW_RESULTS)/5_route.odb $(FLOW_COMMON) \
+  $(addprefix $(FLOW_ROOT)/flow/,route_report.tcl timing_report.tcl)
 
 # Settings of the clock tree and global route reach only those stages, so that the placement's sums stay put.
 # The SRAM gates come off the tree before it is built and go back on after it, and timing is repaired at both
@@ -49,6 +52,13 @@ FLOW_CTS_SETTINGS := PRE_CTS_TCL=$(FLOW_ROOT)/flow/cts.tcl POST_CTS_TCL=$(FLOW_R
   'CTS_ARGS=-buf_list BUFx12_ASAP7_75t_L -max_skew 40'
 FLOW_GROUTE_SETTINGS := PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/groute.tcl HOLD_SLACK_MARGIN=10 \
   POST_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/timing_report.tcl TIMING_REPORT=5_1_grt_timing.rpt
+
+# Detailed route starts from the committed global route, so the stock do-route, which routes globally again, is
+# split into its later steps. The fill is fillers alone in both flavors, since decap cells placed among the wires
+# break spacing.
+FLOW_ROUTE_SETTINGS := 'FILL_CELLS=$(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))'
+FLOW_ROUTED      := $(FLOW_BUILD)/pfe_routed.def
+FLOW_ROUTED_SPEF := $(FLOW_RESULTS)/5_route.spef
 
 # clock report at SS and FF, with the window and skew limits of the clock tree
 FLOW_LIB_DIR   := $(FLOW_PLATFORM)/lib/NLDM
@@ -72,7 +82,8 @@ define flow_sum
 endef
 
 .PHONY: layout layout-floorplan layout-place layout-report layout-picture layout-check layout-check-rotated \
-  layout-clean flow-force layout-cts layout-groute layout-clock layout-clock-groute layout-clock-tight
+  layout-clean flow-force layout-cts layout-groute layout-clock layout-clock-groute layout-clock-tight \
+  layout-route layout-route-report
 
 layout: layout-report layout-picture layout-check
 layout-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -81,6 +92,8 @@ layout-report: $(FLOW_PLACED)
 layout-picture: $(FLOW_PICTURE)
 layout-cts: $(FLOW_RESULTS)/4_cts.odb
 layout-groute: $(FLOW_RESULTS)/5_1_grt.odb
+layout-route: $(FLOW_RESULTS)/5_route.odb
+layout-route-report: $(FLOW_ROUTED)
 
 flow-force:
 
@@ -105,6 +118,12 @@ $(FLOW_STAMPS)/cts.sum: $(FLOW_RESULTS)/3_place.odb flow-force
 $(FLOW_STAMPS)/groute.sum: $(FLOW_RESULTS)/4_cts.odb flow-force
 	$(call flow_sum,$(FLOW_GROUTE_INPUTS),$(FLOW_GROUTE_SETTINGS))
 
+$(FLOW_STAMPS)/route.sum: $(FLOW_RESULTS)/5_1_grt.odb flow-force
+	$(call flow_sum,$(FLOW_ROUTE_INPUTS),$(FLOW_ROUTE_SETTINGS))
+
+$(FLOW_STAMPS)/routed.sum: $(FLOW_RESULTS)/5_route.odb flow-force
+	$(call flow_sum,$(FLOW_ROUTED_INPUTS))
+
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/import.sum
 	$(if $(OPENROAD_EXE),,$(error OPENROAD_EXE names no router))
 	mkdir -p $(FLOW_RESULTS)
@@ -123,6 +142,14 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sum
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/groute.sum
 	$(FLOW_MAKE) $(FLOW_GROUTE_SETTINGS) do-grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sum
+	$(FLOW_MAKE) $(FLOW_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# routed DEF, extraction and the timing report at SS and FF
+$(FLOW_ROUTED): $(FLOW_STAMPS)/routed.sum
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_report.tcl RUN_LOG_NAME_STEM=5_report \
+	  ROUTED_DEF=$@ ROUTED_SPEF=$(FLOW_ROUTED_SPEF) TIMING_REPORT=5_route_timing.rpt
 
 $(FLOW_PLACED): $(FLOW_STAMPS)/report.sum
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report.tcl RUN_LOG_NAME_STEM=3_report
@@ -154,4 +181,4 @@ layout-clock-tight: $(FLOW_RESULTS)/4_cts.odb
 
 layout-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_STAMPS) \
-	  $(FLOW_PLACED) $(FLOW_PICTURE) $(FLOW_BUILD)/pfe_rotated.def
+	  $(FLOW_PLACED) $(FLOW_PICTURE) $(FLOW_BUILD)/pfe_rotated.def $(FLOW_ROUTED)
