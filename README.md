@@ -4,7 +4,8 @@ Bogra-PFE is the Buckingham-Coulomb pair-force engine of a molecular-dynamics ac
 array. It takes a home region of up to 128 particles and a neighbor region of up to 512 on a 128-bit stream, evaluates
 every pair in two FP32 pair lanes at one pair per lane per cycle, and returns the partial force on each particle. The
 block is flat on ASAP7 at 1.4 GHz with 16 SRAM macros. It is not signed off: it has been placed, clock-tree built and
-globally routed, and detailed routing, the GDS and the sign-off run are still to come.
+routed, but the first detailed route ends with 1,959 router markers at the register files' pin edges, and the GDS and the
+sign-off run are still to come.
 
 ![Placed layout of pfe: lane 0 macros along the south edge, lane 1 along the north edge, home buffers at the west](doc/images/pfe_placed.png)
 
@@ -26,7 +27,7 @@ The picture is the placed design of run 5 (commit 6a2a978).
 | macros | 16 | 16 | run 5, 6a2a978 | met |
 | clock insertion and skew | 320 to 380 ps, 60 ps | 336 to 365 ps at SS, 28.5 ps skew | run 6, cd3861d | met before routing |
 | static IR drop | 3% per rail | not measured | . | open |
-| routing layers | M1 to M7 | global route on M2 to M7, no overflow | run 6, cd3861d | not detail routed |
+| routing layers | M1 to M7 | no signal above M7; 1,959 router markers | run 7, 51d5309 | open |
 | DRC and LVS | clean | no GDS yet | . | open |
 
 The slacks of run 6 use wires estimated from the global routes, the loops' figures are from placement with ideal
@@ -62,7 +63,7 @@ signoff/pending. Results go to `build/`.
 
 ## Open items
 
-* Detailed routing, the GDS and the full sign-off.
+* The router markers at the register files' pins (runs/first_detailed_route.rst), then the GDS and the full sign-off.
 * Three control mutants survive (tb/README.rst gives each and why), while both mutant bars pass.
 * The synthesized size is above the plan's 110,000 cells, for the reason given in runs/first_synthesis.rst.
 * The RTL is not frozen.
