@@ -9,7 +9,7 @@ sign-off run are still to come.
 
 ![Placed layout of pfe: lane 0 macros along the south edge, lane 1 along the north edge, home buffers at the west](doc/images/pfe_placed.png)
 
-The picture is the placed design of run 5 (commit 6a2a978).
+The picture is the placed design of run 5 (commit 6a2a978), drawn by scripts/layout_picture.tcl (`make layout-picture`) and scaled to 900 pixels wide.
 
 ## Targets
 
