@@ -37,7 +37,11 @@ Cause
 About 1,898 of the markers, 468 of them shorts between a signal and a supply, lie at the M4 pin edges of the six
 ``fakeregfile_128x64`` register files, with an identical set of 312 to 326 at each. Each signal pin of that macro is a
 0.024 um square at the west edge (``wdata_in[0]`` is ``RECT 0.000 9.600 0.024 9.624``), and the macro's supply bars
-start 0.024 um beyond it, with the M4 obstruction at 0.1 um. The router finds no legal access to such a pin. The SRAM
+start 0.024 um beyond it, with the M4 obstruction at 0.1 um. Where a pin lies on the same track as a supply bar, as
+at the macro of ``g_lane[0].u_nacc.u_rfx`` placed at (204.768, 2.160) um, whose VSS bar runs at y 0.000 to 0.096 and
+whose pin sits at y 0.048 in the same row, the wire that reaches the pin along M4 ends 0.024 um from the bar, and the
+router's markers are shorts to VSS at x 204.816 to 204.841 um, the bar's first 25 nm. The router finds no legal access
+to such a pin. The SRAM
 macros, whose pins are drawn otherwise, routed clean at their pin edges, so this is the register file's abstract rather
 than congestion. The other 61 markers are open ends on about 25 nets, two M6 shorts near lane 1's species table pins,
 and a few end-of-line, area and cut markers.
