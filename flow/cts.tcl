@@ -1,4 +1,4 @@
-# The tree builder would put the SRAMs on a macro tree of their own, clocked well apart from the flops. Each
+# the tree builder would put the SRAMs on a macro tree of their own, clocked well apart from the flops. Each
 # macro sits behind its own clock gate, so that gate's clock input comes off the tree here, and the gate goes back
 # onto the register tree once it is built.
 set block [ord::get_db_block]

@@ -67,7 +67,7 @@ proc macro_summary {} {
   }
 }
 
-# Port budgets count from the mean arrival at the registers, so the constraints are read again on the built tree,
+# port budgets count from the mean arrival at the registers, so the constraints are read again on the built tree,
 # and once more before repair. scan_en stays free, as in placement, so that repair also buffers it and times the
 # shift paths.
 set ::clock_tree_built 1
@@ -75,7 +75,7 @@ read_sdc $::env(FUNC_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-# The tree alone comes in below the insertion window, so a chain of buffers at the port delays it as a whole
+# the tree alone comes in below the insertion window, so a chain of buffers at the port delays it as a whole
 # until the flops' mean arrival sits near the window's center.
 set target $::env(CLOCK_INSERTION)
 set root [[$block findBTerm clk] getNet]
@@ -92,7 +92,7 @@ while {$arrival + $stage / 2 < $target && [llength $delays] < 12} {
   set arrival [mean [flop_arrivals]]
   set stage [expr {$arrival - $previous}]
 }
-# Legalizing around the repair buffers later would push these away from the port and slow the whole tree.
+# legalizing around the repair buffers later would push these away from the port and slow the whole tree.
 foreach buffer $delays {
   $buffer setPlacementStatus FIRM
 }
@@ -125,7 +125,7 @@ while {[llength $nets] > 0} {
 }
 utl::report "Clock tree: [llength $taps] buffer outputs on the ungated tree"
 
-# An SRAM's clock pins load a gate of the smallest drive by far too much, so a buffer at the pins drives them, and
+# an SRAM's clock pins load a gate of the smallest drive by far too much, so a buffer at the pins drives them, and
 # the gate moves beside it, which leaves the long wire to a buffer of the tree.
 set macro_buffers {}
 set ::macro_pins [dict create]
@@ -151,7 +151,7 @@ foreach buffer $macro_buffers {
 }
 set_dont_touch $macro_buffers
 
-# Each SRAM gate hangs on the register tree through a buffer of its own beside a tap, so that the long wire to the
+# each SRAM gate hangs on the register tree through a buffer of its own beside a tap, so that the long wire to the
 # gate loads no branch of flops. Wire and load move the arrival too much for a model, so up to eight taps are
 # tried and timed, and the one that brings the macro closest to the flops' mean is kept.
 set dbu [$block getDbUnitsPerMicron]
@@ -174,7 +174,7 @@ foreach entry $::macro_gates {
     utl::error FLW 731 "No tap of the clock tree lies within reach of $name."
   }
 
-  # After each try the offset from a tap's arrival to the macro is taken from the timing, and the next try is the
+  # after each try the offset from a tap's arrival to the macro is taken from the timing, and the next try is the
   # untried tap that this offset puts closest to the mean.
   set offset $gate_delay
   set tried {}
@@ -213,7 +213,7 @@ foreach entry $::macro_gates {
     }
   }
 
-  # Where no tap comes close, the latest early one is taken and delay buffers before the gate make up the rest.
+  # where no tap comes close, the latest early one is taken and delay buffers before the gate make up the rest.
   if {$best_error > 10.0} {
     set latest -1e9
     foreach entry $tried {

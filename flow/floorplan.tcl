@@ -1,4 +1,4 @@
-# Sourced twice: before the floorplan it sizes the outline, and in the macro step it places the macros.
+# sourced twice: before the floorplan it sizes the outline, and in the macro step it places the macros.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -17,7 +17,7 @@ if {[llength [$block getRows]] == 0} {
   set aspect $::env(CORE_ASPECT_RATIO)
   set margin $::env(CORE_MARGIN)
 
-  # Eight rows (2.16 um) keep the macros' M4 pins on track along both long edges.
+  # eight rows (2.16 um) keep the macros' M4 pins on track along both long edges.
   set core_area [expr {$area / $utilization}]
   set core_height [expr {2.16 * round(sqrt($core_area * $aspect) / 2.16)}]
   set core_width [expr {0.432 * round($core_area / $core_height / 0.432)}]
@@ -63,7 +63,7 @@ set lane_row {
   rfz     fakeregfile_128x64 u_nacc u_rfz     R0
 }
 
-# Channels open west of every macro but the first. The pair lane's datapath and the east end, which holds the
+# channels open west of every macro but the first. The pair lane's datapath and the east end, which holds the
 # home accumulator and the output FIFO, take the larger shares of the width left over.
 set channel_min 12.0
 set east_min 20.0
@@ -116,7 +116,7 @@ foreach home {u_home0 u_home1} {
   set home_x [snap_up [expr {$home_x + $width + $channel_min}] 0.432]
 }
 
-# Halos keep cells off the macro edges, and a soft blockage in front of each pin edge keeps the first placement
+# halos keep cells off the macro edges, and a soft blockage in front of each pin edge keeps the first placement
 # out of the room that the hold buffers at the macro inputs will need after the clock tree.
 set hold_room 3.0
 foreach inst [$block getInsts] {
@@ -137,7 +137,7 @@ foreach inst [$block getInsts] {
   $blockage setSoft
 }
 
-# The register bridge stays at the north edge under the APB pins, in the channel ahead of lane 1's register files.
+# the register bridge stays at the north edge under the APB pins, in the channel ahead of lane 1's register files.
 lassign $bridge bridge_x0 bridge_x1
 set region [odb::dbRegion_create $block bridge]
 odb::dbBox_create $region [expr {round(($bridge_x0 + $halo_x) * $dbu)}] [expr {round(($core_y1 - 24.0) * $dbu)}] \

@@ -11,7 +11,7 @@ FLOW_PLACED  := $(FLOW_BUILD)/pfe_placed.def
 FLOW_PICTURE := $(FLOW_BUILD)/pfe_placed.png
 FLOW_CORES   := 8
 
-# The platform sets its own list of cells not to use, so the list goes on the command line. Flops stay LVT, and
+# the platform sets its own list of cells not to use, so the list goes on the command line. Flops stay LVT, and
 # the RVT buffers are read only as the constraints' port driver.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* DFFHQx4* SDFH*_ASAP7_75t_SL
 
@@ -42,8 +42,8 @@ FLOW_ROUTE_INPUTS     := $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_COMMON)
 FLOW_ROUTED_INPUTS    := $(FLOW_RESULTS)/5_route.odb $(FLOW_COMMON) \
   $(addprefix $(FLOW_ROOT)/flow/,route_report.tcl timing_report.tcl)
 
-# Settings of the clock tree and global route reach only those stages, so that the placement's sums stay put.
-# The SRAM gates come off the tree before it is built and go back on after it, and timing is repaired at both
+# settings of the clock tree and global route reach only those stages, so that the placement's sums stay put.
+# the SRAM gates come off the tree before it is built and go back on after it, and timing is repaired at both
 # corners on the built tree with the port budgets read again.
 FLOW_CTS_SETTINGS := PRE_CTS_TCL=$(FLOW_ROOT)/flow/cts.tcl POST_CTS_TCL=$(FLOW_ROOT)/flow/cts_repair.tcl \
   SKIP_CTS_REPAIR_TIMING=1 FUNC_SDC_FILE=$(FLOW_SDC) HOLD_SLACK_MARGIN=10 CLOCK_INSERTION=350 \
@@ -53,7 +53,7 @@ FLOW_CTS_SETTINGS := PRE_CTS_TCL=$(FLOW_ROOT)/flow/cts.tcl POST_CTS_TCL=$(FLOW_R
 FLOW_GROUTE_SETTINGS := PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/groute.tcl HOLD_SLACK_MARGIN=10 \
   POST_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/timing_report.tcl TIMING_REPORT=5_1_grt_timing.rpt
 
-# Detailed route starts from the committed global route, so the stock do-route, which routes globally again, is
+# detailed route starts from the committed global route, so the stock do-route, which routes globally again, is
 # split into its later steps. The fill is fillers alone in both flavors, since decap cells placed among the wires
 # break spacing.
 FLOW_ROUTE_SETTINGS := 'FILL_CELLS=$(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))'
@@ -161,7 +161,7 @@ layout-check: $(FLOW_PLACED)
 	env DEF_FILE=$(FLOW_PLACED) SYNTH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OPEN) \
 	  $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
-# The check has to fail on a copy of the placement with both species tables turned a quarter (DEF E, R270).
+# the check has to fail on a copy of the placement with both species tables turned a quarter (DEF E, R270).
 layout-check-rotated: $(FLOW_PLACED)
 	sed -E '/u_species\.u_macro fakeram7_64x256/s/\) N /) E /' $(FLOW_PLACED) > $(FLOW_BUILD)/pfe_rotated.def
 	! env DEF_FILE=$(FLOW_BUILD)/pfe_rotated.def SYNTH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OPEN) \

@@ -1,4 +1,4 @@
-# The placed timing is read at the slow corner alone, so that every figure below is an SS figure.
+# the placed timing is read at the slow corner alone, so that every figure below is an SS figure.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::env(CORNERS) slow
 load_design 3_place.odb 3_place.sdc

@@ -4,7 +4,7 @@ set_propagated_clock [all_clocks]
 
 write_def $::env(ROUTED_DEF)
 
-# Extraction drops the router's patches from the database in memory, so it comes after the DEF and the
+# extraction drops the router's patches from the database in memory, so it comes after the DEF and the
 # database is not written again. The rules hold one model, which serves both corners. Nets that the router
 # left shorted at the register files' pins would stop the extraction, so they are kept and priced as drawn.
 define_process_corner -ext_model_index 0 X

@@ -1,4 +1,4 @@
-# Sourced after the floorplan, where it swaps the flops, and after the first global placement, where it also
+# sourced after the floorplan, where it swaps the flops, and after the first global placement, where it also
 # stitches the chains by location.
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# The new flops drop out of the exceptions that named the old ones, so the constraints are read again.
+# the new flops drop out of the exceptions that named the old ones, so the constraints are read again.
 if {$swapped > 0} {
   utl::report "Scan: $swapped flops swapped for SDFH"
   read_sdc $::env(RESULTS_DIR)/1_synth.sdc
@@ -156,7 +156,7 @@ foreach flop $flops {
   }
 }
 
-# Chain 15 takes the APB domain; chains 0 to 14 split the core domain into strips of equal count from west
+# chain 15 takes the APB domain; chains 0 to 14 split the core domain into strips of equal count from west
 # to east. Each strip runs south on its west half and back north on its east half, since both scan pins
 # sit on the north edge. A second stage stands for its synchronizer pair.
 proc strip_order {units} {
