@@ -15,14 +15,14 @@ The picture is the placed design of run 5 (commit 6a2a978), drawn by scripts/lay
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| core clock, setup at SS | 0.714 ns | +11.8 ps worst slack, 0 TNS, after global route | run 6, cd3861d | not routed |
+| core clock, setup at SS | 0.714 ns | +11.8 ps worst slack, 0 TNS, after global route | run 6, cd3861d | before sign-off |
 | home accumulate loop | one cycle | +56.9 ps | run 5, 6a2a978 | placed only |
 | neighbor read-modify-write loop | one cycle | +97.2 ps | run 5, 6a2a978 | placed only |
-| hold at SS and FF | 0 ps | +27.9 ps SS, +10.0 ps FF, after global route | run 6, cd3861d | not routed |
+| hold at SS and FF | 0 ps | +27.9 ps SS, +10.0 ps FF, after global route | run 6, cd3861d | before sign-off |
 | pair_cycles (one full region pair) | 32,768 | 32,768 | bench workload, 6a2a978 | met in RTL |
 | region_cycles (sustained) | 33,536 | 33,337 | bench workload, 6a2a978 | met in RTL |
 | synthesized cells | plan 110,000 (limit 240,000) | 116,506 | run 5, 6a2a978 | over the plan, see runs/first_synthesis.rst |
-| SLVT share | 28% of cells | 18.0% placed, 17.3% synthesized | run 5, 6a2a978 | met so far |
+| SLVT share | 28% of cells | 12.4% of the routed cells (fill and taps aside), 17.3% synthesized | runs 7 and 5 | met so far |
 | outline | 2:1, 62% at the floorplan | 1.975:1, 62.0% | run 5, 6a2a978 | met |
 | macros | 16 | 16 | run 5, 6a2a978 | met |
 | clock insertion and skew | 320 to 380 ps, 60 ps | 336 to 365 ps at SS, 28.5 ps skew | run 6, cd3861d | met before routing |
