@@ -5,9 +5,9 @@ Run 7 routes the global route of run 6 in detail on M1 to M7, places plain fille
 kit's rules, at commit 51d5309. It is the first detailed route of the block and it does not
 close.
 
-=============================  ==========================================
+=============================  ============================================================
 Item                           Value
-=============================  ==========================================
+=============================  ============================================================
 router DRC markers at the end  1,959, after 5 rounds (the count stopped falling)
 wall time, peak memory         40 s and 2.8 GB for the route, 7 s for the report
 antenna violations             0 nets, 0 pins
@@ -15,7 +15,8 @@ signal wires above M7          none
 setup at SS, WNS / TNS         +12.1 ps / 0 (extracted)
 hold at SS / FF                +25.3 ps / +8.9 ps (extracted)
 setup at FF                    +155.2 ps
-=============================  ==========================================
+SLVT share                     12.4% (17,569 of 141,271 cells, fill, taps and macros aside)
+=============================  ============================================================
 
 Markers by rule:
 
