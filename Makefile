@@ -121,3 +121,9 @@ $(FLOW_STAMPS)/import.sum: $(SYNTH_DIR)/pfe.v
 .PHONY: flow
 flow: layout
 endif
+
+# sign-off reads the register file's run-time abstract
+ifneq ($(wildcard flow/flow.mk),)
+check bench early: | $(FLOW_REGFILE)
+$(BUILD)/signoff/bench.verdict $(BUILD)/signoff/pfe.early/report.json: | $(FLOW_REGFILE)
+endif

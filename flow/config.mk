@@ -9,7 +9,10 @@ MACRO_NAMES  := fakeram7_128x64 fakeram_256x64 fakeram7_64x256 fakeregfile_128x6
 export ASAP7_USE_VT     = LVT SLVT
 export CORNER           = WC
 export CORNERS          = slow fast
-export ADDITIONAL_LEFS  = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+# the register file comes as the run-time abstract that flow/regfile_view.py writes, with its M4 obstruction from the
+# pin edge
+export ADDITIONAL_LEFS  = $(foreach macro,$(filter-out fakeregfile_128x64,$(MACRO_NAMES)),$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(REGFILE_LEF)
 export ADDITIONAL_LIBS  = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
   $(ADDITIONAL_LIBS)

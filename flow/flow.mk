@@ -10,6 +10,7 @@ FLOW_STAMPS  := $(FLOW_BUILD)/stamps
 FLOW_PLACED  := $(FLOW_BUILD)/pfe_placed.def
 FLOW_PICTURE := $(FLOW_BUILD)/pfe_placed.png
 FLOW_CORES   := 8
+FLOW_REGFILE := $(FLOW_BUILD)/views/fakeregfile_128x64.lef
 
 # the platform sets its own list of cells not to use, so the list goes on the command line. Flops stay LVT, and
 # the RVT buffers are read only as the constraints' port driver.
@@ -17,16 +18,17 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* DFFHQx4* SDFH*_ASAP
 
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
-  'DONT_USE_CELLS=$(FLOW_DONT_USE)' PLACED_DEF=$(FLOW_PLACED)
+  'DONT_USE_CELLS=$(FLOW_DONT_USE)' PLACED_DEF=$(FLOW_PLACED) REGFILE_LEF=$(FLOW_REGFILE)
 
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FLOW_LEFS     := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(foreach macro,fakeram7_128x64 fakeram_256x64 fakeram7_64x256 fakeregfile_128x64,$(FLOW_PLATFORM)/lef/$(macro).lef)
+  $(foreach macro,fakeram7_128x64 fakeram_256x64 fakeram7_64x256,$(FLOW_PLATFORM)/lef/$(macro).lef) $(FLOW_REGFILE)
 FLOW_OPEN := env LEF_FILES='$(FLOW_LEFS)' QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 # inputs of each stage, by content
-FLOW_COMMON           := $(FLOW_CONFIG) $(FLOW_SDC) $(FLOW_ROOT)/flow/rc.tcl $(wildcard $(FLOW_ROOT)/tools/hooks/*.tcl)
+FLOW_COMMON           := $(FLOW_CONFIG) $(FLOW_SDC) $(FLOW_ROOT)/flow/rc.tcl $(wildcard $(FLOW_ROOT)/tools/hooks/*.tcl) \
+  $(FLOW_REGFILE)
 FLOW_IMPORT_INPUTS    := $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_ROOT)/flow/import.tcl $(FLOW_COMMON)
 FLOW_FLOORPLAN_INPUTS := $(FLOW_RESULTS)/1_synth.odb $(FLOW_COMMON) \
   $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl scan.tcl pins.tcl pdn.tcl)
@@ -41,6 +43,7 @@ FLOW_GROUTE_INPUTS    := $(FLOW_RESULTS)/4_cts.odb $(FLOW_COMMON) \
 FLOW_ROUTE_INPUTS     := $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_COMMON)
 FLOW_ROUTED_INPUTS    := $(FLOW_RESULTS)/5_route.odb $(FLOW_COMMON) \
   $(addprefix $(FLOW_ROOT)/flow/,route_report.tcl timing_report.tcl)
+FLOW_FINAL_INPUTS     := $(FLOW_RESULTS)/5_route.odb $(FLOW_COMMON)
 
 # settings of the clock tree and global route reach only those stages, so that the placement's sums stay put.
 # the SRAM gates come off the tree before it is built and go back on after it, and timing is repaired at both
@@ -59,6 +62,7 @@ FLOW_GROUTE_SETTINGS := PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/groute.tcl HOLD_S
 FLOW_ROUTE_SETTINGS := 'FILL_CELLS=$(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))'
 FLOW_ROUTED      := $(FLOW_BUILD)/pfe_routed.def
 FLOW_ROUTED_SPEF := $(FLOW_RESULTS)/5_route.spef
+FLOW_FINAL_GDS   := $(FLOW_RESULTS)/6_final.gds
 
 # clock report at SS and FF, with the window and skew limits of the clock tree
 FLOW_LIB_DIR   := $(FLOW_PLATFORM)/lib/NLDM
@@ -83,7 +87,7 @@ endef
 
 .PHONY: layout layout-floorplan layout-place layout-report layout-picture layout-check layout-check-rotated \
   layout-clean flow-force layout-cts layout-groute layout-clock layout-clock-groute layout-clock-tight \
-  layout-route layout-route-report
+  layout-route layout-route-report layout-final
 
 layout: layout-report layout-picture layout-check
 layout-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -94,10 +98,15 @@ layout-cts: $(FLOW_RESULTS)/4_cts.odb
 layout-groute: $(FLOW_RESULTS)/5_1_grt.odb
 layout-route: $(FLOW_RESULTS)/5_route.odb
 layout-route-report: $(FLOW_ROUTED)
+layout-final: $(FLOW_FINAL_GDS)
 
 flow-force:
 
-$(FLOW_STAMPS)/import.sum: flow-force
+$(FLOW_REGFILE): $(FLOW_ROOT)/flow/regfile_view.py $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef
+	mkdir -p $(@D)
+	python3 $^ $@
+
+$(FLOW_STAMPS)/import.sum: $(FLOW_REGFILE) flow-force
 	$(call flow_sum,$(FLOW_IMPORT_INPUTS))
 
 $(FLOW_STAMPS)/floorplan.sum: $(FLOW_RESULTS)/1_synth.odb flow-force
@@ -124,6 +133,9 @@ $(FLOW_STAMPS)/route.sum: $(FLOW_RESULTS)/5_1_grt.odb flow-force
 $(FLOW_STAMPS)/routed.sum: $(FLOW_RESULTS)/5_route.odb flow-force
 	$(call flow_sum,$(FLOW_ROUTED_INPUTS))
 
+$(FLOW_STAMPS)/final.sum: $(FLOW_RESULTS)/5_route.odb flow-force
+	$(call flow_sum,$(FLOW_FINAL_INPUTS))
+
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/import.sum
 	$(if $(OPENROAD_EXE),,$(error OPENROAD_EXE names no router))
 	mkdir -p $(FLOW_RESULTS)
@@ -145,6 +157,10 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/groute.sum
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sum
 	$(FLOW_MAKE) $(FLOW_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, DEF, netlist and GDS, with the register files as empty cells in the GDS
+$(FLOW_FINAL_GDS): $(FLOW_STAMPS)/final.sum
+	$(FLOW_MAKE) do-finish do-gds
 
 # routed DEF, extraction and the timing report at SS and FF
 $(FLOW_ROUTED): $(FLOW_STAMPS)/routed.sum

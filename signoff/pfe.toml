@@ -1,6 +1,9 @@
 include = "signoff/pfe.limits.toml"
 design = "design.json"
 
+# about 140,000 placed cells: every tool gets three times its usual time
+patience = 3
+
 [files]
 synth = "build/synth/pfe.v"
 def = "build/flow/results/asap7/pfe/base/6_final.def"
@@ -13,6 +16,11 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.285]
 output_ns = [0.0, 0.285]
+
+# the chip grid feeds each M9 strap at three points: 10 um from either end and at its middle
+[power]
+sources.VDD = [["M9", 9.760, 12.15], ["M9", 9.760, 78.84], ["M9", 9.760, 145.53], ["M9", 31.360, 12.15], ["M9", 31.360, 78.84], ["M9", 31.360, 145.53], ["M9", 52.960, 12.15], ["M9", 52.960, 78.84], ["M9", 52.960, 145.53], ["M9", 74.560, 12.15], ["M9", 74.560, 78.84], ["M9", 74.560, 145.53], ["M9", 96.160, 12.15], ["M9", 96.160, 78.84], ["M9", 96.160, 145.53], ["M9", 117.760, 12.15], ["M9", 117.760, 78.84], ["M9", 117.760, 145.53], ["M9", 139.360, 12.15], ["M9", 139.360, 78.84], ["M9", 139.360, 145.53], ["M9", 160.960, 12.15], ["M9", 160.960, 78.84], ["M9", 160.960, 145.53], ["M9", 182.560, 12.15], ["M9", 182.560, 78.84], ["M9", 182.560, 145.53], ["M9", 204.160, 12.15], ["M9", 204.160, 78.84], ["M9", 204.160, 145.53], ["M9", 225.760, 12.15], ["M9", 225.760, 78.84], ["M9", 225.760, 145.53], ["M9", 247.360, 12.15], ["M9", 247.360, 78.84], ["M9", 247.360, 145.53], ["M9", 268.960, 12.15], ["M9", 268.960, 78.84], ["M9", 268.960, 145.53], ["M9", 290.560, 12.15], ["M9", 290.560, 78.84], ["M9", 290.560, 145.53]]
+sources.VSS = [["M9", 6.160, 12.15], ["M9", 6.160, 78.84], ["M9", 6.160, 145.53], ["M9", 27.760, 12.15], ["M9", 27.760, 78.84], ["M9", 27.760, 145.53], ["M9", 49.360, 12.15], ["M9", 49.360, 78.84], ["M9", 49.360, 145.53], ["M9", 70.960, 12.15], ["M9", 70.960, 78.84], ["M9", 70.960, 145.53], ["M9", 92.560, 12.15], ["M9", 92.560, 78.84], ["M9", 92.560, 145.53], ["M9", 114.160, 12.15], ["M9", 114.160, 78.84], ["M9", 114.160, 145.53], ["M9", 135.760, 12.15], ["M9", 135.760, 78.84], ["M9", 135.760, 145.53], ["M9", 157.360, 12.15], ["M9", 157.360, 78.84], ["M9", 157.360, 145.53], ["M9", 178.960, 12.15], ["M9", 178.960, 78.84], ["M9", 178.960, 145.53], ["M9", 200.560, 12.15], ["M9", 200.560, 78.84], ["M9", 200.560, 145.53], ["M9", 222.160, 12.15], ["M9", 222.160, 78.84], ["M9", 222.160, 145.53], ["M9", 243.760, 12.15], ["M9", 243.760, 78.84], ["M9", 243.760, 145.53], ["M9", 265.360, 12.15], ["M9", 265.360, 78.84], ["M9", 265.360, 145.53], ["M9", 286.960, 12.15], ["M9", 286.960, 78.84], ["M9", 286.960, 145.53]]
 
 [[mode]]
 name = "func"
@@ -36,6 +44,7 @@ model = ["sim/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/flow/views/fakeregfile_128x64.lef"
 model = ["sim/fakeregfile_128x64.sv"]
 
 [[allow]]
