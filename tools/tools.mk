@@ -58,3 +58,27 @@ $(EQUIV_DIR)/result.txt: $(STAMPS)/equiv.sum
 # layout flow
 # the stock flow runs on the router through OPENROAD_EXE, and flow/flow.mk adds the design's settings
 FLOW_MAKE ?= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(OPENROAD_EXE)
+
+# equivalence of the final netlist with the synthesized one, which the job above proves equal to the rtl. Registers
+# pair by name, the scan flops are held in capture and the scan outputs come off both sides.
+EQUIV_FINAL_DIR := $(realpath $(BUILD))/eqcheck_final
+$(EQUIV_FINAL_DIR)/result.txt: $(STAMPS)/equiv_final.sum
+	rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
+	sed -e '/^module pfe(/,/);/{s/, *scan_out\b//;s/\bscan_out, *//}' -e 's/^\( *\)output \(\[15:0\] \)\?scan_out;/\1wire \2scan_out;/' \
+	  $(SYNTH_DIR)/pfe.v > $(EQUIV_FINAL_DIR)/in/synth.v
+	perl -0pe 's/,\s*scan_out\s*\);/);/; s/^(\s*)output (\[15:0\] )?scan_out;/$$1wire $$2scan_out;/m' $(FINAL_NETLIST) \
+	  > $(EQUIV_FINAL_DIR)/in/pfe.v
+	sed -e 's|@LIBS@|$(SYNTH_LIBS:%=%,)|' -e 's|, *\]|]|' tools/equiv_final_job.yaml > $(EQUIV_FINAL_DIR)/in/job.yaml
+	cd $(EQUIV_FINAL_DIR) && $(EQCHECK) --config in/job.yaml > eqcheck.log 2>&1; echo "exit $$?" > result.new
+	tail -5 $(EQUIV_FINAL_DIR)/eqcheck.log
+	mv $(EQUIV_FINAL_DIR)/result.new $@
+
+# scan shift simulation of a netlist: $(1) the netlist, $(2) the log, with the exit status beside it
+# the cell models carry only zero delays, so their specify blocks stay off.
+scan_simulation = $(POPPY) sim --timescale 1ns/1ps -nospecify --threads 4 --top scan_shift_tb --seed 1 \
+  $(SCAN_DIR)/cells.v $(MODEL_FILES) $(1) $(SCAN_BENCH) -f $(SCAN_DIR)/chains.f > $(2).new 2>&1; \
+  echo $$? > $(2:.log=.status); mv $(2).new $(2)
+
+# reset simulation from an all-unknown start, followed by the design's files and the bench's plusargs
+RESET_SIM = $(POPPY) sim --timescale 1ns/1ps --cache $(RESET_DIR)/cache --threads 1 --build-threads 2 --top reset_tb \
+  --seed 1
