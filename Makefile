@@ -57,7 +57,8 @@ $(STAMPS)/bench.sum: always
 	$(call input_sum,design.json $(SIGNOFF) signoff/pfe.limits.toml $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(CASE_FILES),signoff --version)
 
 # stages
-.PHONY: synth sim bench model equiv early clock signoff check test clean
+.PHONY: synth sim bench model equiv early clock signoff check test clean route final-equiv loops final-clock scan scan-broken \
+  reset reset-broken slvt slvt-tight
 
 synth: $(SYNTH_DIR)/pfe.v
 
@@ -106,7 +107,8 @@ signoff:
 
 # what CI runs
 test:
-	@passed=0; failed=0; for step in model sim check bench synth equiv layout early clock; do \
+	@passed=0; failed=0; for step in model sim reset reset-broken check bench synth equiv layout early clock route final-equiv \
+	  scan scan-broken loops final-clock slvt; do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "failed: make $$step"; fi; done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed = 0 ]
@@ -115,15 +117,138 @@ clean:
 	find $(BUILD)/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
 
 # layout
-ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 $(FLOW_STAMPS)/import.sum: $(SYNTH_DIR)/pfe.v
 .PHONY: flow
 flow: layout
-endif
 
 # sign-off reads the register file's run-time abstract
-ifneq ($(wildcard flow/flow.mk),)
 check bench early: | $(FLOW_REGFILE)
 $(BUILD)/signoff/bench.verdict $(BUILD)/signoff/pfe.early/report.json: | $(FLOW_REGFILE)
-endif
+
+# detailed route: no router marker and no negative slack at either corner, unless signoff/pending lists them
+ROUTE_DRC    := $(FLOW_REPORTS)/5_route_drc.rpt
+ROUTE_TIMING := $(FLOW_REPORTS)/5_route_timing.rpt
+
+route: layout-route-report
+	@test -f $(ROUTE_DRC) || { echo 'no router report $(ROUTE_DRC)'; exit 1; }
+	@markers=$$(grep -c '^violation type' $(ROUTE_DRC) || true); echo "router markers: $$markers"; \
+	if [ "$$markers" != 0 ] && ! grep -q '^pfe:routing ' signoff/pending; then echo 'router markers after detailed route'; exit 1; fi
+	@head -n 2 $(ROUTE_TIMING)
+	@awk 'NR <= 2 && ($$3 != "WNS" || $$10 != "WNS") { bad = 1 } NR <= 2 && ($$4 < 0 || $$11 < 0) { bad = 1 } \
+	  END { if (NR < 2) bad = 1; exit bad }' $(ROUTE_TIMING) \
+	  || grep -q '^pfe:slack ' signoff/pending || { echo 'negative slack after detailed route'; exit 1; }
+
+# equivalence of the final netlist with the synthesized one, and so with the rtl
+FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+$(FINAL_NETLIST): $(FLOW_FINAL_GDS)
+
+$(STAMPS)/equiv_final.sum: $(FINAL_NETLIST) always
+	$(call input_sum,$(FINAL_NETLIST) $(SYNTH_DIR)/pfe.v tools/tools.mk tools/equiv_final_job.yaml,$(TOOL_VERSIONS))
+
+final-equiv: equiv $(EQUIV_FINAL_DIR)/result.txt
+	@cat $(EQUIV_FINAL_DIR)/result.txt; grep -qx 'exit 0' $(EQUIV_FINAL_DIR)/result.txt
+
+# project scripts on the final layout
+loops: layout-loops
+final-clock: layout-clock-final
+
+# the SLVT share of the final layout, and the same count against a limit of 5% that it has to fail
+slvt: $(FLOW_FINAL_GDS)
+	python3 scripts/slvt_share.py $(FLOW_RESULTS)/6_final.def
+
+slvt-tight: $(FLOW_FINAL_GDS)
+	! python3 scripts/slvt_share.py --limit 5 $(FLOW_RESULTS)/6_final.def
+
+# scan shift simulation of the routed netlist
+NETLIST           ?= $(FINAL_NETLIST)
+CHAIN_REPORT      ?= $(FLOW_REPORTS)/scan_chains.rpt
+SCAN_DIR          := $(BUILD)/scan
+SCAN_SCRIPT       := scripts/scan_shift.py
+SCAN_BENCH        := tb/scan_shift_tb.sv
+SCAN_KIT_MODELS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_BROKEN_CHAIN ?= 7
+SCAN_BREAK        ?= skip
+SCAN_BROKEN       := $(SCAN_DIR)/broken_$(SCAN_BREAK)_$(SCAN_BROKEN_CHAIN)
+SCAN_INPUTS       := $(SCAN_DIR)/cells.v $(SCAN_DIR)/chains.f $(SCAN_BENCH) $(MODEL_FILES) tools/tools.mk
+
+.PHONY: scan scan-broken
+
+scan: $(SCAN_DIR)/good.log
+	@python3 $(SCAN_SCRIPT) judge --report $(CHAIN_REPORT) --log $< --status $(SCAN_DIR)/good.status
+
+# the same check on a copy with one chain mis-wired, which passes only when that chain alone fails
+scan-broken: $(SCAN_BROKEN).log
+	@python3 $(SCAN_SCRIPT) judge --report $(CHAIN_REPORT) --log $< --status $(SCAN_BROKEN).status \
+	  --expect-fail $(SCAN_BROKEN_CHAIN)
+
+# cell models under the netlist's names, and the chain lengths as plusargs
+$(SCAN_DIR)/cells.v: $(NETLIST) $(SCAN_SCRIPT) $(MODEL_FILES)
+	@mkdir -p $(@D)
+	python3 $(SCAN_SCRIPT) cells --netlist $(NETLIST) --kit $(SCAN_KIT_MODELS) --output $@ $(MODEL_FILES)
+
+$(SCAN_DIR)/chains.f: $(CHAIN_REPORT) $(NETLIST) $(SCAN_SCRIPT)
+	@mkdir -p $(@D)
+	python3 $(SCAN_SCRIPT) plusargs --report $(CHAIN_REPORT) --netlist $(NETLIST) --output $@
+
+$(SCAN_BROKEN).v: $(NETLIST) $(SCAN_SCRIPT)
+	@mkdir -p $(@D)
+	python3 $(SCAN_SCRIPT) break --netlist $< --chain $(SCAN_BROKEN_CHAIN) --mode $(SCAN_BREAK) --output $@
+
+# a run keeps its log and exit status whatever the outcome, and the targets above judge them
+$(SCAN_DIR)/good.log: $(NETLIST) $(SCAN_INPUTS)
+	$(call scan_simulation,$<,$@)
+
+$(SCAN_BROKEN).log: $(SCAN_BROKEN).v $(SCAN_INPUTS)
+	$(call scan_simulation,$<,$@)
+$(CHAIN_REPORT): $(FLOW_RESULTS)/3_place.odb
+
+# reset simulation
+# each patch in tests/reset takes the reset off one flop in a copy of the rtl, and its run must fail with every line
+# of the patch's .expect file in its log
+RESET_DIR     := $(BUILD)/reset
+RESET_BENCH   := tb/reset_tb.sv
+RESET_PATCHES := $(sort $(wildcard tests/reset/*.patch))
+RESET_LOGS    := $(RESET_PATCHES:tests/reset/%.patch=$(RESET_DIR)/%.log)
+
+$(STAMPS)/reset.sum: always
+	$(call input_sum,design.json tools/tools.mk $(RTL_FILES) $(MODEL_FILES) $(RESET_BENCH) $(wildcard tests/reset/*),\
+	  $(SIM_VERSION))
+
+# a log ends with the simulator's exit code
+$(RESET_DIR)/good.log: $(STAMPS)/reset.sum
+	@mkdir -p $(RESET_DIR)/cache
+	$(RESET_SIM) $(RTL_FILES) $(MODEL_FILES) $(RESET_BENCH) +period_ns=$(CORE_PERIOD_NS) > $@.new 2>&1; \
+	  echo "exit $$?" >> $@.new
+	mv $@.new $@
+
+# the patch must apply as it stands, without offset or fuzz
+$(RESET_DIR)/%.log: tests/reset/%.patch $(STAMPS)/reset.sum
+	rm -rf $(RESET_DIR)/$* && mkdir -p $(RESET_DIR)/$* $(RESET_DIR)/cache
+	cp --parents $(RTL_FILES) $(RESET_DIR)/$*
+	patch -d $(RESET_DIR)/$* -p1 -F 0 --no-backup-if-mismatch < $< > $(RESET_DIR)/$*/patch.out \
+	  || { cat $(RESET_DIR)/$*/patch.out; echo '$< does not apply'; exit 1; }
+	! grep -H 'Hunk' $(RESET_DIR)/$*/patch.out || { echo '$< does not apply cleanly'; exit 1; }
+	$(RESET_SIM) $(addprefix $(RESET_DIR)/$*/,$(RTL_FILES)) $(MODEL_FILES) $(RESET_BENCH) +period_ns=$(CORE_PERIOD_NS) \
+	  > $@.new 2>&1; echo "exit $$?" >> $@.new
+	mv $@.new $@
+
+.PHONY: reset reset-broken
+
+reset: $(RESET_DIR)/good.log
+	@grep -E '^(pass|FAIL) |^reset: ' $< || true
+	@if tail -n 1 $< | grep -qx 'exit 0' && grep -qE '^reset: [0-9]+ passed, 0 failed$$' $<; then \
+	  echo "reset simulation passed ($<)"; else echo "reset simulation failed ($<)"; exit 1; fi
+
+reset-broken: $(RESET_LOGS)
+	@passed=0; failed=0; for patch in $(RESET_PATCHES); do \
+	  name=$$(basename $$patch .patch); log=$(RESET_DIR)/$$name.log; expect=tests/reset/$$name.expect; \
+	  if [ -s $$expect ] && ! tail -n 1 $$log | grep -qx 'exit 0' \
+	    && grep -qE '^reset: [0-9]+ passed, [1-9][0-9]* failed$$' $$log \
+	    && (while IFS= read -r line; do grep -qF -- "$$line" $$log || exit 1; done < $$expect); then \
+	    passed=$$((passed + 1)); echo "pass  $$name fails as expected"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$name does not fail as $$expect says ($$log)"; fi; \
+	done; \
+	echo "reset-broken: $$passed passed, $$failed failed"; [ $$failed = 0 ] && [ $$passed != 0 ]
+

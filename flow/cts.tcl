@@ -22,3 +22,7 @@ foreach inst [$block getInsts] {
   $clock_input disconnect
 }
 utl::report "Clock tree: [llength $::macro_gates] SRAM clock gates held off the tree"
+
+if {[info exists ::env(CLOCK_GATE_FANOUT)]} {
+  source [file join [file dirname [info script]] gate_clone.tcl]
+}

@@ -37,7 +37,7 @@ FLOW_PLACE_INPUTS     := $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_COMMON) \
 FLOW_REPORT_INPUTS    := $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/report.tcl $(FLOW_COMMON)
 FLOW_PICTURE_INPUTS   := $(FLOW_PLACED) $(FLOW_ROOT)/scripts/layout_picture.tcl
 FLOW_CTS_INPUTS       := $(FLOW_RESULTS)/3_place.odb $(FLOW_SDC) $(FLOW_COMMON) \
-  $(addprefix $(FLOW_ROOT)/flow/,cts.tcl cts_repair.tcl timing_report.tcl)
+  $(addprefix $(FLOW_ROOT)/flow/,cts.tcl gate_clone.tcl cts_repair.tcl timing_report.tcl)
 FLOW_GROUTE_INPUTS    := $(FLOW_RESULTS)/4_cts.odb $(FLOW_COMMON) \
   $(addprefix $(FLOW_ROOT)/flow/,groute.tcl timing_report.tcl)
 FLOW_ROUTE_INPUTS     := $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_COMMON)
@@ -45,15 +45,17 @@ FLOW_ROUTED_INPUTS    := $(FLOW_RESULTS)/5_route.odb $(FLOW_COMMON) \
   $(addprefix $(FLOW_ROOT)/flow/,route_report.tcl timing_report.tcl)
 FLOW_FINAL_INPUTS     := $(FLOW_RESULTS)/5_route.odb $(FLOW_COMMON)
 
+CLOCK_GATE_FANOUT ?= 32
+
 # settings of the clock tree and global route reach only those stages, so that the placement's sums stay put.
 # the SRAM gates come off the tree before it is built and go back on after it, and timing is repaired at both
 # corners on the built tree with the port budgets read again.
 FLOW_CTS_SETTINGS := PRE_CTS_TCL=$(FLOW_ROOT)/flow/cts.tcl POST_CTS_TCL=$(FLOW_ROOT)/flow/cts_repair.tcl \
-  SKIP_CTS_REPAIR_TIMING=1 FUNC_SDC_FILE=$(FLOW_SDC) HOLD_SLACK_MARGIN=10 CLOCK_INSERTION=350 \
+  SKIP_CTS_REPAIR_TIMING=1 FUNC_SDC_FILE=$(FLOW_SDC) HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=10 CLOCK_INSERTION=350 \
   TIMING_REPORT=4_cts_timing.rpt CLOCK_DELAY_CELL=BUFx4_ASAP7_75t_L MACRO_CLOCK_CELL=BUFx12_ASAP7_75t_L \
   MACRO_TAP_CELL=BUFx4_ASAP7_75t_L \
-  'CTS_ARGS=-buf_list BUFx12_ASAP7_75t_L -max_skew 40'
-FLOW_GROUTE_SETTINGS := PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/groute.tcl HOLD_SLACK_MARGIN=10 \
+  'CTS_ARGS=-buf_list BUFx12_ASAP7_75t_L -max_skew 40' CLOCK_GATE_FANOUT=$(CLOCK_GATE_FANOUT)
+FLOW_GROUTE_SETTINGS := PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/groute.tcl HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=10 \
   POST_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/timing_report.tcl TIMING_REPORT=5_1_grt_timing.rpt
 
 # detailed route starts from the committed global route, so the stock do-route, which routes globally again, is
@@ -87,7 +89,7 @@ endef
 
 .PHONY: layout layout-floorplan layout-place layout-report layout-picture layout-check layout-check-rotated \
   layout-clean flow-force layout-cts layout-groute layout-clock layout-clock-groute layout-clock-tight \
-  layout-route layout-route-report layout-final
+  layout-route layout-route-report layout-final layout-clock-final layout-loops layout-loops-tight
 
 layout: layout-report layout-picture layout-check
 layout-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -191,6 +193,27 @@ layout-clock: $(FLOW_RESULTS)/4_cts.odb
 layout-clock-groute: $(FLOW_RESULTS)/5_1_grt.odb
 	env DB_FILE=$< CLOCK_WINDOW='$(CLOCK_WINDOW)' CLOCK_SKEW=$(CLOCK_SKEW) REPORT_FILE=$(FLOW_REPORTS)/5_clock.rpt \
 	  $(FLOW_CLOCK_REPORT)
+
+# the clock report and both loops on the final layout, with its extracted parasitics
+FLOW_FINAL_DEF  := $(FLOW_RESULTS)/6_final.def
+FLOW_FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
+flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(FLOW_CONFIG))
+FLOW_LOOP_REPORT = env LEF_FILES='$(FLOW_LEFS)' SLOW_LIBS='$(call flow_corner_libs,SS)' SDC_FILE=$(FLOW_SDC) \
+  PLATFORM_DIR=$(FLOW_PLATFORM) DEF_FILE=$(FLOW_FINAL_DEF) SPEF_FILE=$(FLOW_FINAL_SPEF) \
+  'HOME_LOOP_REGS=$(call flow_setting,HOME_LOOP_REGS)' 'NEIGHBOR_LOOP_REGS=$(call flow_setting,NEIGHBOR_LOOP_REGS)' \
+  $(1) $(OPENROAD_EXE) -exit $(FLOW_ROOT)/scripts/loop_report.tcl
+
+layout-clock-final: $(FLOW_FINAL_GDS)
+	env DEF_FILE=$(FLOW_FINAL_DEF) SPEF_FILE=$(FLOW_FINAL_SPEF) CLOCK_WINDOW='$(CLOCK_WINDOW)' CLOCK_SKEW=$(CLOCK_SKEW) \
+	  REPORT_FILE=$(FLOW_REPORTS)/6_clock.rpt $(FLOW_CLOCK_REPORT)
+
+layout-loops: $(FLOW_FINAL_GDS)
+	rm -f $(FLOW_REPORTS)/6_loops.rpt
+	$(call FLOW_LOOP_REPORT,REPORT_FILE=$(FLOW_REPORTS)/6_loops.rpt)
+
+# the loop report has to fail when each loop must keep 200 ps of slack
+layout-loops-tight: $(FLOW_FINAL_GDS)
+	! $(call FLOW_LOOP_REPORT,LOOP_MARGIN=200)
 
 layout-clock-tight: $(FLOW_RESULTS)/4_cts.odb
 	! env DB_FILE=$< CLOCK_WINDOW='340 360' CLOCK_SKEW=10 $(FLOW_CLOCK_REPORT)

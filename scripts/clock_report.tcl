@@ -19,7 +19,13 @@ source [file join [file dirname [info script]] .. flow rc.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(SPEF_FILE)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF_FILE)
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 lassign $::env(CLOCK_WINDOW) window_low window_high
 set skew_limit $::env(CLOCK_SKEW)
