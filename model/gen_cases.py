@@ -224,12 +224,17 @@ def tables_case():
 
 
 def backpressure():
-    case = Case("backpressure", "Three medium region pairs for random throttling of both streams.")
+    case = Case("backpressure", "Three medium region pairs and a full home set over four neighbor beats, for "
+                "random throttling of both streams.")
     crystal = Crystal(seed=3, probe_rate=0.05)
     sizes = ((40, 100), (34, 120), (48, 88))
     for index, (home_count, neighbor_count) in enumerate(sizes):
         center = [SPACING * 4 * index + 0.3, 0.2, 0.45]
         case.beats += region_pair(*crystal.region(center, home_count, neighbor_count, reach=4))
+
+    # a home record every four cycles fills the output FIFO while force_ready is low, so the issue must wait for credits
+    center = [SPACING * 12 + 0.3, 0.2, 0.45]
+    case.beats += region_pair(*crystal.region(center, 128, 8, reach=3))
     return case
 
 
@@ -435,11 +440,12 @@ def offset_in(rng, low, high):
 
 
 class Probe:
-    def __init__(self, entry, code, fractions=(0.05, 0.95), segment=None):
+    def __init__(self, entry, code, fractions=(0.05, 0.95), segment=None, overflow=None):
         self.entry = entry
         self.code = code
         self.fractions = fractions
         self.segment = segment
+        self.overflow = overflow
 
 
 class Layout:
@@ -494,7 +500,10 @@ class Layout:
                     else:
                         fits = reached == probe.segment
                     size = max(abs(step[axis]) for axis in ("fx", "fy", "fz"))
-                    if fits and 256 <= size < 1 << 26:
+                    if probe.overflow:
+                        if fits and step["f"] == 0 and step[probe.overflow] & ~model.SIGN == model.MAX_FINITE:
+                            break
+                    elif fits and 256 <= size < 1 << 26:
                         break
                 assert step["index"] == probe.entry and not step["clamped"]
                 neighbors.append(neighbor)
@@ -638,6 +647,25 @@ def extremes():
         t = whole + (segment * 2048 + inside) / 65536
         other_probes.append(Probe(layout.function_entry(R0=model.float_bits(t), R1=0), code, segment=segment))
 
+    # overflows to the largest finite value, cancelled by an equal term so that f is exactly zero
+    largest = word_255(0)
+    overflow_probes = []
+    balanced = [
+        ("c", dict(QQ=huge, C6=largest), dict(C0=huge)),
+        ("c", dict(QQ=huge ^ model.SIGN, C6=largest ^ model.SIGN), dict(C0=huge)),
+        ("s", dict(QQ=largest, C6=largest, FS=power(-1.0, 126)), dict()),
+        ("s", dict(QQ=largest ^ model.SIGN, C6=largest ^ model.SIGN, FS=power(1.0, 126)), dict()),
+        ("rep", dict(QQ=largest ^ model.SIGN, C6=0, FS=power(-1.0, 126)), dict(Q0=power(1.0, 2))),
+        ("C", dict(QQ=one, C6=largest), dict(C0=power(1.5, 127), C1=power(1.5, 127))),
+    ]
+    species_plain = dict(QQ=one, AR=0, K=0, C6=0, FS=0)
+    function_plain = dict(C0=one, C1=0, D0=one, D1=0, R0=one, R1=0, Q0=one, Q1=0)
+    for code, (name, species_words, function_words) in enumerate(balanced):
+        layout.species_entry(5, code, **{**species_plain, **species_words})
+        entry = layout.function_entry(**{**function_plain, **function_words})
+        fractions = (0.7, 0.95) if name == "C" else (0.05, 0.95)
+        overflow_probes.append(Probe(entry, code, fractions, overflow=name))
+
     # region pairs
     case.tables = tables
     case.regs = setup_writes(tables, cutoff=WIDEST_CUTOFF, table_base=EXTREME_BASE)
@@ -660,7 +688,7 @@ def extremes():
     neighbors = [record for both in zip(neighbors[:21], neighbors[21:]) for record in both]
     pairs.append(([pack_record(*home, 1), pack_record(*far_home(rng, home), 0)], neighbors))
 
-    for home_code, probes in ((2, function_probes), (3, species_probes), (4, other_probes)):
+    for home_code, probes in ((2, function_probes), (3, species_probes), (4, other_probes), (5, overflow_probes)):
         home = near_center(rng)
         records = [pack_record(*home, home_code), pack_record(*far_home(rng, home), 0)]
         if home_code & 1:
@@ -669,7 +697,7 @@ def extremes():
     for home_records, neighbor_records in pairs:
         case.beats += region_pair(home_records, neighbor_records)
 
-    check_extremes(case, layout, pairs)
+    check_extremes(case, layout, pairs, overflow_probes)
     return case
 
 
@@ -684,9 +712,26 @@ def pair_steps(tables, pairs):
     return steps
 
 
-def check_extremes(case, layout, pairs):
+def force_over_r(step, **replaced):
+    c = replaced.get("c", model.fmul(step["QQ"], replaced.get("C", step["C"])))
+    s = replaced.get("s", model.fadd(c, replaced.get("rep", step["rep"])))
+    return model.fsub(s, step["d"])
+
+
+def check_extremes(case, layout, pairs, overflow_probes):
     records = case.evaluate().records
     steps = pair_steps(layout.tables, pairs)
+
+    # an overflow to any value but the largest finite one leaves a force
+    overflows = {probe.entry: probe.overflow for probe in overflow_probes}
+    seen = set()
+    for number, lane, step in steps:
+        name = overflows.get(step["index"])
+        if number == len(pairs) - 1 and name and not step["clamped"]:
+            assert step["f"] == 0 and force_over_r(step) == 0
+            assert force_over_r(step, **{name: step[name] - 1}) != 0
+            seen.add((lane, step["index"]))
+    assert seen == {(lane, entry) for lane in range(2) for entry in overflows}
 
     # nothing saturates
     for _, _, step in steps:

@@ -608,6 +608,18 @@ module pfe_tb;
       fail($sformatf("STATUS.OVERRUN reads %b, expected %0d", data[2], status_expected[5]));
   endtask
 
+  // any write clears a counter
+  task automatic clear_counters();
+    logic [11:0] counters [4] = '{RegStallCount, RegClampCount, RegDiscardCount, RegRegionCount};
+    string names [4] = '{"STALL_COUNT", "CLAMP_COUNT", "DISCARD_COUNT", "REGION_COUNT"};
+    logic [31:0] data;
+    for (int n = 0; n < 4; n++) begin
+      apb_read(counters[n], data);
+      apb_write(counters[n], draw(apb_state) | 32'h1);
+      apb_expect(counters[n], 32'h0, '1, $sformatf("%s after a write (read %0d before it)", names[n], data));
+    end
+  endtask
+
   // the lanes1 case runs on a one-lane build
   task automatic check_identity();
     apb_expect(RegId, test_name == "lanes1" ? IdValue - 32'd1 : IdValue, '1, "ID");
@@ -647,6 +659,7 @@ module pfe_tb;
     stream_beats(0, beat_count);
     finish_records();
     check_status();
+    clear_counters();
   endtask
 
   task automatic run_workload();
@@ -748,8 +761,6 @@ module pfe_tb;
       apb_write(RegStatus, 32'h0000_0004);
       apb_expect(RegStatus, 32'h0000_0000, 32'h0000_0004, "STATUS.OVERRUN after writing 1 to bit 2");
     end
-    apb_write(RegDiscardCount, 32'h0000_1234);
-    apb_expect(RegDiscardCount, 32'h0, '1, "DISCARD_COUNT after a write");
   endtask
 
   // table window
@@ -819,6 +830,9 @@ module pfe_tb;
     apb_write_refused(RegCutoffLow, cutoff_low ^ 32'h0001_0001, "CUTOFF_LO write while a region pair runs");
     if (found)
       apb_expect(RegCutoffLow, cutoff_low, '1, "CUTOFF_LO after a refused write");
+    apb_write(RegCutoffLow + 12'd2, cutoff_low ^ 32'h0001_0001);
+    if (found)
+      apb_expect(RegCutoffLow, cutoff_low, '1, "CUTOFF_LO after a write to its byte 2");
     cutoff_high = last_write_to(RegCutoffHigh, found);
     apb_write_refused(RegCutoffHigh, cutoff_high ^ 32'h1, "CUTOFF_HI write while a region pair runs");
     if (found)
@@ -923,6 +937,22 @@ module pfe_tb;
     apb_expect(RegUnlisted, 32'h0, '1, "unlisted address after a write");
     apb_write(RegRegionCount, 32'h0);
     apb_expect(RegRegionCount, 32'h0, '1, "REGION_COUNT after a write");
+
+    // byte addresses inside a register are unlisted
+    select_entry(0, 1);
+    write_window(junk);
+    for (int offset = 1; offset < 4; offset++) begin
+      apb_expect(RegId + 12'(offset), 32'h0, '1, $sformatf("ID byte %0d", offset));
+      apb_expect(RegWinData + 12'(offset), 32'h0, '1, $sformatf("WIN_DATA0 byte %0d", offset));
+      apb_write(RegCtrl + 12'(offset), 32'hFFFF_FFFF);
+      apb_write(RegWinData + 12'(offset), ~junk[31:0]);
+      apb_write(RegWinCmd + 12'(offset), 32'd2);
+    end
+    apb_expect(RegCtrl, 32'h0, 32'h1, "CTRL after writes to its other bytes");
+    read_window(words);
+    if (words !== junk)
+      fail($sformatf("writes to byte addresses changed the data registers: %h, expected %h", words, junk));
+
     apb_write(RegCtrl, 32'h1);
     apb_expect(RegCtrl, 32'h1, 32'h1, "CTRL after setting ENABLE");
   endtask
