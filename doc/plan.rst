@@ -475,3 +475,8 @@ built, so that they are balanced with the flops.
 
 The power grid has M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps up to the supply pins on M9. Static IR
 drop is at most 3% per rail with each SRAM counted at 1.5 mW on top of the placeholder power of its Liberty view.
+
+The chip grid feeds the block through its M9 straps, which are the block's supply pins. Each M9 strap of either rail
+takes a feed point 10 um from each of its ends and one at its middle, and the drop is judged from those points, with
+the chip grid above them taken as ideal. Every macro must be crossed by at least one M7 strap of each rail, since the
+macros' own straps on M5 and M6 reach the grid only through M7.

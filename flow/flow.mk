@@ -89,7 +89,7 @@ endef
 
 .PHONY: layout layout-floorplan layout-place layout-report layout-picture layout-check layout-check-rotated \
   layout-clean flow-force layout-cts layout-groute layout-clock layout-clock-groute layout-clock-tight \
-  layout-route layout-route-report layout-final layout-clock-final layout-loops layout-loops-tight
+  layout-route layout-route-report layout-final layout-picture-final layout-clock-final layout-loops layout-loops-tight
 
 layout: layout-report layout-picture layout-check
 layout-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -101,6 +101,7 @@ layout-groute: $(FLOW_RESULTS)/5_1_grt.odb
 layout-route: $(FLOW_RESULTS)/5_route.odb
 layout-route-report: $(FLOW_ROUTED)
 layout-final: $(FLOW_FINAL_GDS)
+layout-picture-final: $(FLOW_BUILD)/pfe_routed.png
 
 flow-force:
 
@@ -171,6 +172,9 @@ $(FLOW_ROUTED): $(FLOW_STAMPS)/routed.sum
 
 $(FLOW_PLACED): $(FLOW_STAMPS)/report.sum
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report.tcl RUN_LOG_NAME_STEM=3_report
+
+$(FLOW_BUILD)/pfe_routed.png: $(FLOW_FINAL_GDS) $(FLOW_ROOT)/scripts/layout_picture.tcl
+	env DEF_FILE=$(FLOW_RESULTS)/6_final.def PICTURE=$@ $(FLOW_OPEN) $(FLOW_ROOT)/scripts/layout_picture.tcl
 
 $(FLOW_PICTURE): $(FLOW_STAMPS)/picture.sum
 	env DEF_FILE=$(FLOW_PLACED) PICTURE=$@ $(FLOW_OPEN) $(FLOW_ROOT)/scripts/layout_picture.tcl
