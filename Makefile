@@ -75,9 +75,9 @@ equiv: $(EQUIV_DIR)/result.txt
 $(BUILD)/signoff/pfe.early/report.json: $(STAMPS)/early.sum
 	signoff run $(SIGNOFF) --early $(PLACED_DEF)
 
-# the bench in the sign-off simulator, with mutants
+# the bench in the sign-off simulator, with mutants and, since the RTL freeze, coverage
 $(BUILD)/signoff/bench.verdict: $(STAMPS)/bench.sum
-	mkdir -p $(BUILD)/signoff; set -o pipefail; signoff run $(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench \
+	mkdir -p $(BUILD)/signoff; set -o pipefail; signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench \
 	  | tee $(BUILD)/signoff/bench.log
 	tail -n 1 $(BUILD)/signoff/bench.log > $@
 
