@@ -44,7 +44,7 @@ bench run (``+test=NAME``), script or flow run that covers it, and its state in 
        unchanged and the outputs unknown from a random start.
      - function, sign-off
      - Every gate enable is ORed with its domain's synchronized reset, and every pipeline valid flop has a reset.
-     - ``resets_together`` (random start, no unknown control output), four-state reset simulation
+     - ``resets_together`` (random start, no unknown control output), four-state reset simulation (``make reset``)
    * - R6
      - A core reset during a neighbor set makes the loader read neighbor beats as a home set, and the framing never
        recovers.
@@ -99,14 +99,16 @@ bench run (``+test=NAME``), script or flow run that covers it, and its state in 
        for 24 mW of macros fails the 3% drop.
      - target
      - The grid is sized for the sum, and the macros' clocks are gated by their chip enables.
-     - sign-off power and IR drop on the sustained workload (not yet run)
+     - sign-off power and IR drop on the sustained workload: 118.4 mW, 1.91% on VDD and 1.58% on VSS (run records,
+       first full pass)
    * - R15
      - One clock gate per lane puts 33,000 cells under one gate, and the tree builder's balance of gated against ungated
        branches misses the 60 ps skew.
      - target
-     - Gates cloned at the leaves, about 32 flops each. Not done for the lanes' pipeline gates: the tree builder made
-       no copies, and the tree met the skew limit without them.
-     - clock report at every flop and macro clock pin: 28.5 ps of skew after global route (run records, clock tree)
+     - Gates cloned at the leaves, at most 32 flops each: the layout flow splits the 13 larger gates into 616 copies
+       before the tree is built.
+     - clock report at every flop and macro clock pin on the final layout: 27.8 ps of skew at SS (run records, first
+       full pass)
    * - R16
      - Every macro's pins are on its west edge, so a row rotated to face the logic is 338 um long, and the westernmost
        macro's pins would face the die edge.

@@ -435,8 +435,13 @@ Clock gating
 
 Clock gates stop the lanes between region pairs, the loader when no beat arrives, and the table staging registers between
 writes. Each word of the fraction table has a gate of its own, opened only by a write to its entry. A core reset must
-keep the table, so these gates alone have no reset term. Gates are cloned at the leaves, each driving about 32 flops, so that gated and ungated sinks sit at the same depth
-of the tree and the skew limit holds.
+keep the table, so these gates have no reset term. Nor have the gates in front of the SRAM macros and register files,
+which open only with the macro's own chip, read or write enable, so that a reset never clocks a memory that must keep
+its content. Every other gate enable is ORed with its domain's synchronized reset.
+
+The layout flow clones each gate with more than 32 flops at the leaves before the clock tree is built, each copy
+driving at most 32 nearby flops, so that gated and ungated sinks sit at the same depth of the tree and the skew limit
+holds. The copies share their gate's enable register.
 
 Floorplan
 ---------

@@ -16,9 +16,19 @@ Run   Commit   Stage reached        WNS    TNS    Hold   Overflow  DRC    Area u
 5     6a2a978  placement            +20.9  0      .      .         .      31,803      neighbor pins copy
 6     cd3861d  global route         +11.8  0      +10.0  0         .      .           clock tree, global route
 7     51d5309  detailed route       +12.1  0      +8.9   0         1,959  .           first detailed route
+8     67cc582  GDS                  +9.3   0      +9.0   0         0      .           first full pass: abstract
+9     none     GDS                  −1.9   −3.7   +8.4   0         0      .           first full pass: gates cloned
+10    3d771d0  GDS                  +10.4  0      +7.6   0         0      .           first full pass: setup margin
+11    8b7284b  sign-off             +22.5  0      +5.8   0         0      22,165      first full pass: supply grid
 ====  =======  ===================  =====  =====  =====  ========  =====  ==========  ===============================
 
 The records are ``first_synthesis.rst`` (runs 1 and 2), ``first_placement.rst`` (runs 3 to 5) and
-``clock_tree_global_route.rst`` (run 6, whose hold figure is the worse of SS and FF) and ``first_detailed_route.rst``
-(run 7). Runs 4 and 5 are the
-CI target (``make test``) on a clean clone of the commit named.
+``clock_tree_global_route.rst`` (run 6, whose hold figure is the worse of SS and FF), ``first_detailed_route.rst``
+(run 7) and ``first_full_pass.rst`` (runs 8 to 11). The figures of runs 8 to 10 come from the flow's own report after
+extraction. Those of run 11 come from the whole sign-off run, whose setup and hold are the worst over both modes and
+every corner, and whose area is the standard cells' area without fill and taps.
+
+``signoff.csv`` holds the main figures of the sign-off run on run 11. It is written by ``signoff run --record`` and
+not edited, and later whole runs are compared with it.
+
+Runs 4 and 5 are the CI target (``make test``) on a clean clone of the commit named.

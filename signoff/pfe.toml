@@ -90,3 +90,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout flow, and the RTL ties scan_out low"
+
+# the outline at the RTL freeze: core 305.856 x 153.360 um, die 310.176 x 157.680 um
+[[goal]]
+figure = "die_area_um2"
+max = 48909
+
+[[goal]]
+figure = "core_area_um2"
+max = 46907
