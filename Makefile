@@ -102,8 +102,14 @@ check:
 	signoff validate $(SIGNOFF)
 	signoff run $(SIGNOFF) --only lock,design --out $(BUILD)/signoff/design
 
-signoff:
-	signoff run $(SIGNOFF)
+# the whole sign-off on a layout rebuilt from the sources, with the project's own scripts beside it
+SIGNOFF_SCRIPTS := reset reset-broken scan scan-broken final-clock loops slvt layout-check final-equiv
+
+signoff: layout-final
+	@failed=0; for step in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "failed: make $$step"; }; done; \
+	signoff run $(SIGNOFF) || failed=$$((failed + 1)); \
+	echo "sign-off and scripts: $$failed failed"; [ $$failed = 0 ]
 
 # what CI runs
 test:

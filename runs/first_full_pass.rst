@@ -102,3 +102,49 @@ DRC) read the files of the cloned layout. Its figures are therefore not a record
 were used: apart from the pending rows that no longer failed, it failed on the drop (above) and on a crossing entry
 for the resets in shift mode, which matched nothing because sign-off does not search shift mode. Everything else
 passed, coverage and DRC included. It took 49 minutes and 13.6 GB on four cores.
+
+Whole sign-off runs on run 11
+-----------------------------
+
+The second whole run, with ``--record``, passed every check but ``record``, which failed only because its pending row
+had nothing left to hold. It wrote ``runs/signoff.csv``. The third, at commit 74df055 with the pending list empty and
+the outline among the goals, gave ``SIGNOFF PASS`` in 56 minutes and 14.5 GB on four cores. Its lines::
+
+    PASS  crossings    8 of 8 items passed, 249 s
+    PASS  equiv        6 of 6 items passed, 506 s
+    PASS  lvs          7 of 7 items passed, 509 s
+    PASS  rtl          6 of 6 items passed, 539 s
+    PASS  coverage     3 of 3 items passed, 987 s
+    PASS  slack        36 of 36 items passed, 1074 s
+    PASS  power        4 of 4 items passed, 1688 s
+    PASS  clocks       16 of 16 items passed, 1881 s
+    PASS  ir           2 of 2 items passed, 2256 s
+    PASS  routing      6 of 6 items passed, 2679 s
+    PASS  gatesim      24 of 24 items passed, 2938 s
+    PASS  drc          3 of 3 items passed, 3236 s
+    PASS  mutants      2 of 2 items passed, 3370 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The worst slack of each kind, in ns:
+
+==============================  =======  =======  =======  =================================================
+Check                           SS       TT       FF       Worst path (at the corner that binds)
+==============================  =======  =======  =======  =================================================
+setup, func                     0.0225   0.1116   0.1537   lane 1 force ``delta_f`` to ``u_component.sum_1``
+hold, func                      0.0297   0.0159   0.0058   ``u_loader.nbr_write_data`` to neighbor buffer pin
+output setup, func              0.1188   0.1761   0.2093   ``u_drain.front_valid`` to ``force_valid``
+output hold, func               0.0886   0.0575   0.0359   ``u_drain.front`` to ``force_data[42]``
+setup, shift                    0.2645   0.3899   0.4582   ``rst_n`` to the reset synchronizer
+hold, shift                     0.0297   0.0159   0.0058   as in func
+==============================  =======  =======  =======  =================================================
+
+Other figures of the run: clock slew 32.6 ps at most (limit 60), port register skew 12.2 ps at SS (limit 35.7), 0 of
+151,441 signal nets open, 0 shorts, 0 router rule violations, 258 DRC rules run on 103 of the die's 512 windows with no
+marker outside the rules that stock blocks break too (96,059 such markers, not judged), power 118.4 mW at TT, drop
+1.91% on VDD and 1.58% on VSS, coverage of lines and branches met, and two control mutants surviving
+(``u_regs.stall_count`` saturation and ``u_apb.apb_prdata`` load term, tb/README.rst). The DRC window draw is
+sign-off's own, and the other 409 windows were not run.
+
+Hold at FF, 5.8 ps, is the thinnest margin, on a loader register into a neighbor buffer's data pin. The macros' timing
+is their typical view with a 10% derate, so that figure is an estimate.
