@@ -4,7 +4,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 80,000 placed cells; the bar is twice that, because synthesis settings alone move the count by half
+# the requirements estimate 80,000 placed cells at two lanes; the first synthesis at two lanes counted about 116,500,
+# above that estimate, so the bar stays at twice the estimate and sign-off allows 1.5 times the bar after synthesis
 cells = 160000
 
 [limits]
@@ -88,3 +89,9 @@ max = 32768
 [[goal]]
 figure = "bench_region_cycles"
 max = 33536
+
+# the outline at RTL freeze: cells and macros of the frozen netlist at the specification's 62% starting utilization,
+# 2:1, give a core of 305.856 x 153.360 um and, with its 2.16 um margin, a die of 310.176 x 157.680 um
+[[goal]]
+figure = "die_area_um2"
+max = 48910

@@ -91,11 +91,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout flow, and the RTL ties scan_out low"
 
-# the outline at the RTL freeze: core 305.856 x 153.360 um, die 310.176 x 157.680 um
-[[goal]]
-figure = "die_area_um2"
-max = 48909
-
+# the core inside the specification's outline at the RTL freeze: 305.856 x 153.360 um
 [[goal]]
 figure = "core_area_um2"
 max = 46907
