@@ -102,14 +102,29 @@ check:
 	signoff validate $(SIGNOFF)
 	signoff run $(SIGNOFF) --only lock,design --out $(BUILD)/signoff/design
 
-# the whole sign-off on a layout rebuilt from the sources, with the project's own scripts beside it
+# the whole sign-off on a layout rebuilt from the sources, with the project's own scripts beside it. SIGNOFF_ARGS=--record
+# writes the run's figures into runs/signoff.csv, which later runs are compared with.
+SIGNOFF_ARGS ?=
 SIGNOFF_SCRIPTS := reset reset-broken scan scan-broken final-clock loops slvt layout-check final-equiv
 
 signoff: layout-final
 	@failed=0; for step in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "failed: make $$step"; }; done; \
-	signoff run $(SIGNOFF) || failed=$$((failed + 1)); \
+	signoff run $(SIGNOFF) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory macro-hold || { failed=$$((failed + 1)); echo "failed: make macro-hold"; }; \
 	echo "sign-off and scripts: $$failed failed"; [ $$failed = 0 ]
+
+# hold slack at the SRAM input pins in both modes at SS and FF, from the whole sign-off run's timing tables, and the
+# same against a limit of 200 ps, which it has to fail
+SIGNOFF_TIMING := $(BUILD)/signoff/pfe/timing
+
+.PHONY: macro-hold macro-hold-tight
+
+macro-hold:
+	python3 scripts/macro_hold.py --timing $(SIGNOFF_TIMING)
+
+macro-hold-tight:
+	! python3 scripts/macro_hold.py --timing $(SIGNOFF_TIMING) --limit 200
 
 # what CI runs
 test:
@@ -207,7 +222,8 @@ $(SCAN_DIR)/good.log: $(NETLIST) $(SCAN_INPUTS)
 
 $(SCAN_BROKEN).log: $(SCAN_BROKEN).v $(SCAN_INPUTS)
 	$(call scan_simulation,$<,$@)
-$(CHAIN_REPORT): $(FLOW_RESULTS)/3_place.odb
+# the chains are stitched again on the built tree
+$(CHAIN_REPORT): $(FLOW_RESULTS)/4_cts.odb
 
 # reset simulation
 # each patch in tests/reset takes the reset off one flop in a copy of the rtl, and its run must fail with every line

@@ -26,8 +26,10 @@ set_timing_derate -late 1.10 -cell_delay $macro_cells
 source /opt/signoff/sdc.tcl
 
 # insertion window
-# the blocks that trade data with this one hold their sinks within 320 to 380 ps of insertion, so a neighbour's edge
-# can sit 30 ps to either side of this block's mean arrival. Each core port budget carries that 30 ps.
+# the blocks that trade data with this one keep each sink's late arrival at SS within 380 ps and its early arrival
+# above 295 ps, as this block does. A neighbor's edge then lies at most 30 ps after the late arrival and 30 ps before
+# the early arrival of this block's reference register, so each core port budget carries 30 ps. The clock report
+# checks both distances on the layout.
 set window_margin 30
 
 # particle input, west edge

@@ -32,19 +32,23 @@ set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
 set_input_delay {*}$apb_arrival -max 4500 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_arrival -min 0 -add_delay [get_ports scan_en]
 
+# insertion window
+# the neighbors shift on the same distributed clock, so the core ports carry the functional mode's window margin
+set window_margin 30
+
 # particle input, west edge
 set particle_inputs [get_ports {part_valid part_data[*] part_first part_last part_self}]
-set_input_delay {*}$core_arrival -max 4500 $particle_inputs
-set_input_delay {*}$core_arrival -min 0 $particle_inputs
-set_output_delay {*}$core_arrival -max 4500 [get_ports part_ready]
-set_output_delay {*}$core_arrival -min 0 [get_ports part_ready]
+set_input_delay {*}$core_arrival -max [expr {4500 + $window_margin}] $particle_inputs
+set_input_delay {*}$core_arrival -min [expr {-$window_margin}] $particle_inputs
+set_output_delay {*}$core_arrival -max [expr {4500 + $window_margin}] [get_ports part_ready]
+set_output_delay {*}$core_arrival -min [expr {-$window_margin}] [get_ports part_ready]
 
 # force output, east edge
 set force_outputs [get_ports {force_valid force_data[*]}]
-set_input_delay {*}$core_arrival -max 4500 [get_ports force_ready]
-set_input_delay {*}$core_arrival -min 0 [get_ports force_ready]
-set_output_delay {*}$core_arrival -max 4500 $force_outputs
-set_output_delay {*}$core_arrival -min 0 $force_outputs
+set_input_delay {*}$core_arrival -max [expr {4500 + $window_margin}] [get_ports force_ready]
+set_input_delay {*}$core_arrival -min [expr {-$window_margin}] [get_ports force_ready]
+set_output_delay {*}$core_arrival -max [expr {4500 + $window_margin}] $force_outputs
+set_output_delay {*}$core_arrival -min [expr {-$window_margin}] $force_outputs
 
 # scan chains 0 to 14, core domain
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]

@@ -468,15 +468,32 @@ APB, scan                 north
 clocks and resets         north, at the center
 ========================  ===================================
 
-The clock enters at the center of the north edge. The tree is built on M5 and above for the insertion limit of 380 ps at
-every flop and macro clock pin with skew within 60 ps.
+The clock enters at the center of the north edge. The tree is built on M5 and above. The insertion window is taken at
+SS with the 5% derate, on the arrival that each limit is about:
 
-The distribution tile and the reduction router are built to the same insertion window, 320 to 380 ps at SS at every
-sink. A port budget counts from the mean arrival at the block's registers, so the sender's and the receiver's arrivals
-can differ from it by up to 30 ps each way. The port constraints carry that 30 ps on top of the specification's
-budgets: input and output maximum delays are 30 ps longer, and minimum delays 30 ps below zero. The clock report checks
-the lower end of the window too. The macros' clock pins are hung on the register tree after it is
-built, so that they are balanced with the flops.
+=====================================  ===========  ===========================================
+Limit                                  Value        Arrival
+=====================================  ===========  ===========================================
+insertion, every flop and macro pin    380 ps max   late arrival, clk and apb_clk
+window start, every sink of clk        295 ps min   early arrival
+skew, among the sinks of one clock     60 ps max    late arrivals
+window margin of the core ports        30 ps        reference register's late and early arrival
+=====================================  ===========  ===========================================
+
+The distribution tile and the reduction router are built to the same window. A port budget counts from the arrival at
+the block's reference register, the register nearest the mean arrival, late for the maximum delays and early for the
+minimum ones. A neighbor's sink can then sit up to 380 ps minus that register's late arrival after it, and up to its
+early arrival minus 295 ps before it. The port constraints carry 30 ps for both on top of the specification's budgets,
+in both modes: input and output maximum delays are 30 ps longer, and minimum delays 30 ps below zero. The clock report
+checks that both distances stay within the 30 ps on the layout.
+
+The window's start was first set at 320 ps on the midway arrival. With the derate, the early and late arrivals of one
+sink lie about 47 ps apart at SS, so a start of 320 ps on the early arrival and an end of 380 ps on the late one would
+leave only 13 ps for the skew of the tree. The start is therefore 295 ps. It has to lie below every sink's early
+arrival and no more than 30 ps below the reference register's, and 295 ps keeps about 10 ps from both on the built
+tree. The APB clock trades no data
+with a neighbor within a cycle, so it keeps only the end of the window and the skew limit. The macros' clock pins are
+hung on the register tree after it is built, so that they are balanced with the flops.
 
 The power grid has M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps up to the supply pins on M9. Static IR
 drop is at most 3% per rail with each SRAM counted at 1.5 mW on top of the placeholder power of its Liberty view.

@@ -1,12 +1,21 @@
 set block [ord::get_db_block]
 
-# rising-edge arrival of clk at a pin, midway between early and late, or empty where clk does not rise there
-proc clock_arrival {pin scene} {
+# rising-edge arrival of clk at a pin: {early late}, or empty where clk does not rise there
+proc clock_times {pin scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
   if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
+    return [list $early $late]
   }
   return ""
+}
+
+# midway between early and late
+proc clock_arrival {pin scene} {
+  set times [clock_times $pin $scene]
+  if {$times eq ""} {
+    return ""
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
 }
 
 proc slack_summary {label} {
@@ -27,19 +36,23 @@ proc iterm_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# midway arrivals of the flops of clk at SS, and the latest late arrival among them in ::late_max
 proc flop_arrivals {} {
   set arrivals {}
+  set lates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-      set arrival [clock_arrival [get_pins "[$inst getName]/CLK"] slow]
-      if {$arrival ne ""} {
-        lappend arrivals $arrival
+      set times [clock_times [get_pins "[$inst getName]/CLK"] slow]
+      if {$times ne ""} {
+        lappend arrivals [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+        lappend lates [lindex $times 1]
       }
     }
   }
-  utl::report [format "Clock tree: %d flops of clk from %.1f to %.1f ps at SS, mean %.1f" [llength $arrivals] \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  set ::late_max [tcl::mathfunc::max {*}$lates]
+  utl::report [format "Clock tree: %d flops of clk from %.1f to %.1f ps at SS, mean %.1f, latest late %.1f" \
+    [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $::late_max]
   return $arrivals
 }
 
@@ -75,22 +88,23 @@ read_sdc $::env(FUNC_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-# the tree alone comes in below the insertion window, so a chain of buffers at the port delays it as a whole
-# until the flops' mean arrival sits near the window's center.
-set target $::env(CLOCK_INSERTION)
+# the tree alone comes in below the insertion window, so a chain of buffers at the port delays it as a whole. The
+# chain stops at the last buffer that keeps the latest late arrival under the target, which leaves room below the
+# window's end for routing and extraction.
+set target $::env(CLOCK_LATE_TARGET)
 set root [[$block findBTerm clk] getNet]
 set arrival [mean [flop_arrivals]]
-set stage 15.0
+set stage 25.0
 set delays {}
-while {$arrival + $stage / 2 < $target && [llength $delays] < 12} {
+while {$::late_max + $stage < $target && [llength $delays] < 12} {
   set buffer [insert_buffer -net [$root getName] -buffer_cell $::env(CLOCK_DELAY_CELL) -buffer_name clk_delay \
     -net_name clk_delay]
   lappend delays $buffer
   detailed_placement
   estimate_parasitics -placement
-  set previous $arrival
+  set previous $::late_max
   set arrival [mean [flop_arrivals]]
-  set stage [expr {$arrival - $previous}]
+  set stage [expr {$::late_max - $previous}]
 }
 # legalizing around the repair buffers later would push these away from the port and slow the whole tree.
 foreach buffer $delays {
@@ -252,8 +266,26 @@ estimate_parasitics -placement
 macro_summary
 flop_arrivals
 
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 read_sdc $::env(FUNC_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
+
+# the SRAMs' timing rests on a typical view, so their input pins get more hold margin than the flops: a larger hold
+# uncertainty on the macro clock pins. It goes into the stage's constraints, so that repair after global routing
+# keeps it too.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^(clk|wclk|rclk)$} [[$iterm getMTerm] getName]]} {
+        lappend macro_clock_pins [get_pins [pin_name $iterm]]
+      }
+    }
+  }
+}
+set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) $macro_clock_pins
+utl::report "Clock tree: hold uncertainty $::env(MACRO_HOLD_UNCERTAINTY) ps at [llength $macro_clock_pins] macro clock pins"
 estimate_parasitics -placement
 
 slack_summary "before repair"

@@ -37,7 +37,7 @@ FLOW_PLACE_INPUTS     := $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_COMMON) \
 FLOW_REPORT_INPUTS    := $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/report.tcl $(FLOW_COMMON)
 FLOW_PICTURE_INPUTS   := $(FLOW_PLACED) $(FLOW_ROOT)/scripts/layout_picture.tcl
 FLOW_CTS_INPUTS       := $(FLOW_RESULTS)/3_place.odb $(FLOW_SDC) $(FLOW_COMMON) \
-  $(addprefix $(FLOW_ROOT)/flow/,cts.tcl gate_clone.tcl cts_repair.tcl timing_report.tcl)
+  $(addprefix $(FLOW_ROOT)/flow/,cts.tcl gate_clone.tcl cts_repair.tcl scan_restitch.tcl timing_report.tcl)
 FLOW_GROUTE_INPUTS    := $(FLOW_RESULTS)/4_cts.odb $(FLOW_COMMON) \
   $(addprefix $(FLOW_ROOT)/flow/,groute.tcl timing_report.tcl)
 FLOW_ROUTE_INPUTS     := $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_COMMON)
@@ -51,10 +51,10 @@ CLOCK_GATE_FANOUT ?= 32
 # the SRAM gates come off the tree before it is built and go back on after it, and timing is repaired at both
 # corners on the built tree with the port budgets read again.
 FLOW_CTS_SETTINGS := PRE_CTS_TCL=$(FLOW_ROOT)/flow/cts.tcl POST_CTS_TCL=$(FLOW_ROOT)/flow/cts_repair.tcl \
-  SKIP_CTS_REPAIR_TIMING=1 FUNC_SDC_FILE=$(FLOW_SDC) HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=10 CLOCK_INSERTION=350 \
+  SKIP_CTS_REPAIR_TIMING=1 FUNC_SDC_FILE=$(FLOW_SDC) HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=10 CLOCK_LATE_TARGET=375 MACRO_HOLD_UNCERTAINTY=30 \
   TIMING_REPORT=4_cts_timing.rpt CLOCK_DELAY_CELL=BUFx4_ASAP7_75t_L MACRO_CLOCK_CELL=BUFx12_ASAP7_75t_L \
   MACRO_TAP_CELL=BUFx4_ASAP7_75t_L \
-  'CTS_ARGS=-buf_list BUFx12_ASAP7_75t_L -max_skew 40' CLOCK_GATE_FANOUT=$(CLOCK_GATE_FANOUT)
+  'CTS_ARGS=-buf_list BUFx12_ASAP7_75t_L -max_skew 20' CLOCK_GATE_FANOUT=$(CLOCK_GATE_FANOUT)
 FLOW_GROUTE_SETTINGS := PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/groute.tcl HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=10 \
   POST_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/timing_report.tcl TIMING_REPORT=5_1_grt_timing.rpt
 
@@ -72,7 +72,7 @@ flow_corner_libs = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT
   $(wildcard $(FLOW_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))) \
   $(FLOW_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz \
   $(foreach macro,fakeram7_128x64 fakeram_256x64 fakeram7_64x256 fakeregfile_128x64,$(FLOW_LIB_DIR)/$(macro).lib)
-CLOCK_WINDOW   ?= 320 380
+CLOCK_WINDOW   ?= 295 380
 CLOCK_SKEW     ?= 60
 FLOW_CLOCK_REPORT = env LEF_FILES='$(FLOW_LEFS)' SLOW_LIBS='$(call flow_corner_libs,SS)' \
   FAST_LIBS='$(call flow_corner_libs,FF)' SDC_FILE=$(FLOW_SDC) PLATFORM_DIR=$(FLOW_PLATFORM) \
