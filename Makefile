@@ -225,6 +225,9 @@ $(SCAN_BROKEN).log: $(SCAN_BROKEN).v $(SCAN_INPUTS)
 # the chains are stitched again on the built tree
 $(CHAIN_REPORT): $(FLOW_RESULTS)/4_cts.odb
 
+# hold buffers by cause
+include scripts/hold.mk
+
 # reset simulation
 # each patch in tests/reset takes the reset off one flop in a copy of the rtl, and its run must fail with every line
 # of the patch's .expect file in its log
