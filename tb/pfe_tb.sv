@@ -20,9 +20,9 @@ module pfe_tb;
   localparam logic [11:0] RegWinData = 12'h060;
 
   localparam int WriteSpace = 8192;
-  localparam int BeatSpace = 16384;
-  localparam int RecordSpace = 32768;
-  localparam int PairSpace = 256;
+  localparam int BeatSpace = 32768;
+  localparam int RecordSpace = 65536;
+  localparam int PairSpace = 512;
   localparam int MarkSpace = 64;
   localparam int EntryCount = 160;
   localparam int LaneCount = 2;
@@ -30,6 +30,7 @@ module pfe_tb;
   localparam real ResetNs = 80.0;
   localparam real ApbTrueNs = 10.0;
   localparam real ApbFastNs = 2.0;
+  localparam real ApbLoadNs = 1.0;
   localparam int ResetActEdges = 3;
   localparam int ApbWaitLimit = 2000;
   localparam longint IdleLimit = 200000;
@@ -104,11 +105,13 @@ module pfe_tb;
   logic [63:0] marks [0:MarkSpace-1];
   logic [63:0] rewrites [0:WriteSpace-1];
   logic [255:0] readback [0:EntryCount];
+  logic [63:0] pause [0:3];
   int reg_write_count = 0;
   int beat_count = 0;
   int expected_count = 0;
   int mark_count = 0;
   int rewrite_count = 0;
+  bit pause_present = 1'b0;
 
   // scoreboard
   int error_count = 0;
@@ -397,6 +400,12 @@ module pfe_tb;
     end
     if (file_present({folder, "readback.hex"}))
       $readmemh({folder, "readback.hex"}, readback);
+    pause_present = file_present({folder, "pause.hex"});
+    if (pause_present) begin
+      $readmemh({folder, "pause.hex"}, pause);
+      if (pause[0] != 64'd3)
+        abort($sformatf("pause.hex of %s holds %0d entries, not 3", name, pause[0]));
+    end
     $display("case %s: %0d register writes, %0d beats, %0d records, %0d reset marks", name, reg_write_count,
              beat_count, expected_count, mark_count);
   endtask
@@ -499,10 +508,14 @@ module pfe_tb;
       fail($sformatf("%s: read %08h from %03h, expected %08h (mask %08h)", what, data, address, want, mask));
   endtask
 
-  // register loads
+  // register loads, on the fastest APB clock unless the run keeps the true one
   task automatic load_registers();
+    real period_ns = apb_half_ns * 2.0;
+    if (period_ns < ApbTrueNs)
+      set_apb_period(ApbLoadNs);
     for (int n = 1; n <= reg_write_count; n++)
       apb_write(reg_writes[n][43:32], reg_writes[n][31:0]);
+    set_apb_period(period_ns);
   endtask
 
   function automatic logic [31:0] last_write_to(input logic [11:0] address, output bit found);
@@ -735,6 +748,33 @@ module pfe_tb;
     apb_write(RegCtrl, 32'h1);
   endtask
 
+  // STALL_COUNT just short of 0xFFFF at the pause, then held there
+  task automatic stall_saturation();
+    int pause_beats;
+    int pause_records;
+    read_case("stall_saturation");
+    if (!pause_present)
+      abort("stall_saturation case has no pause.hex");
+    pause_beats = int'(pause[1]);
+    pause_records = int'(pause[2]);
+    received = 0;
+    pair_index = -1;
+    previous_kind = 1'b1;
+    load_registers();
+
+    set_apb_period(ApbTrueNs);
+    stream_beats(0, pause_beats);
+    wait_records(pause_records);
+    repeat (200)
+      @(posedge clk);
+    check_counter(RegStallCount, $sformatf("STALL_COUNT after %0d records", received), pause[3]);
+    apb_expect(RegStatus, 32'h0, 32'h3, "STATUS at the pause");
+
+    stream_beats(pause_beats, beat_count);
+    finish_records();
+    check_status();
+  endtask
+
   task automatic run_short_sets();
     begin_case("short_sets", ApbFastNs);
     apb_write(RegCtrl, 32'h0);
@@ -744,6 +784,7 @@ module pfe_tb;
     join
     finish_records();
     check_status();
+    stall_saturation();
   endtask
 
   task automatic run_backpressure();
