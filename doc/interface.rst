@@ -144,6 +144,13 @@ The slave follows APB with wait states: ``apb_pready`` is low in the access phas
 core domain, which takes a few cycles of each clock. ``apb_pslverr`` is high with ``apb_pready`` when the transfer had
 no effect, for one of the reasons in the next section.
 
+``apb_prdata`` takes a new value only at the rising edge of ``apb_clk`` at which ``apb_pready`` rises. The value is the
+register's for a read, and 0 for a write or for a transfer that ends with PSLVERR. It then holds in every cycle until
+the next transfer completes, through idle cycles, wait states, core resets and APB resets. It is undefined from
+power-up until the first transfer completes. One case differs: when an APB reset abandons a read whose response is
+just reaching the bridge, that read's data (0 if the core is in reset) can appear on ``apb_prdata`` at the edge where the
+reset takes effect, the third rising edge of ``apb_clk`` after ``apb_rst_n`` falls, while ``apb_pready`` stays low.
+
 Where requests meet
 -------------------
 

@@ -150,6 +150,8 @@ module pfe_tb;
   real apb_free_at = -1.0;
   bit force_hold_armed = 1'b0;
   logic [127:0] force_held = '0;
+  bit prdata_known = 1'b0;
+  logic [31:0] prdata_held = '0;
 
   function automatic int unsigned draw(inout int unsigned state);
     state ^= state << 13;
@@ -316,6 +318,23 @@ module pfe_tb;
 
     if (!apb_rst_n && apb_reset_edges >= ResetActEdges && apb_pready !== 1'b0)
       fail("apb_pready is not low during an APB reset");
+
+    // apb_prdata moves only with a completion, or at the edge where an APB reset acts on an abandoned read
+    if (apb_reset_done) begin
+      if (apb_pready === 1'b1) begin
+        if (apb_psel && apb_penable && (apb_pwrite || apb_pslverr === 1'b1) && apb_prdata !== 32'h0)
+          fail($sformatf("apb_prdata %08h on a %s, expected 0", apb_prdata,
+                         pick(apb_pwrite, "write", "read with PSLVERR")));
+        prdata_held = apb_prdata;
+        prdata_known = 1'b1;
+      end else if (!apb_rst_n && apb_reset_edges == ResetActEdges) begin
+        prdata_held = apb_prdata;
+      end else if (prdata_known && apb_prdata !== prdata_held) begin
+        fail($sformatf("apb_prdata became %08h without a completed transfer, it held %08h", apb_prdata,
+                       prdata_held));
+        prdata_held = apb_prdata;
+      end
+    end
 
     if (!apb_rst_n) begin
       apb_reset_edges++;
@@ -1095,6 +1114,56 @@ module pfe_tb;
       end
     end
     $display("APB reset trials: %0d, %0d of them with records still due", trials, busy_trials);
+    acknowledge_trials(read_cycles);
+  endtask
+
+  // apb reset at each half cycle of a read, which covers the cycles where the core holds its acknowledge
+  task automatic acknowledge_trials(input int read_cycles);
+    logic [31:0] earlier;
+    logic [31:0] target;
+    logic [31:0] data;
+    logic [31:0] watched;
+    logic error;
+    bit abandoned;
+    bit moved;
+    int cycles;
+    string outcome;
+
+    for (int half = 0; half < 2 * read_cycles; half++) begin
+      earlier = 32'hB0A0_0000 | 32'(half);
+      target = ~earlier;
+      apb_write(RegWinData + 12'd8, target);
+      apb_write(RegWinData + 12'd4, earlier);
+      apb_expect(RegWinData + 12'd4, earlier, '1, "WIN_DATA1 before an acknowledge trial");
+
+      apb_align();
+      fork
+        apb_transfer(1'b0, RegWinData + 12'd8, '0, data, error, abandoned, cycles);
+        begin
+          #(half * ApbTrueNs / 2.0 + 1.0);
+          pulse_apb_reset();
+        end
+      join
+      if (!abandoned && data !== target)
+        fail($sformatf("acknowledge trial %0d: WIN_DATA2 reads %08h, expected %08h", half, data, target));
+
+      // the bus stays idle while the acknowledge would pass the synchronizer
+      watched = apb_prdata;
+      moved = 1'b0;
+      repeat (12) begin
+        @(posedge apb_clk);
+        moved |= apb_prdata !== watched;
+      end
+      if (moved || (apb_prdata !== earlier && apb_prdata !== target))
+        fail($sformatf("acknowledge trial %0d: apb_prdata %08h after the APB reset, %s", half, apb_prdata,
+                       pick(moved, "and it moved while the bus was idle", "neither the held nor the new data")));
+      if (apb_prdata === target)
+        outcome = pick(abandoned, "abandoned, apb_prdata shows the read's data", "completed first");
+      else
+        outcome = "abandoned, apb_prdata held";
+      apb_expect(RegId, IdValue, '1, $sformatf("acknowledge trial %0d: ID after the APB reset", half));
+      $display("APB reset %0.1f ns into a read of new data: %s", half * ApbTrueNs / 2.0 + 1.0, outcome);
+    end
   endtask
 
   task automatic run_apb_reset();
