@@ -35,7 +35,7 @@ Figures are from the whole sign-off run on run 11 (commit 8b7284b), unless the r
 | routing layers | M1 to M7 | 0 nets above M7, 0 opens, 0 shorts, 0 router markers | sign-off, 74df055 | met |
 | DRC and LVS | no class beyond a stock block's | pass | sign-off, 74df055 | met |
 | coverage | 90% of lines and branches | 100% of lines, 98.4% of branches | sign-off, 74df055 | met |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off, 74df055 | met |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off bench, 4db243e | met |
 | SLVT share | 28% of cells | 16.3% (fill, taps and macros aside) | `make slvt`, run 11 | met |
 | synthesized cells | plan 110,000, sign-off limit 240,000 | 116,490 (115,780 without buffers and ties) | sign-off, 74df055 | over the plan, see runs/first_synthesis.rst |
 | outline | 2:1, 62% at the floorplan | core 305.856 x 153.360 um (1.994:1), 62.0% | run 11 | met |
@@ -92,8 +92,10 @@ layout to GDS, runs the project's scripts and then the whole sign-off, about an 
 
 ## Open items
 
-* Two control mutants survive, the saturation of `u_regs.stall_count` and the request-state term of the
-  `u_apb.apb_prdata` load (tb/README.rst gives each and why). Both mutant bars pass.
+* No run catches the request-state term of the read data load of `u_apb.apb_prdata` stuck at 1, which the mutant
+  draw does not include. At the specified clocks it shows nowhere at the ports (tb/README.rst).
+* The gate-level simulation has not yet run the bench of 4db243e, whose short_sets run now takes about 176,000 core
+  cycles, the longest after the workload run.
 * The synthesized size is above the plan's 110,000 cells, for the reason given in runs/first_synthesis.rst.
 * The enable of each cloned clock gate stays one register that drives its copies through repair buffers, rather than a
   register beside each copy (flow/README.rst).
