@@ -20,9 +20,9 @@ module pfe_tb;
   localparam logic [11:0] RegWinData = 12'h060;
 
   localparam int WriteSpace = 8192;
-  localparam int BeatSpace = 16384;
-  localparam int RecordSpace = 32768;
-  localparam int PairSpace = 256;
+  localparam int BeatSpace = 32768;
+  localparam int RecordSpace = 65536;
+  localparam int PairSpace = 512;
   localparam int MarkSpace = 64;
   localparam int EntryCount = 160;
   localparam int LaneCount = 2;
@@ -30,6 +30,7 @@ module pfe_tb;
   localparam real ResetNs = 80.0;
   localparam real ApbTrueNs = 10.0;
   localparam real ApbFastNs = 2.0;
+  localparam real ApbLoadNs = 1.0;
   localparam int ResetActEdges = 3;
   localparam int ApbWaitLimit = 2000;
   localparam longint IdleLimit = 200000;
@@ -104,11 +105,13 @@ module pfe_tb;
   logic [63:0] marks [0:MarkSpace-1];
   logic [63:0] rewrites [0:WriteSpace-1];
   logic [255:0] readback [0:EntryCount];
+  logic [63:0] pause [0:3];
   int reg_write_count = 0;
   int beat_count = 0;
   int expected_count = 0;
   int mark_count = 0;
   int rewrite_count = 0;
+  bit pause_present = 1'b0;
 
   // scoreboard
   int error_count = 0;
@@ -147,6 +150,8 @@ module pfe_tb;
   real apb_free_at = -1.0;
   bit force_hold_armed = 1'b0;
   logic [127:0] force_held = '0;
+  bit prdata_known = 1'b0;
+  logic [31:0] prdata_held = '0;
 
   function automatic int unsigned draw(inout int unsigned state);
     state ^= state << 13;
@@ -314,6 +319,23 @@ module pfe_tb;
     if (!apb_rst_n && apb_reset_edges >= ResetActEdges && apb_pready !== 1'b0)
       fail("apb_pready is not low during an APB reset");
 
+    // apb_prdata moves only with a completion, or at the edge where an APB reset acts on an abandoned read
+    if (apb_reset_done) begin
+      if (apb_pready === 1'b1) begin
+        if (apb_psel && apb_penable && (apb_pwrite || apb_pslverr === 1'b1) && apb_prdata !== 32'h0)
+          fail($sformatf("apb_prdata %08h on a %s, expected 0", apb_prdata,
+                         pick(apb_pwrite, "write", "read with PSLVERR")));
+        prdata_held = apb_prdata;
+        prdata_known = 1'b1;
+      end else if (!apb_rst_n && apb_reset_edges == ResetActEdges) begin
+        prdata_held = apb_prdata;
+      end else if (prdata_known && apb_prdata !== prdata_held) begin
+        fail($sformatf("apb_prdata became %08h without a completed transfer, it held %08h", apb_prdata,
+                       prdata_held));
+        prdata_held = apb_prdata;
+      end
+    end
+
     if (!apb_rst_n) begin
       apb_reset_edges++;
       if (apb_reset_edges >= ResetActEdges)
@@ -397,6 +419,12 @@ module pfe_tb;
     end
     if (file_present({folder, "readback.hex"}))
       $readmemh({folder, "readback.hex"}, readback);
+    pause_present = file_present({folder, "pause.hex"});
+    if (pause_present) begin
+      $readmemh({folder, "pause.hex"}, pause);
+      if (pause[0] != 64'd3)
+        abort($sformatf("pause.hex of %s holds %0d entries, not 3", name, pause[0]));
+    end
     $display("case %s: %0d register writes, %0d beats, %0d records, %0d reset marks", name, reg_write_count,
              beat_count, expected_count, mark_count);
   endtask
@@ -499,10 +527,14 @@ module pfe_tb;
       fail($sformatf("%s: read %08h from %03h, expected %08h (mask %08h)", what, data, address, want, mask));
   endtask
 
-  // register loads
+  // register loads, on the fastest APB clock unless the run keeps the true one
   task automatic load_registers();
+    real period_ns = apb_half_ns * 2.0;
+    if (period_ns < ApbTrueNs)
+      set_apb_period(ApbLoadNs);
     for (int n = 1; n <= reg_write_count; n++)
       apb_write(reg_writes[n][43:32], reg_writes[n][31:0]);
+    set_apb_period(period_ns);
   endtask
 
   function automatic logic [31:0] last_write_to(input logic [11:0] address, output bit found);
@@ -735,6 +767,33 @@ module pfe_tb;
     apb_write(RegCtrl, 32'h1);
   endtask
 
+  // STALL_COUNT just short of 0xFFFF at the pause, then held there
+  task automatic stall_saturation();
+    int pause_beats;
+    int pause_records;
+    read_case("stall_saturation");
+    if (!pause_present)
+      abort("stall_saturation case has no pause.hex");
+    pause_beats = int'(pause[1]);
+    pause_records = int'(pause[2]);
+    received = 0;
+    pair_index = -1;
+    previous_kind = 1'b1;
+    load_registers();
+
+    set_apb_period(ApbTrueNs);
+    stream_beats(0, pause_beats);
+    wait_records(pause_records);
+    repeat (200)
+      @(posedge clk);
+    check_counter(RegStallCount, $sformatf("STALL_COUNT after %0d records", received), pause[3]);
+    apb_expect(RegStatus, 32'h0, 32'h3, "STATUS at the pause");
+
+    stream_beats(pause_beats, beat_count);
+    finish_records();
+    check_status();
+  endtask
+
   task automatic run_short_sets();
     begin_case("short_sets", ApbFastNs);
     apb_write(RegCtrl, 32'h0);
@@ -744,6 +803,7 @@ module pfe_tb;
     join
     finish_records();
     check_status();
+    stall_saturation();
   endtask
 
   task automatic run_backpressure();
@@ -1054,6 +1114,56 @@ module pfe_tb;
       end
     end
     $display("APB reset trials: %0d, %0d of them with records still due", trials, busy_trials);
+    acknowledge_trials(read_cycles);
+  endtask
+
+  // apb reset at each half cycle of a read, which covers the cycles where the core holds its acknowledge
+  task automatic acknowledge_trials(input int read_cycles);
+    logic [31:0] earlier;
+    logic [31:0] target;
+    logic [31:0] data;
+    logic [31:0] watched;
+    logic error;
+    bit abandoned;
+    bit moved;
+    int cycles;
+    string outcome;
+
+    for (int half = 0; half < 2 * read_cycles; half++) begin
+      earlier = 32'hB0A0_0000 | 32'(half);
+      target = ~earlier;
+      apb_write(RegWinData + 12'd8, target);
+      apb_write(RegWinData + 12'd4, earlier);
+      apb_expect(RegWinData + 12'd4, earlier, '1, "WIN_DATA1 before an acknowledge trial");
+
+      apb_align();
+      fork
+        apb_transfer(1'b0, RegWinData + 12'd8, '0, data, error, abandoned, cycles);
+        begin
+          #(half * ApbTrueNs / 2.0 + 1.0);
+          pulse_apb_reset();
+        end
+      join
+      if (!abandoned && data !== target)
+        fail($sformatf("acknowledge trial %0d: WIN_DATA2 reads %08h, expected %08h", half, data, target));
+
+      // the bus stays idle while the acknowledge would pass the synchronizer
+      watched = apb_prdata;
+      moved = 1'b0;
+      repeat (12) begin
+        @(posedge apb_clk);
+        moved |= apb_prdata !== watched;
+      end
+      if (moved || (apb_prdata !== earlier && apb_prdata !== target))
+        fail($sformatf("acknowledge trial %0d: apb_prdata %08h after the APB reset, %s", half, apb_prdata,
+                       pick(moved, "and it moved while the bus was idle", "neither the held nor the new data")));
+      if (apb_prdata === target)
+        outcome = pick(abandoned, "abandoned, apb_prdata shows the read's data", "completed first");
+      else
+        outcome = "abandoned, apb_prdata held";
+      apb_expect(RegId, IdValue, '1, $sformatf("acknowledge trial %0d: ID after the APB reset", half));
+      $display("APB reset %0.1f ns into a read of new data: %s", half * ApbTrueNs / 2.0 + 1.0, outcome);
+    end
   endtask
 
   task automatic run_apb_reset();
