@@ -273,6 +273,10 @@ After the last slot of a region pair has been written back, the drain reads the 
 the FIFO the region pair is complete, ``REGION_COUNT`` is incremented, and the next loaded region pair may start. The
 neighbor entries of an unused lane slot are never sent, since every set holds ``LANES`` records per beat.
 
+A neighbor record is written to the output FIFO 5 cycles after the drain reads its entry. The issue sequencer takes the
+next loaded region pair 2 cycles after the last neighbor record is written, and issues its first slot 4 cycles later,
+once the first home record has been fetched.
+
 Output port
 -----------
 
@@ -300,6 +304,11 @@ the first home records of consecutive region pairs.
 
 ``region_cycles`` is 32,768 plus the pipeline latency, the 512-cycle drain and the swap. The latency budget that follows
 is ``33,536 − 32,768 − 512 = 256`` cycles for the pipeline, the write-back and the swap together.
+
+A region pair of ``n`` home particles with ``m`` slots each and ``s`` stall cycles gives ``pair_cycles = n·m + s``. When
+the next region pair is loaded before the drain ends, the latencies under Stages per operator and Drain and swap give
+``region_cycles = pair_cycles + LANES·m + 57``, which is 33,337 for full-size sets, so the design takes 57 of the 256
+cycles. The reference model predicts both figures by these rules for ``m >= 2``.
 
 Pipeline
 --------

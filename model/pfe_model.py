@@ -278,6 +278,41 @@ def issue_stalls(home_count, slots):
     return stalls
 
 
+# issue and drain timing, with the force port always ready and the next region pair loaded in time
+DRAIN_FIRST_READ = 48
+READOUT_LATENCY = 5
+REGION_RESTART = 2
+FIRST_SLOT = 4
+
+
+def pair_cycles(home_count, neighbor_count, lanes):
+    slots = neighbor_count // lanes
+
+    # with one slot per home particle the home records outrun the output FIFO, and the credit waits are not modelled
+    if slots < 2:
+        raise ValueError("no cycle prediction for %d slot per home particle" % slots)
+    return home_count * slots + issue_stalls(home_count, slots)
+
+
+def region_cycles(home_count, neighbor_count, lanes):
+    last_slot = pair_cycles(home_count, neighbor_count, lanes) - 1
+    last_read = last_slot + DRAIN_FIRST_READ + neighbor_count // lanes * lanes - 1
+    return last_read + READOUT_LATENCY + REGION_RESTART + FIRST_SLOT
+
+
+def workload_cycles(beat_words, lanes=2):
+    loader = Engine(lanes)
+    for word in beat_words:
+        loader.beat_word(word)
+    sizes = [(len(home), len(neighbors)) for home, neighbors, _ in loader.loaded]
+    if not sizes:
+        raise ValueError("no complete region pair")
+    pairs = max(pair_cycles(*size, lanes) for size in sizes)
+    if len(sizes) < 2:
+        return pairs, None
+    return pairs, max(region_cycles(*size, lanes) for size in sizes[:-1])
+
+
 def run_region_pair(home_records, neighbor_records, self_region, lanes, tables, cutoff, table_base):
     neighbor_sums = [[0, 0, 0] for _ in neighbor_records]
     neighbor_coordinates = [unpack_record(record) for record in neighbor_records]
@@ -470,11 +505,30 @@ def show_pair(home, neighbor):
             print("%-9s %s  %d" % (name, hex(value), value))
 
 
+def read_beats(path):
+    with open(path) as handle:
+        words = [int(line, 16) for line in handle.read().split()]
+    if not words or len(words) != words[0] + 1:
+        raise ValueError("%s does not hold the beat count it gives" % path)
+    return words[1:]
+
+
+def show_cycles(case, lanes):
+    pairs, regions = workload_cycles(read_beats("%s/beats.hex" % case), lanes)
+    print("pair_cycles %d" % pairs)
+    if regions is not None:
+        print("region_cycles %d" % regions)
+
+
 def main(arguments):
     if len(arguments) == 3 and arguments[0] == "pair":
         show_pair(int(arguments[1], 16), int(arguments[2], 16))
         return 0
+    if len(arguments) in (2, 3) and arguments[0] == "cycles":
+        show_cycles(arguments[1], int(arguments[2]) if len(arguments) == 3 else 2)
+        return 0
     print("usage: pfe_model.py pair HOME NBR  (64-bit records in hex)", file=sys.stderr)
+    print("       pfe_model.py cycles CASE [LANES]  (a case folder, 2 lanes by default)", file=sys.stderr)
     return 2
 
 

@@ -229,6 +229,22 @@ def test_stall_rule_matches_table():
             assert model.issue_stalls(home_count, slots) == expected
 
 
+def test_cycle_prediction():
+    assert model.pair_cycles(128, 512, 2) == 32768
+    assert model.region_cycles(128, 512, 2) == 33337 <= 33536
+    assert model.pair_cycles(10, 4, 2) == 10 * 2 + 9 * 2
+    assert model.region_cycles(10, 6, 2) == 10 * 3 + 9 + 6 + 57
+    assert model.pair_cycles(32, 256, 1) == 8192
+    for lanes, neighbor_count in ((2, 2), (1, 1)):
+        try:
+            model.pair_cycles(4, neighbor_count, lanes)
+        except ValueError:
+            continue
+        raise AssertionError("prediction given for one slot per home particle")
+    beats = model.read_beats(ROOT / "tests" / "cases" / "workload" / "beats.hex")
+    assert model.workload_cycles(beats) == (32768, 33337)
+
+
 def region(home_count, neighbor_count, species=values.CATION, spread=9000):
     rng = random.Random(home_count * 1000 + neighbor_count)
 
