@@ -82,3 +82,8 @@ scan_simulation = $(POPPY) sim --timescale 1ns/1ps -nospecify --threads 4 --top 
 # reset simulation from an all-unknown start, followed by the design's files and the bench's plusargs
 RESET_SIM = $(POPPY) sim --timescale 1ns/1ps --cache $(RESET_DIR)/cache --threads 1 --build-threads 2 --top reset_tb \
   --seed 1
+
+# workload run of the bench on a netlist: $(1) the netlist, $(2) the cell models
+# the cell models carry only zero delays, so their specify blocks stay off.
+workload_simulation = $(POPPY) sim --timescale 1ns/1ps -nospecify --threads 1 --top $(BENCH_TOP) --seed 1 \
+  $(2) $(MODEL_FILES) $(1) $(BENCH_FILES) +test=workload +period_ns=$(CORE_PERIOD_NS)
