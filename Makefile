@@ -209,6 +209,9 @@ $(SCAN_BROKEN).log: $(SCAN_BROKEN).v $(SCAN_INPUTS)
 	$(call scan_simulation,$<,$@)
 $(CHAIN_REPORT): $(FLOW_RESULTS)/3_place.odb
 
+# workload run of the routed netlist
+include tb/workload.mk
+
 # reset simulation
 # each patch in tests/reset takes the reset off one flop in a copy of the rtl, and its run must fail with every line
 # of the patch's .expect file in its log

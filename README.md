@@ -65,7 +65,7 @@ every side, is 310.176 x 157.680 um (48,909 um2). signoff/pfe.toml holds both ar
 | doc/ | the specification (plan.rst), the interface (interface.rst), the review table (design_review.rst) and the layout picture |
 | model/ | the bit-exact reference model and the generator of tests/cases/ |
 | rtl/, sim/ | the RTL, and simulation models of the SRAM macros and the clock gate cell |
-| tb/ | the self-checking testbench (twelve runs), the four-state reset bench and the scan shift bench |
+| tb/ | the self-checking testbench (twelve runs) and its workload run on the routed netlist, the four-state reset bench and the scan shift bench |
 | tests/ | the model's checks, the bench cases and the patches that the reset simulation must fail on |
 | constraints/ | one SDC per mode, func and shift |
 | flow/, scripts/ | the layout flow's settings and hooks, and the project's own checks: floorplan, clock, loops, SLVT share, scan |
