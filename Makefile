@@ -228,6 +228,9 @@ $(CHAIN_REPORT): $(FLOW_RESULTS)/4_cts.odb
 # hold buffers by cause
 include scripts/hold.mk
 
+# workload run of the routed netlist
+include tb/workload.mk
+
 # reset simulation
 # each patch in tests/reset takes the reset off one flop in a copy of the rtl, and its run must fail with every line
 # of the patch's .expect file in its log
