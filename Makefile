@@ -105,7 +105,8 @@ check:
 # the whole sign-off on a layout rebuilt from the sources, with the project's own scripts beside it. SIGNOFF_ARGS=--record
 # writes the run's figures into runs/signoff.csv, which later runs are compared with.
 SIGNOFF_ARGS ?=
-SIGNOFF_SCRIPTS := reset reset-broken scan scan-broken final-clock loops slvt layout-check final-equiv
+SIGNOFF_SCRIPTS := reset reset-broken scan scan-broken final-clock loops slvt layout-check final-equiv workload workload-broken \
+  hold-buffers
 
 signoff: layout-final
 	@failed=0; for step in $(SIGNOFF_SCRIPTS); do \
