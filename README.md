@@ -62,13 +62,13 @@ every side, is 310.176 x 157.680 um (48,909 um2). signoff/pfe.toml holds both ar
 
 | Folder | Content |
 |---|---|
-| doc/ | the specification (plan.rst), the interface (interface.rst), the review table (design_review.rst) and the layout picture |
+| doc/ | the specification (plan.rst), the interface (interface.rst), the review table (design_review.rst), the notes for the array integrator (integration.rst) and the layout picture |
 | model/ | the bit-exact reference model and the generator of tests/cases/ |
 | rtl/, sim/ | the RTL, and simulation models of the SRAM macros and the clock gate cell |
 | tb/ | the self-checking testbench (twelve runs), the four-state reset bench and the scan shift bench |
 | tests/ | the model's checks, the bench cases and the patches that the reset simulation must fail on |
 | constraints/ | one SDC per mode, func and shift |
-| flow/, scripts/ | the layout flow's settings and hooks, and the project's own checks: floorplan, clock, loops, SLVT share, scan |
+| flow/, scripts/ | the layout flow's settings and hooks, the project's own checks (floorplan, clock, loops, SLVT share, scan) and the pin map generator |
 | tools/ | the synthesis script, the make include and the equivalence jobs, with the tools' versions and steps |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | runs/ | the table of runs, a record of each run that decided something, and the sign-off figures |
