@@ -132,6 +132,67 @@ bench run (``+test=NAME``), script or flow run that covers it, and its state in 
      - Clock insertion has only an upper bound, so two blocks that each sign off can miss the port budgets between them,
        setup with a late sender and hold with an early one.
      - target
-     - Every sink of this block and of the blocks it trades data with lies in one insertion window, 320 to 380 ps at
-       SS. The port constraints cover the 30 ps between the mean and either end of the window.
-     - port constraints, clock report (every sink between 336 and 365 ps at SS after global route)
+     - Every sink of this block and of the blocks it trades data with lies in one insertion window at SS. The window
+       was first 320 to 380 ps on the midway arrival, and is now 295 ps on the early arrival to 380 ps on the late one
+       (row C1). The port constraints cover the 30 ps between the reference register's arrivals and either end.
+     - port constraints, clock report on the final layout (run 13: early 304.1 ps and later, late 372.6 ps and
+       earlier)
+
+Closure review
+--------------
+
+The records of the first full pass were read again as a hand-off, against the requirements and the specification, and
+the cases below were worked through the layout of run 11. Their fixes came with runs 12 and 13, without an RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The clock report judged the window on each sink's midway arrival. At SS with the 5% derate, the latest sink of
+       run 11 arrived late at 394.9 ps, above the specification's 380 ps, and the lower end was checked on the midway
+       arrival too. The ``apb_clk`` sinks were not listed. The cause was the delay chain at the clock port, three
+       BUFx4 that aimed the mean midway arrival at 350 ps, on a tree with 28.9 ps of late skew.
+     - target
+     - The report takes the limit on the late arrival, the window's start (now 295 ps) on the early arrival and the
+       skew on the late arrivals, for every sink of both clocks, and checks the window against the reference register
+       of the port budgets. The tree is built with a skew bound of 20 ps, and the port chain stops at the latest late
+       arrival under 375 ps.
+     - ``make final-clock`` (run 13: late 345.1 to 372.6 ps, late skew 27.5 ps at SS), and ``layout-clock-tight``,
+       which has to fail
+   * - C2
+     - The thinnest hold slack of run 11, +5.8 ps at FF, ended at a neighbor buffer's data pin, whose timing rests on a
+       typical view with a 10% derate.
+     - target, estimate
+     - The repair after the tree takes 30 ps of hold uncertainty at the 22 macro clock pins instead of 10 ps, and the
+       repair after global route keeps it.
+     - ``make macro-hold`` on the sign-off run's timing tables, at least 15 ps at SS and FF in both modes
+   * - C3
+     - Run 11 carried 17,907 hold buffers, 12.7% of the placed cells. Three in four sat on scan links, because the
+       chains were stitched by location before the tree and 16,002 links joined flops on different clock leaf nets,
+       with 10 ps of mean skew at FF.
+     - area, power
+     - The chains are stitched again on the built tree, leaf net by leaf net, with the same flops and lengths. 2,370
+       links still cross leaf nets.
+     - ``make hold-buffers`` (run 13: 8,433 hold buffers, 1,272 of them on scan links), ``make scan``
+   * - C4
+     - Two control mutants survived the bench: the saturation of ``u_regs.stall_count``, which no run drove to
+       0xFFFF, and the request-state term of the ``u_apb.apb_prdata`` clear, which no run looked at outside a read.
+     - verification
+     - ``short_sets`` adds 259 region pairs of four neighbors, the densest stalls that the stall rule allows, and reads
+       the counter before and at saturation. The interface states what ``apb_prdata`` holds outside a completed read,
+       and the bench checks it every APB cycle, with APB resets across a read's acknowledge.
+     - sign-off mutants, 20 of 20 in control logic
+   * - C5
+     - Nothing held the routed netlist to the stated cycle count. Sign-off's gate-level runs report the figures but
+       judge them against no prediction.
+     - exit criterion
+     - The model predicts ``pair_cycles`` and ``region_cycles`` from the drain and swap latencies, which the
+       specification now gives.
+     - ``make workload`` on the final netlist, and ``make workload-broken``, which has to fail
+
