@@ -124,6 +124,7 @@ clean:
 
 # layout
 include flow/flow.mk
+include flow/handoff.mk
 $(FLOW_STAMPS)/import.sum: $(SYNTH_DIR)/pfe.v
 .PHONY: flow
 flow: layout

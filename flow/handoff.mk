@@ -1,0 +1,79 @@
+# sources
+# an archived run is handed off by naming its folder of final results, its sign-off folder, the register file abstract
+# that it was routed with, and its number.
+HANDOFF_SOURCE  ?= $(FLOW_RESULTS)
+HANDOFF_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/pfe
+HANDOFF_REGFILE ?= $(FLOW_REGFILE)
+HANDOFF_RUN     ?=
+
+# views
+HANDOFF_DIR     := $(FLOW_ROOT)/build/handoff
+HANDOFF_WORK    := $(FLOW_ROOT)/build/handoff_work
+HANDOFF_THREADS := 8
+
+
+HANDOFF_DB      := $(HANDOFF_SOURCE)/6_final.odb
+HANDOFF_OPEN     = /usr/bin/time -f '%e s wall, %M kB' -o $(1).time $(OPENROAD_EXE) -no_init -no_splash \
+  -threads $(HANDOFF_THREADS) -exit $(2) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+HANDOFF_CORNERS := ss ff
+HANDOFF_VIEWS   := pfe.gds pfe.lef pfe.v pfe_physical.v $(HANDOFF_CORNERS:%=pfe_func_%.lib) \
+  $(HANDOFF_CORNERS:%=pfe_%.spef) pfe_func.sdc pfe_shift.sdc signoff_figures.json
+HANDOFF_FILES   := $(addprefix $(HANDOFF_DIR)/,$(sort $(HANDOFF_VIEWS)))
+
+.PHONY: handoff handoff-check handoff-check-broken handoff-clean
+
+handoff: $(HANDOFF_DIR)/manifest.json
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_FINAL_GDS)
+
+# the timing models are written from constraints without the port driver, which the model would otherwise count
+# into every arc, the clock port's too.
+$(HANDOFF_WORK)/pfe_func_model.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+# timing model and parasitics, one corner a session
+$(HANDOFF_DIR)/pfe_func_%.lib $(HANDOFF_DIR)/pfe_%.spef: $(HANDOFF_DB) $(HANDOFF_WORK)/pfe_func_model.sdc \
+  $(FLOW_ROOT)/flow/handoff_model.tcl $(FLOW_ROOT)/flow/rc.tcl
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	env DB_FILE=$(HANDOFF_DB) 'LIB_FILES=$(call flow_corner_libs,$(call handoff_corner,$*))' \
+	  SDC_FILE=$(HANDOFF_WORK)/pfe_func_model.sdc LIBRARY_NAME=pfe_func_$* LIB_FILE=$(HANDOFF_DIR)/pfe_func_$*.lib \
+	  SPEF_FILE=$(HANDOFF_DIR)/pfe_$*.spef PLATFORM_DIR=$(FLOW_PLATFORM) RCX_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules \
+	  $(call HANDOFF_OPEN,$(HANDOFF_WORK)/model_$*.log,$(FLOW_ROOT)/flow/handoff_model.tcl)
+	grep -E '^(worst slack|mean clock)' $(HANDOFF_WORK)/model_$*.log; cat $(HANDOFF_WORK)/model_$*.log.time
+handoff_corner = $(if $(filter ss,$(1)),SS,FF)
+
+# abstract and netlists
+$(HANDOFF_DIR)/pfe.lef $(HANDOFF_DIR)/pfe.v $(HANDOFF_DIR)/pfe_physical.v &: $(HANDOFF_DB) \
+  $(FLOW_ROOT)/flow/handoff_abstract.tcl
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	env DB_FILE=$(HANDOFF_DB) WORK_DIR=$(HANDOFF_WORK) ABSTRACT_FILE=$(HANDOFF_DIR)/pfe.lef NETLIST_FILE=$(HANDOFF_DIR)/pfe.v \
+	  PHYSICAL_NETLIST_FILE=$(HANDOFF_DIR)/pfe_physical.v \
+	  $(call HANDOFF_OPEN,$(HANDOFF_WORK)/abstract.log,$(FLOW_ROOT)/flow/handoff_abstract.tcl)
+	grep '^physical-only' $(HANDOFF_WORK)/abstract.log; cat $(HANDOFF_WORK)/abstract.log.time
+
+$(HANDOFF_DIR)/pfe.gds: $(HANDOFF_SOURCE)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/pfe_func.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/pfe_shift.sdc: $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# a missing sign-off report stops the hand-off
+$(HANDOFF_DIR)/signoff_figures.json: $(FLOW_ROOT)/flow/handoff_manifest.py always
+	@mkdir -p $(@D) && rm -f $@ $(HANDOFF_DIR)/manifest.json
+	python3 $(FLOW_ROOT)/flow/handoff_manifest.py figures --report $(HANDOFF_SIGNOFF)/report.json --output $@
+
+# run records, and the manifest of all files with the commit and the run
+$(HANDOFF_DIR)/manifest.json: $(HANDOFF_FILES) $(wildcard $(FLOW_ROOT)/runs/*) $(FLOW_ROOT)/flow/handoff_manifest.py always
+	rm -rf $(HANDOFF_DIR)/runs && cp -r $(FLOW_ROOT)/runs $(HANDOFF_DIR)/runs
+	python3 $(FLOW_ROOT)/flow/handoff_manifest.py manifest --folder $(HANDOFF_DIR) --source $(HANDOFF_SOURCE) \
+	  --signoff $(HANDOFF_SIGNOFF) --run '$(HANDOFF_RUN)'
+
+handoff-clean:
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
