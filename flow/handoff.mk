@@ -10,7 +10,7 @@ HANDOFF_RUN     ?=
 HANDOFF_DIR     := $(FLOW_ROOT)/build/handoff
 HANDOFF_WORK    := $(FLOW_ROOT)/build/handoff_work
 HANDOFF_THREADS := 8
-
+HANDOFF_TOLERANCE ?=
 
 HANDOFF_DB      := $(HANDOFF_SOURCE)/6_final.odb
 HANDOFF_OPEN     = /usr/bin/time -f '%e s wall, %M kB' -o $(1).time $(OPENROAD_EXE) -no_init -no_splash \
@@ -77,3 +77,38 @@ $(HANDOFF_DIR)/manifest.json: $(HANDOFF_FILES) $(wildcard $(FLOW_ROOT)/runs/*) $
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+
+# read-back check of the views against the committed constraints, the kit and the flat sign-off
+HANDOFF_CHECK = python3 $(FLOW_ROOT)/scripts/handoff_check.py --signoff $(HANDOFF_SIGNOFF) \
+  --constraints $(FLOW_ROOT)/constraints --runs $(FLOW_ROOT)/runs --tech-lef $(firstword $(FLOW_LEFS)) \
+  --lefs '$(filter-out $(firstword $(FLOW_LEFS)) $(FLOW_REGFILE),$(FLOW_LEFS)) $(HANDOFF_REGFILE)' \
+  --driver-lib $(foreach corner,SS FF,$(FLOW_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(corner)_nldm_220122.lib.gz) \
+  --libs '$(call flow_corner_libs,SS)' --threads $(HANDOFF_THREADS) \
+  $(if $(HANDOFF_TOLERANCE),--tolerance $(HANDOFF_TOLERANCE))
+
+handoff-check: $(HANDOFF_DIR)/manifest.json
+	$(HANDOFF_CHECK) --folder $(HANDOFF_DIR) --work $(HANDOFF_WORK)/check
+
+# the check on copies with one view damaged and the manifest written again, so that only the view's own check can
+# find it. Each copy must fail, with the checks named for its kind among the failures.
+HANDOFF_BROKEN := lef-pin lib-setup
+handoff_expect_lef-pin   := lef pins,abstract and wrapper
+handoff_expect_lib-setup := timing ss
+
+define handoff_broken
+	rm -rf $(HANDOFF_WORK)/broken_$(1) && cp -al $(HANDOFF_DIR) $(HANDOFF_WORK)/broken_$(1)
+	python3 $(FLOW_ROOT)/scripts/handoff_damage.py --folder $(HANDOFF_WORK)/broken_$(1) --kind $(1)
+	python3 $(FLOW_ROOT)/flow/handoff_manifest.py manifest --folder $(HANDOFF_WORK)/broken_$(1) \
+	  --source $(HANDOFF_SOURCE) --signoff $(HANDOFF_SIGNOFF) --run '$(HANDOFF_RUN)'
+	$(HANDOFF_CHECK) --folder $(HANDOFF_WORK)/broken_$(1) --work $(HANDOFF_WORK)/broken_$(1).check \
+	  > $(HANDOFF_WORK)/broken_$(1).log 2>&1; echo "exit $$?" >> $(HANDOFF_WORK)/broken_$(1).log
+	@grep '^FAIL' $(HANDOFF_WORK)/broken_$(1).log || true
+	@tail -n 1 $(HANDOFF_WORK)/broken_$(1).log | grep -qx 'exit 1' || { echo '$(1): the check did not fail'; exit 1; }
+	@expect='$(handoff_expect_$(1))'; IFS=,; for name in $$expect; do grep -q "^FAIL  $$name " $(HANDOFF_WORK)/broken_$(1).log \
+	  || { echo "$(1): $$name did not fail"; exit 1; }; done
+	@echo '$(1): the check fails as it should'
+
+endef
+
+handoff-check-broken: $(HANDOFF_DIR)/manifest.json
+	$(foreach kind,$(HANDOFF_BROKEN),$(call handoff_broken,$(kind)))
