@@ -157,8 +157,8 @@ def main():
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", default="4")
     # the model's port slacks follow the flat ones within this many ps. The budgets count from the mean clock arrival in
-    # both runs, but the model's run takes the reference register's latency with plain derates, where the flat run
-    # weighs the clock path that the reference shares with each port's flop. On run 11 that left up to 15.3 ps.
+    # both runs, and the model's run stands in the midway latency of the reference register, with plain derates, for
+    # its early and late latencies in the flat run. On run 11 that left up to 15.3 ps, at an input's hold.
     parser.add_argument("--tolerance", type=float, default=16.0, help="ps")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()

@@ -6,11 +6,11 @@ link_design $::env(WRAPPER_TOP)
 
 # budgets from the mean clock arrival
 # the constraints set each port budget against the register nearest the mean clock arrival, which the model does not
-# hold. Each budget is moved by the latency of that register in the flat sign-off run instead: later for an input,
-# earlier for an output. Sign-off gives the latency midway between early and late. An input budget launches from that
-# register's clock, late for setup and early for hold, so it takes the derates. An output budget captures on it, and
-# the flat run gives back the pessimism of the clock path that the register shares with the launching flop, which
-# leaves about the midway latency, so it takes none.
+# hold. Each budget is moved by the latency of that register in the flat sign-off run instead, which sign-off gives
+# midway between early and late: later for an input, earlier for an output. An input budget launches from that
+# register's clock, late for setup and early for hold, so it takes the derates. An output budget takes none, because
+# the model's clock-to-output arcs carry no derate either, and the flat run gives back about as much as the derate
+# adds, the pessimism of the clock path that the reference register shares with the launching flop.
 set reference $::env(REFERENCE)
 set derate [dict create min 1.0 max 1.0]
 
@@ -70,8 +70,9 @@ proc set_output_delay {args} {
 }
 
 # functional constraints
-# the model carries the derates of the run that wrote it, and has no inner pins or cells, so derates, the sign-off
-# procedures and exceptions on inner objects are left out, with every command that uses a variable they set.
+# the model's setup and hold arcs carry the derates of the run that wrote it, and the model has no inner pins or cells,
+# so derates, the sign-off procedures and exceptions on inner objects are left out, with every command that uses a
+# variable they set.
 set stream [open $::env(SDC_FILE)]
 set text [read $stream]
 close $stream
