@@ -92,8 +92,8 @@ def liberty_view(path):
     types = {name: (int(start), int(end)) for name, start, end in re.findall(
         r'type\s*\(\s*"?(\w+)"?\s*\)\s*\{[^}]*?bit_from\s*:\s*(\d+)\s*;[^}]*?bit_to\s*:\s*(\d+)\s*;', text)}
     cell = re.search(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)', text)
-    bits, buses, arcs, clocks = {}, {}, {}, set()
-    bus, pin = None, None
+    bits, buses, arcs, clocks, insertion = {}, {}, {}, set(), {}
+    bus, pin, kind = None, None, None
     for line in text[cell.end():].splitlines() if cell else []:
         if found := re.match(r'\s*bus\s*\(\s*"?([^")]+)"?\s*\)', line):
             bus, pin = found.group(1), None
@@ -108,8 +108,11 @@ def liberty_view(path):
         elif re.match(r"\s*clock\s*:\s*true\s*;", line) and pin:
             clocks.add(pin)
         elif (found := re.match(r"\s*timing_type\s*:\s*(\w+)\s*;", line)) and pin:
-            arcs[pin].add(found.group(1))
-    return (cell.group(1) if cell else None), bits, buses, arcs, clocks
+            kind = found.group(1)
+            arcs[pin].add(kind)
+        elif (found := re.match(r'\s*values\s*\(\s*"(-?[\d.]+)', line)) and pin and kind and "clock_tree_path" in kind:
+            insertion.setdefault((pin, kind[:3]), float(found.group(1)))
+    return (cell.group(1) if cell else None), bits, buses, arcs, clocks, insertion
 
 
 def wrapper(bits, buses, path, top):
@@ -224,7 +227,7 @@ def main():
 
     # liberty
     for corner in CORNERS:
-        cell, lib_bits, lib_buses, arcs, clocks = liberty_view(folder / f"pfe_func_{corner}.lib")
+        cell, lib_bits, lib_buses, arcs, clocks, insertion = liberty_view(folder / f"pfe_func_{corner}.lib")
         differing = sorted(name for name in set(bits) | set(lib_bits) if lib_bits.get(name) != bits.get(name))
         bus_widths = {name: (lsb, msb) if lsb > msb else (msb, lsb) for name, (msb, lsb) in buses.items()}
         wrong_buses = sorted(name for name in set(buses) | set(lib_buses)
@@ -233,15 +236,19 @@ def main():
               f"cell {cell}, {len(lib_bits)} bits, {len(lib_buses)} buses" +
               (f", differing: {' '.join(differing[:8])}" if differing else "") +
               (f", bus ranges differ: {' '.join(wrong_buses)}" if wrong_buses else ""))
-        insertion = all({"min_clock_tree_path", "max_clock_tree_path"} <= arcs.get(clock, set()) for clock in ("clk", "apb_clk"))
+        inserted = all({"min_clock_tree_path", "max_clock_tree_path"} <= arcs.get(clock, set()) for clock in ("clk", "apb_clk"))
+        latencies = ", ".join(f"{clock} {insertion.get((clock, 'min'), 0):.1f} to {insertion.get((clock, 'max'), 0):.1f} ps"
+                           for clock in ("clk", "apb_clk"))
         inputs = [name for name, direction in bits.items() if direction == "input" and name not in clocks]
         checked = [name for name in inputs if {"setup_rising", "hold_rising"} <= arcs.get(name, set())]
         outputs = [name for name, direction in bits.items() if direction == "output"]
         driven = [name for name in outputs if "rising_edge" in arcs.get(name, set())]
         unchecked = sorted(set(inputs) - set(checked) - {"scan_en"} - bounded)
         undriven = sorted(set(outputs) - set(driven) - tied)
-        judge(f"liberty {corner} arcs", sorted(clocks) == ["apb_clk", "clk"] and insertion and not unchecked and not undriven,
-              f"clocks {' '.join(sorted(clocks))} with insertion, setup and hold at {len(checked)} of {len(inputs)} inputs, "
+        judge(f"liberty {corner} arcs", sorted(clocks) == ["apb_clk", "clk"] and inserted and not unchecked and not undriven,
+              f"clocks {' '.join(sorted(clocks))} with insertion "
+              f"({latencies} at a sharp edge), "
+              f"setup and hold at {len(checked)} of {len(inputs)} inputs, "
               f"clock arcs at {len(driven)} of {len(outputs)} outputs; none at scan_en (held), "
               f"{' '.join(sorted(bounded))} (crossing bounds) and {len(tied)} tied outputs" +
               (f", unchecked: {' '.join(unchecked[:8])}" if unchecked else "") +
