@@ -1,6 +1,7 @@
 # sources
 # an archived run is handed off by naming its folder of final results, its sign-off folder, the register file abstract
-# that it was routed with, and its number.
+# that it was routed with, and its number. An empty HANDOFF_SIGNOFF hands off a layout that has no whole sign-off run,
+# and the manifest records that no sign-off figures are included.
 HANDOFF_SOURCE  ?= $(FLOW_RESULTS)
 HANDOFF_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/pfe
 HANDOFF_REGFILE ?= $(FLOW_REGFILE)
@@ -17,14 +18,14 @@ HANDOFF_OPEN     = /usr/bin/time -f '%e s wall, %M kB' -o $(1).time $(OPENROAD_E
   -threads $(HANDOFF_THREADS) -exit $(2) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
 HANDOFF_CORNERS := ss ff
 HANDOFF_VIEWS   := pfe.gds pfe.lef pfe.v pfe_physical.v $(HANDOFF_CORNERS:%=pfe_func_%.lib) \
-  $(HANDOFF_CORNERS:%=pfe_%.spef) pfe_func.sdc pfe_shift.sdc signoff_figures.json
+  $(HANDOFF_CORNERS:%=pfe_%.spef) pfe_func.sdc pfe_shift.sdc $(if $(HANDOFF_SIGNOFF),signoff_figures.json)
 HANDOFF_FILES   := $(addprefix $(HANDOFF_DIR)/,$(sort $(HANDOFF_VIEWS)))
 
-.PHONY: handoff handoff-check handoff-check-broken handoff-clean
+.PHONY: handoff handoff-check handoff-check-broken handoff-ci handoff-clean
 
 handoff: $(HANDOFF_DIR)/manifest.json
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_FINAL_GDS)
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef: $(FLOW_FINAL_GDS)
 
 # the timing models are written from constraints without the port driver, which the model would otherwise count
 # into every arc, the clock port's too.
@@ -72,22 +73,39 @@ $(HANDOFF_DIR)/signoff_figures.json: $(FLOW_ROOT)/flow/handoff_manifest.py alway
 # run records, and the manifest of all files with the commit and the run
 $(HANDOFF_DIR)/manifest.json: $(HANDOFF_FILES) $(wildcard $(FLOW_ROOT)/runs/*) $(FLOW_ROOT)/flow/handoff_manifest.py always
 	rm -rf $(HANDOFF_DIR)/runs && cp -r $(FLOW_ROOT)/runs $(HANDOFF_DIR)/runs
+	$(if $(HANDOFF_SIGNOFF),,rm -f $(HANDOFF_DIR)/signoff_figures.json)
 	python3 $(FLOW_ROOT)/flow/handoff_manifest.py manifest --folder $(HANDOFF_DIR) --source $(HANDOFF_SOURCE) \
-	  --signoff $(HANDOFF_SIGNOFF) --run '$(HANDOFF_RUN)'
+	  --signoff '$(HANDOFF_SIGNOFF)' --run '$(HANDOFF_RUN)'
+
+# flat port timing of the final layout on the router, the check's reference at every run, one corner a session
+HANDOFF_SPEF := $(HANDOFF_SOURCE)/6_final.spef
+
+$(HANDOFF_WORK)/flat_%.tsv: $(HANDOFF_DB) $(HANDOFF_SPEF) $(FUNC_SDC) $(FLOW_ROOT)/scripts/port_timing.tcl
+	@mkdir -p $(@D)
+	env DB_FILE=$(HANDOFF_DB) SPEF_FILE=$(HANDOFF_SPEF) 'LIB_FILES=$(call flow_corner_libs,$(call handoff_corner,$*))' \
+	  SDC_FILE=$(FLOW_ROOT)/$(FUNC_SDC) RESULT_FILE=$@ \
+	  $(call HANDOFF_OPEN,$(HANDOFF_WORK)/flat_$*.log,$(FLOW_ROOT)/scripts/port_timing.tcl)
+	grep -E '^(worst slack|reference register|port checks)' $(HANDOFF_WORK)/flat_$*.log; cat $(HANDOFF_WORK)/flat_$*.log.time
+
+HANDOFF_FLAT := $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/flat_%.tsv)
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 
-# read-back check of the views against the committed constraints, the kit and the flat sign-off
-HANDOFF_CHECK = python3 $(FLOW_ROOT)/scripts/handoff_check.py --signoff $(HANDOFF_SIGNOFF) \
+# read-back check of the views against the committed constraints, the kit, the router's flat run and the flat sign-off
+HANDOFF_CHECK = python3 $(FLOW_ROOT)/scripts/handoff_check.py --signoff '$(HANDOFF_SIGNOFF)' --flat $(HANDOFF_WORK) \
   --constraints $(FLOW_ROOT)/constraints --runs $(FLOW_ROOT)/runs --tech-lef $(firstword $(FLOW_LEFS)) \
   --lefs '$(filter-out $(firstword $(FLOW_LEFS)) $(FLOW_REGFILE),$(FLOW_LEFS)) $(HANDOFF_REGFILE)' \
   --driver-lib $(foreach corner,SS FF,$(FLOW_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(corner)_nldm_220122.lib.gz) \
   --libs '$(call flow_corner_libs,SS)' --threads $(HANDOFF_THREADS) \
   $(if $(HANDOFF_TOLERANCE),--tolerance $(HANDOFF_TOLERANCE))
 
-handoff-check: $(HANDOFF_DIR)/manifest.json
+handoff-check: $(HANDOFF_DIR)/manifest.json $(HANDOFF_FLAT)
 	$(HANDOFF_CHECK) --folder $(HANDOFF_DIR) --work $(HANDOFF_WORK)/check
+
+# the views and their check on a layout without a whole sign-off run, as in CI
+handoff-ci:
+	$(MAKE) --no-print-directory handoff-check HANDOFF_SIGNOFF=
 
 # the check on copies with one view damaged and the manifest written again, so that only the view's own check can
 # find it. Each copy must fail, with the checks named for its kind among the failures.
@@ -99,7 +117,7 @@ define handoff_broken
 	rm -rf $(HANDOFF_WORK)/broken_$(1) && cp -al $(HANDOFF_DIR) $(HANDOFF_WORK)/broken_$(1)
 	python3 $(FLOW_ROOT)/scripts/handoff_damage.py --folder $(HANDOFF_WORK)/broken_$(1) --kind $(1)
 	python3 $(FLOW_ROOT)/flow/handoff_manifest.py manifest --folder $(HANDOFF_WORK)/broken_$(1) \
-	  --source $(HANDOFF_SOURCE) --signoff $(HANDOFF_SIGNOFF) --run '$(HANDOFF_RUN)'
+	  --source $(HANDOFF_SOURCE) --signoff '$(HANDOFF_SIGNOFF)' --run '$(HANDOFF_RUN)'
 	$(HANDOFF_CHECK) --folder $(HANDOFF_WORK)/broken_$(1) --work $(HANDOFF_WORK)/broken_$(1).check \
 	  > $(HANDOFF_WORK)/broken_$(1).log 2>&1; echo "exit $$?" >> $(HANDOFF_WORK)/broken_$(1).log
 	@grep '^FAIL' $(HANDOFF_WORK)/broken_$(1).log || true
@@ -110,5 +128,5 @@ define handoff_broken
 
 endef
 
-handoff-check-broken: $(HANDOFF_DIR)/manifest.json
+handoff-check-broken: $(HANDOFF_DIR)/manifest.json $(HANDOFF_FLAT)
 	$(foreach kind,$(HANDOFF_BROKEN),$(call handoff_broken,$(kind)))

@@ -38,10 +38,15 @@ def git(*words):
     return subprocess.run(["git", *words], check=True, capture_output=True, text=True).stdout.strip()
 
 
+NO_SIGNOFF = ("no sign-off run was named (HANDOFF_SIGNOFF empty), as for a layout without a whole sign-off run, so "
+              "the models' port timing is checked against the router's flat run alone")
+
+
 def figures(arguments):
     report = pathlib.Path(arguments.report)
     if not report.is_file():
-        sys.exit(f"no sign-off report at {report}: run the sign-off on this layout, or name its folder in HANDOFF_SIGNOFF")
+        sys.exit(f"no sign-off report at {report}: run the sign-off on this layout, name its folder in HANDOFF_SIGNOFF, "
+                 "or set HANDOFF_SIGNOFF empty to hand off without sign-off figures")
     data = json.loads(report.read_text())
     for key in ("verdict", "figures"):
         if key not in data:
@@ -63,20 +68,26 @@ def manifest(arguments):
             origin, note = ORIGINS[name]
         else:
             sys.exit(f"{path} is not a hand-off view")
+        if name == "signoff_figures.json" and not arguments.signoff:
+            sys.exit(f"{path} is left from a sign-off run, but HANDOFF_SIGNOFF is empty")
         if origin.startswith("6_final") or origin == "report.json":
             origin = str((pathlib.Path(arguments.signoff) if origin == "report.json" else source) / origin)
         files.append({"file": name, "sha256": sha256(path), "bytes": path.stat().st_size, "from": origin, "note": note})
-    missing = sorted(set(ORIGINS) - {entry["file"] for entry in files})
+    expected = set(ORIGINS) - (set() if arguments.signoff else {"signoff_figures.json"})
+    missing = sorted(expected - {entry["file"] for entry in files})
     if missing:
         sys.exit(f"views missing from {folder}: {' '.join(missing)}")
     dirty = bool(git("status", "--porcelain", "--untracked-files=no"))
     record = {"design": "pfe", "commit": git("rev-parse", "HEAD"), "work_tree": "modified" if dirty else "clean",
               "run": arguments.run or str(source), "source": str(source),
-              "signoff": str(pathlib.Path(arguments.signoff).resolve()), "files": files}
+              "signoff": str(pathlib.Path(arguments.signoff).resolve()) if arguments.signoff else None,
+              "signoff_figures": {"included": True} if arguments.signoff else {"included": False, "reason": NO_SIGNOFF},
+              "files": files}
     # a copy of the folder may share the file with the original, so it is replaced rather than rewritten
     (folder / "manifest.json").unlink(missing_ok=True)
     (folder / "manifest.json").write_text(json.dumps(record, indent=1) + "\n")
-    print(f"manifest: {len(files)} files, commit {record['commit'][:12]} ({record['work_tree']}), run {record['run']}")
+    print(f"manifest: {len(files)} files, commit {record['commit'][:12]} ({record['work_tree']}), run {record['run']}"
+          + ("" if arguments.signoff else ", no sign-off figures"))
 
 
 parser = argparse.ArgumentParser()

@@ -146,10 +146,71 @@ def signoff_slacks(path, ports):
     return slacks, reference
 
 
+# the router's flat run: {(port, check): ns}, the arrival that each budget counted from, {clock: (early, late)}
+def flat_slacks(path):
+    slacks, origins, reference = {}, {}, {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) == 5 and fields[0] == "reference":
+                reference[fields[1]] = (float(fields[3]), float(fields[4]))
+            elif len(fields) == 5 and fields[0] == "slack" and fields[2] in ("setup", "hold"):
+                slacks[(fields[1], fields[2])] = float(fields[3])
+                origins[(fields[1], fields[2])] = float(fields[4])
+            else:
+                raise ValueError(f"{path} line {number} not understood")
+    if not slacks:
+        raise ValueError(f"{path} holds no port slack")
+    return slacks, origins, reference
+
+
+# worst slack at each port on the model, {(port, check): ns}, or None when the run fails
+def model_slacks(arguments, folder, work, corner, driver, name, reference, derated):
+    log = work / f"{name}.log"
+    result = work / f"{name}.tsv"
+    result.unlink(missing_ok=True)
+    ok = run([arguments.sta, "-no_init", "-no_splash", "-threads", arguments.threads, "-exit",
+              str(pathlib.Path(__file__).with_name("handoff_timing.tcl"))], log,
+             {"LIB_FILES": f"{driver} {folder / f'pfe_func_{corner}.lib'}", "WRAPPER_FILE": str(work / "pfe_wrap.v"),
+              "WRAPPER_TOP": "pfe_wrap", "SDC_FILE": str(folder / "pfe_func.sdc"), "RESULT_FILE": str(result),
+              "REFERENCE": " ".join(f"{clock} {latency}" for clock, latency in reference.items()),
+              "DERATE_ARCS": "1" if derated else "0"})
+    if not ok or not result.is_file():
+        return None
+    model = {}
+    for line in result.read_text().splitlines():
+        port, check, value = line.split("\t")
+        model[(port, check)] = float(value)
+    return model
+
+
+def compare(name, corner, model, flat, bounded, tolerance, against, note):
+    compared = {key: flat[key] for key in flat if key[0] not in bounded}
+    missing = sorted(key for key in compared if key not in model)
+    deltas = {key: (model[key] - compared[key]) * 1000 for key in compared if key in model}
+    worst = max(deltas, key=lambda key: abs(deltas[key])) if deltas else None
+    outside = sorted(key for key, delta in deltas.items() if abs(delta) > tolerance)
+    for check in ("setup", "hold"):
+        keys = [key for key in deltas if key[1] == check]
+        if keys:
+            print(f"      {corner} {check}: {len(keys)} ports, worst slack {min(model[key] for key in keys) * 1000:.1f} ps "
+                  f"on the model, {min(compared[key] for key in keys) * 1000:.1f} ps in {against}, differences "
+                  f"{min(deltas[key] for key in keys):+.1f} to {max(deltas[key] for key in keys):+.1f} ps")
+    judge(name, bool(deltas) and not missing and not outside,
+          f"{len(deltas)} port checks within {tolerance:g} ps of {against}"
+          + (f", largest {deltas[worst]:+.1f} ps at {worst[0]} {worst[1]}" if worst else "")
+          + (f", {len(outside)} outside: " + " ".join(f"{port} {check} {deltas[(port, check)]:+.1f}"
+                                                      for port, check in outside[:6]) if outside else "")
+          + (f", {len(missing)} without a model path: " + " ".join(f"{port} {check}" for port, check in missing[:6])
+             if missing else "")
+          + note + (f"; not compared: {' '.join(sorted(bounded))} (crossing bounds)" if bounded else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True)
-    parser.add_argument("--signoff", required=True, help="sign-off folder with report.json and timing/")
+    parser.add_argument("--signoff", required=True, help="sign-off folder with report.json and timing/, empty for none")
+    parser.add_argument("--flat", required=True, help="folder of the router's flat port timing, flat_ss.tsv and flat_ff.tsv")
     parser.add_argument("--constraints", required=True, help="folder of the committed constraints")
     parser.add_argument("--runs", required=True)
     parser.add_argument("--tech-lef", required=True)
@@ -159,10 +220,14 @@ def main():
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", default="4")
-    # the model's port slacks follow the flat ones within this many ps. The budgets count from the mean clock arrival in
-    # both runs, and the model's run stands in the midway latency of the reference register, with plain derates, for
-    # its early and late latencies in the flat run. On run 11 that left up to 15.3 ps, at an input's hold.
-    parser.add_argument("--tolerance", type=float, default=16.0, help="ps")
+    # the model's port slacks follow sign-off's within this many ps. The model's run stands in the midway latency of
+    # the reference register, with plain derates, for its early and late latencies in the flat run. On run 11 that
+    # left up to 15.3 ps, at an input's hold, and the tolerance was set just above it.
+    parser.add_argument("--tolerance", type=float, default=16.0, help="ps, against sign-off")
+    # against the router's flat run, each model budget counts from the arrival that the flat path counted from, and the
+    # model's output arcs take the derates, so only the model's own error is left. That was at most 1.5 ps on run 13
+    # and 1.8 ps on run 11, and the tolerance is twice the first.
+    parser.add_argument("--flat-tolerance", type=float, default=3.0, help="ps, against the router's flat run")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
     folder = pathlib.Path(arguments.folder)
@@ -315,54 +380,61 @@ def main():
         judge("physical cells", counts["pfe_physical.v"] > counts["pfe.v"],
               f"{counts['pfe_physical.v'] - counts['pfe.v']} fill, tap and decap instances in pfe_physical.v only")
 
-    # timing of the ports on the models against the flat sign-off
-    tolerance = arguments.tolerance
+    # sign-off: none named, a partial run, or a whole run whose tables the models are compared with as well
+    signoff = pathlib.Path(arguments.signoff) if arguments.signoff else None
+    report = signoff / "report.json" if signoff else None
+    original = json.loads(report.read_text()) if report and report.is_file() else None
+    if signoff is None:
+        unused = "no sign-off run named"
+    elif original is None:
+        unused = None
+    elif original.get("verdict") == "PARTIAL":
+        unused = f"the sign-off run at {signoff} is PARTIAL"
+    else:
+        unused = ""
+
+    # timing of the ports on the models against the router's flat run
     for corner, driver in zip(CORNERS, arguments.driver_lib):
-        table = pathlib.Path(arguments.signoff) / "timing" / "func" / corner.upper() / "sta.tsv"
-        if not table.is_file():
-            judge(f"timing {corner}", False, f"no sign-off timing table {table}")
+        table = pathlib.Path(arguments.flat) / f"flat_{corner}.tsv"
+        try:
+            flat, origins, reference = flat_slacks(table)
+        except (OSError, ValueError) as error:
+            judge(f"timing {corner}", False, f"router table not read: {error}")
             continue
-        flat, reference = signoff_slacks(table, bits)
         if sorted(reference) != ["apb_clk", "clk"]:
             judge(f"timing {corner}", False, f"{table} names no reference register for each clock")
             continue
-        log = work / f"timing_{corner}.log"
-        result = work / f"timing_{corner}.tsv"
-        result.unlink(missing_ok=True)
-        ok = run([arguments.sta, "-no_init", "-no_splash", "-threads", arguments.threads, "-exit",
-                  str(pathlib.Path(__file__).with_name("handoff_timing.tcl"))], log,
-                 {"LIB_FILES": f"{driver} {folder / f'pfe_func_{corner}.lib'}", "WRAPPER_FILE": str(work / "pfe_wrap.v"),
-                  "WRAPPER_TOP": "pfe_wrap", "SDC_FILE": str(folder / "pfe_func.sdc"), "RESULT_FILE": str(result),
-                  "REFERENCE": " ".join(f"{clock} {latency}" for clock, latency in reference.items())})
-        if not ok or not result.is_file():
-            judge(f"timing {corner}", False, f"the timing run failed, see {log}")
+        model = model_slacks(arguments, folder, work, corner, driver, f"timing_{corner}", {}, True)
+        if model is None:
+            judge(f"timing {corner}", False, f"the timing run failed, see {work / f'timing_{corner}.log'}")
             continue
-        model = {}
-        for line in result.read_text().splitlines():
-            port, check, value = line.split("\t")
-            model[(port, check)] = float(value)
-        compared = {key: flat[key] for key in flat if key[0] not in bounded}
-        missing = sorted(key for key in compared if key not in model)
-        deltas = {key: (model[key] - compared[key]) * 1000 for key in compared if key in model}
-        worst = max(deltas, key=lambda key: abs(deltas[key])) if deltas else None
-        outside = sorted(key for key, delta in deltas.items() if abs(delta) > tolerance)
-        for check in ("setup", "hold"):
-            keys = [key for key in deltas if key[1] == check]
-            if keys:
-                model_worst = min(model[key] for key in keys) * 1000
-                flat_worst = min(compared[key] for key in keys) * 1000
-                print(f"      {corner} {check}: {len(keys)} ports, worst slack {model_worst:.1f} ps on the model, "
-                      f"{flat_worst:.1f} ps flat, differences {min(deltas[key] for key in keys):+.1f} to "
-                      f"{max(deltas[key] for key in keys):+.1f} ps")
-        judge(f"timing {corner}", bool(deltas) and not missing and not outside,
-              f"{len(deltas)} port checks within {tolerance:g} ps of sign-off"
-              + (f", largest {deltas[worst]:+.1f} ps at {worst[0]} {worst[1]}" if worst else "")
-              + (f", {len(outside)} outside: " + " ".join(f"{port} {check} {deltas[(port, check)]:+.1f}"
-                                                          for port, check in outside[:6]) if outside else "")
-              + (f", {len(missing)} without a model path: " + " ".join(f"{port} {check}" for port, check in missing[:6])
-                 if missing else "")
-              + f"; references clk {reference['clk']:.1f} ps, apb_clk {reference['apb_clk']:.1f} ps"
-              + (f"; not compared: {' '.join(sorted(bounded))} (crossing bounds)" if bounded else ""))
+        for key, origin in origins.items():
+            if key in model:
+                sign = -1 if (bits.get(key[0]) == "input") == (key[1] == "setup") else 1
+                model[key] += sign * origin
+        compare(f"timing {corner}", corner, model, flat, bounded, arguments.flat_tolerance, "the router's flat run",
+                "; references " + ", ".join(f"{clock} {early * 1000:.1f} to {late * 1000:.1f} ps"
+                                            for clock, (early, late) in sorted(reference.items(), reverse=True)))
+
+    # and against the flat sign-off
+    for corner, driver in zip(CORNERS, arguments.driver_lib):
+        if unused:
+            print(f"NONE  {f'sign-off timing {corner}':<24} not compared: {unused}")
+            continue
+        table = signoff / "timing" / "func" / corner.upper() / "sta.tsv"
+        if not table.is_file():
+            judge(f"sign-off timing {corner}", False, f"no sign-off timing table {table}")
+            continue
+        flat, reference = signoff_slacks(table, bits)
+        if sorted(reference) != ["apb_clk", "clk"]:
+            judge(f"sign-off timing {corner}", False, f"{table} names no reference register for each clock")
+            continue
+        model = model_slacks(arguments, folder, work, corner, driver, f"signoff_timing_{corner}", reference, False)
+        if model is None:
+            judge(f"sign-off timing {corner}", False, f"the timing run failed, see {work / f'signoff_timing_{corner}.log'}")
+            continue
+        compare(f"sign-off timing {corner}", corner, model, flat, bounded, arguments.tolerance, "sign-off",
+                f"; references clk {reference['clk']:.1f} ps, apb_clk {reference['apb_clk']:.1f} ps")
 
     # constraints, run records and sign-off figures
     same = [name for name in ("pfe_func.sdc", "pfe_shift.sdc")
@@ -372,16 +444,25 @@ def main():
     copied = [name for name in committed if (folder / "runs" / name).is_file()
               and (folder / "runs" / name).read_bytes() == (pathlib.Path(arguments.runs) / name).read_bytes()]
     judge("run records", copied == committed, f"{len(copied)} of {len(committed)} equal to the committed records")
-    report = pathlib.Path(arguments.signoff) / "report.json"
-    if report.is_file():
+    included = (folder / "signoff_figures.json").is_file()
+    if signoff is None:
+        recorded = manifest.get("signoff_figures", {})
+        if manifest.get("signoff") is None and recorded.get("included") is False and recorded.get("reason") and not included:
+            print(f"NONE  {'sign-off figures':<24} none included, as the manifest records: {recorded['reason']}")
+        else:
+            judge("sign-off figures", False, "the check names no sign-off run, but the views or the manifest hold "
+                  f"sign-off figures of {manifest.get('signoff')}")
+    elif original is None:
+        judge("sign-off figures", False, f"no sign-off report at {report}")
+    elif not included:
+        judge("sign-off figures", False, f"no signoff_figures.json in {folder}")
+    else:
         figures = json.loads((folder / "signoff_figures.json").read_text())
-        original = json.loads(report.read_text())
         judge("sign-off figures", figures.get("figures") == original.get("figures") and figures.get("verdict") == original.get("verdict"),
               f"verdict {figures.get('verdict')}, {len(figures.get('figures', {}))} figures, as in {report}")
-    else:
-        judge("sign-off figures", False, f"no sign-off report at {report}")
 
-    print(f"hand-off check: {len(failures)} failed" + (f" ({' '.join(failures)})" if failures else ""))
+    print(f"hand-off check: {len(failures)} failed" + (f" ({' '.join(failures)})" if failures else "")
+          + (f", not compared with sign-off: {unused}" if unused else ""))
     return 1 if failures else 0
 
 
