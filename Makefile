@@ -130,7 +130,7 @@ macro-hold-tight:
 # what CI runs
 test:
 	@passed=0; failed=0; for step in model sim reset reset-broken check bench synth equiv layout early clock route final-equiv \
-	  scan scan-broken loops final-clock slvt; do \
+	  scan scan-broken loops final-clock slvt handoff-ci; do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "failed: make $$step"; fi; done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed = 0 ]
