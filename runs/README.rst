@@ -20,15 +20,19 @@ Run   Commit   Stage reached        WNS    TNS    Hold   Overflow  DRC    Area u
 9     none     GDS                  −1.9   −3.7   +8.4   0         0      .           first full pass: gates cloned
 10    3d771d0  GDS                  +10.4  0      +7.6   0         0      .           first full pass: setup margin
 11    8b7284b  sign-off             +22.5  0      +5.8   0         0      22,165      first full pass: supply grid
+12    none     GDS                  +14.2  0      +6.4   0         0      .           closure: window, hold, scan
+13    07e7fa4  sign-off             +23.2  0      +9.0   0         0      21,578      closure: window, hold, scan
 ====  =======  ===================  =====  =====  =====  ========  =====  ==========  ===============================
 
-The records are ``first_synthesis.rst`` (runs 1 and 2), ``first_placement.rst`` (runs 3 to 5) and
+The records are ``first_synthesis.rst`` (runs 1 and 2), ``first_placement.rst`` (runs 3 to 5),
 ``clock_tree_global_route.rst`` (run 6, whose hold figure is the worse of SS and FF), ``first_detailed_route.rst``
-(run 7) and ``first_full_pass.rst`` (runs 8 to 11). The figures of runs 8 to 10 come from the flow's own report after
-extraction. Those of run 11 come from the whole sign-off run, whose setup and hold are the worst over both modes and
-every corner, and whose area is the standard cells' area without fill and taps.
+(run 7), ``first_full_pass.rst`` (runs 8 to 11) and ``closure.rst`` (runs 12 and 13). The figures of runs 8 to 10 and
+12 come from the flow's own report after extraction. Those of runs 11 and 13 come from a whole sign-off run, whose
+setup and hold are the worst over both modes and every corner, and whose area is the standard cells' area without
+fill and taps. Run 13 is the layout of commit 07e7fa4, rebuilt from an empty build folder by ``make signoff`` at
+commit 32e3199, which changed nothing that the layout reads.
 
-``signoff.csv`` holds the main figures of the sign-off run on run 11. It is written by ``signoff run --record`` and
-not edited, and later whole runs are compared with it.
+``signoff.csv`` holds the main figures of the sign-off run on run 13. It is written by ``signoff run --record`` and
+not edited, and later whole runs are compared with it. The file of run 11 is in the history of the repository.
 
 Runs 4 and 5 are the CI target (``make test``) on a clean clone of the commit named.

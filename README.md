@@ -5,45 +5,52 @@ array. It takes a home region of up to 128 particles and a neighbor region of up
 every pair in two FP32 pair lanes at one pair per lane per cycle, and returns the partial force on each particle. The
 block is flat on ASAP7 at 1.4 GHz with 16 SRAM macros.
 
-The block is signed off: the whole sign-off run at commit 74df055, on the layout of run 11 (commit 8b7284b), ends
-with `SIGNOFF PASS` (29 checks passed, 5 not applicable), and the project's own scripts pass beside it (the
-four-state reset simulation, the scan shift simulation of every chain, the clock report, the loop report, the SLVT
-share, the floorplan check and the final netlist's equivalence). The RTL is frozen (below). The record of the run is
-runs/first_full_pass.rst.
+The block is signed off. The whole sign-off run of commit 32e3199, on the layout of run 13 rebuilt from an empty
+build folder by `make signoff`, ends with `SIGNOFF PASS` (28 checks passed, 6 not applicable), and the project's own
+scripts pass beside it (below). The RTL is frozen. The records of the run are runs/closure.rst and runs/signoff.csv.
 
 ![Routed layout of pfe: lane 0 macros along the south edge, lane 1 along the north edge, home buffers at the west](doc/images/pfe_routed.png)
 
-The picture is the routed design of run 11 (commit 8b7284b), drawn by scripts/layout_picture.tcl
+The picture is the routed design of run 13 (commit 07e7fa4), drawn by scripts/layout_picture.tcl
 (`make layout-picture-final`) and scaled to 900 pixels wide with ImageMagick's `convert -resize 900x`. The supply
 straps are hidden.
 
 ## Targets
 
-Figures are from the whole sign-off run on run 11 (commit 8b7284b), unless the row names another source.
+Figures are from the whole sign-off run on run 13 (commit 32e3199), or from the project's script that the row names,
+run beside it in the same `make signoff`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| core clock, setup at SS | 0.714 ns | +22.5 ps worst slack, both modes | sign-off, 74df055 | met |
-| hold at SS, TT and FF | 0 ps | +29.7 ps SS, +15.9 ps TT, +5.8 ps FF | sign-off, 74df055 | met |
-| home accumulate loop | one cycle | +58.5 ps at SS, extracted | `make loops`, run 11 | met |
-| neighbor read-modify-write loop | one cycle | +82.3 ps at SS, extracted | `make loops`, run 11 | met |
-| clock insertion and skew | 320 to 380 ps, 60 ps | 342.0 to 369.8 ps at SS, 27.8 ps skew | `make final-clock`, run 11 | met |
-| clock slew | 60 ps | 32.6 ps | sign-off, 74df055 | met |
-| pair_cycles (one full region pair) | 32,768 | 32,768 | sign-off bench, 74df055 | met |
-| region_cycles (sustained) | 33,536 | 33,337 | sign-off bench, 74df055 | met |
-| static IR drop | 3% per rail | 1.91% VDD, 1.58% VSS at 118.4 mW | sign-off, 74df055 | met |
-| routing layers | M1 to M7 | 0 nets above M7, 0 opens, 0 shorts, 0 router markers | sign-off, 74df055 | met |
-| DRC and LVS | no class beyond a stock block's | pass | sign-off, 74df055 | met |
-| coverage | 90% of lines and branches | 100% of lines, 98.4% of branches | sign-off, 74df055 | met |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off bench, 4db243e | met |
-| SLVT share | 28% of cells | 16.3% (fill, taps and macros aside) | `make slvt`, run 11 | met |
-| synthesized cells | plan 110,000, sign-off limit 240,000 | 116,490 (115,780 without buffers and ties) | sign-off, 74df055 | over the plan, see runs/first_synthesis.rst |
-| outline | 2:1, 62% at the floorplan | core 305.856 x 153.360 um (1.994:1), 62.0% | run 11 | met |
-| macros | 16, at least 11,400 um2 | 16, 11,441 um2 | sign-off, 74df055 | met |
-| scan chains | 16, balanced within 5% | 15 core chains of 1,886 or 1,887 flops, APB chain of 90 | `make scan`, run 11 | met |
+| core clock, setup at SS | 0.714 ns | +23.2 ps worst slack, both modes | sign-off | met |
+| hold at SS, TT and FF | 0 ps | +30.3 ps SS, +16.8 ps TT, +9.0 ps FF | sign-off | met |
+| hold at the SRAM input pins | 15 ps at SS and FF, both modes | +71.7 ps SS, +31.1 ps FF (estimates) | `make macro-hold`, sign-off's tables | met |
+| home accumulate loop | one cycle | +60.4 ps at SS, extracted | `make loops` | met |
+| neighbor read-modify-write loop | one cycle | +105.5 ps at SS, extracted | `make loops` | met |
+| clock insertion, late arrival at SS | 380 ps at every flop and macro clock pin | 345.1 to 372.6 ps (`clk`), 77.2 to 78.7 ps (`apb_clk`) | `make final-clock` | met |
+| window start, early arrival at SS | 295 ps at every sink of `clk` | 304.1 ps and later | `make final-clock` | met |
+| skew of late arrivals | 60 ps | 27.5 ps at SS, 25.7 ps at FF | `make final-clock` | met |
+| clock slew | 60 ps | 26.4 ps | sign-off | met |
+| pair_cycles (one full region pair) | 32,768 | 32,768 on the RTL and on the routed netlist | sign-off bench, `make workload` | met |
+| region_cycles (sustained) | 33,536 | 33,337 on the RTL and on the routed netlist, as the model predicts | sign-off bench, `make workload` | met |
+| static IR drop | 3% per rail | 1.94% VDD, 1.60% VSS at 122.6 mW | sign-off | met |
+| routing layers | M1 to M7 | 0 nets above M7, 0 opens, 0 shorts, 0 router markers | sign-off | met |
+| DRC and LVS | no class beyond a stock block's | pass | sign-off | met |
+| coverage | 90% of lines and branches | 100% of lines, 98.4% of branches | sign-off | met |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off | met |
+| SLVT share | 28% of cells | 18.5% of placed cells | `make slvt` | met |
+| synthesized cells | plan 110,000, sign-off limit 240,000 | 116,490 (115,777 without buffers and ties) | sign-off | over the plan, see runs/first_synthesis.rst |
+| outline | 2:1, 62% at the floorplan | core 305.856 x 153.360 um (1.994:1), 62.0%; die 48,909 um2 | sign-off, `make layout-check` | met |
+| macros | 16, at least 11,400 um2 | 16, 11,441 um2 | sign-off | met |
+| scan chains | 16, balanced within 5% | 15 core chains of 1,886 or 1,887 flops, APB chain of 90, each flushed | `make scan` | met |
 
 Timing through the SRAM macros rests on their typical view with a 10% derate, and their power on the 1.5 mW per
-macro that the specification counts, so those paths and the drop are estimates, as sign-off notes.
+macro that the specification counts, so those paths, the power and the drop are estimates, as sign-off notes.
+
+The project's scripts that ran beside sign-off, all passing: the four-state reset simulation and its three patched
+copies that must fail, the scan shift simulation of every chain and its broken copy, the clock report, the loop
+report, the SLVT share, the floorplan check, the final netlist's equivalence, the workload run on the routed netlist
+and its copy with a wrong prediction, the hold buffer report and the SRAM hold figure.
 
 ## RTL freeze
 
@@ -56,7 +63,7 @@ The outline is the one the floorplan script derives from the synthesized netlist
 netlist take 29,067.7 um2, which at the specification's 62% utilization asks for a core of 46,883 um2. At the 2:1
 aspect the core is 153.1 um tall, rounded to 153.360 um, a multiple of 2.16 um (eight rows), and the width is rounded
 to the 0.432 um grid: 305.856 um. The core is 305.856 x 153.360 um (46,906 um2, 1.994:1) and the die, 2.16 um wider on
-every side, is 310.176 x 157.680 um (48,909 um2). signoff/pfe.toml holds both areas as goals from the freeze on.
+every side, is 310.176 x 157.680 um (48,909 um2). The specification's limits hold the die area as a goal from the freeze on, and signoff/pfe.toml the core area.
 
 ## What is here
 
@@ -68,7 +75,7 @@ every side, is 310.176 x 157.680 um (48,909 um2). signoff/pfe.toml holds both ar
 | tb/ | the self-checking testbench (twelve runs) and its workload run on the routed netlist, the four-state reset bench and the scan shift bench |
 | tests/ | the model's checks, the bench cases and the patches that the reset simulation must fail on |
 | constraints/ | one SDC per mode, func and shift |
-| flow/, scripts/ | the layout flow's settings and hooks, the project's own checks (floorplan, clock, loops, SLVT share, scan) and the pin map generator |
+| flow/, scripts/ | the layout flow's settings and hooks, the hand-off views' scripts, the project's own checks (floorplan, clock, loops, SLVT share, scan, hold buffers, SRAM hold, workload figures, hand-off views) and the pin map generator |
 | tools/ | the synthesis script, the make include and the equivalence jobs, with the tools' versions and steps |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | runs/ | the table of runs, a record of each run that decided something, and the sign-off figures |
@@ -85,22 +92,47 @@ three patched copies that must fail, the lock and design checks, the bench with 
 command, synthesis with its equivalence proof, the layout through placement with the floorplan check, the early
 sign-off run on the placed design, the clock tree and global route with the clock report, detailed routing (which fails
 on a router marker or negative slack that signoff/pending does not list), the final netlist's equivalence, the scan
-shift simulation and its broken copy, the loop report, the clock report on the final layout and the SLVT share. It
-ends with a count of passed and failed steps, and took 13.5 minutes on a clean checkout. `make signoff` rebuilds the
-layout to GDS, runs the project's scripts and then the whole sign-off, about an hour on four cores. Results go to
-`build/`.
+shift simulation and its broken copy, the loop report, the clock report on the final layout, the SLVT share, and the
+hand-off views of that layout with their check (`make handoff-ci`). It ends with a count of passed and failed steps.
+Results go to `build/`.
+
+`make signoff` rebuilds the layout to GDS, runs the project's scripts and then the whole sign-off, about 40 minutes
+on this machine. `make handoff` then writes the hand-off views of the final layout, with the sign-off figures, and
+`make handoff-check` reads them back.
+
+## Hand-off views
+
+`make handoff` writes these into `build/handoff/`, with `manifest.json`, which names the commit, the run, and every
+file with its sha256 and source (flow/README.rst, Hand-off views). The notes for the array integrator are
+doc/integration.rst.
+
+| View | File |
+|---|---|
+| GDS, with the 16 SRAM macros as empty cells under their own names (the kit ships no layout for them) | `pfe.gds` |
+| abstract LEF: outline, signal pins, supply pins on M9, M1 to M7 blocked, the M8 straps as drawn | `pfe.lef` |
+| Liberty timing models in func mode at SS and FF, from the extracted layout | `pfe_func_ss.lib`, `pfe_func_ff.lib` |
+| final netlist without and with physical cells | `pfe.v`, `pfe_physical.v` |
+| parasitics at SS and FF | `pfe_ss.spef`, `pfe_ff.spef` |
+| constraints of both modes, as sign-off reads them | `pfe_func.sdc`, `pfe_shift.sdc` |
+| run records and sign-off figures | `runs/`, `signoff_figures.json` |
+
+`make handoff-check` links the abstract with the netlist, compares the pins of the abstract, the models and the
+netlists, and times the ports on each model against the functional budgets. The result must agree with the router's
+own flat run of the layout within 3 ps and, after a whole sign-off run, with sign-off's port slacks within 16 ps.
+`make handoff-check-broken` shows the check failing on two damaged copies.
 
 ## Open items
 
 * No run catches the request-state term of the read data load of `u_apb.apb_prdata` stuck at 1, which the mutant
   draw does not include. At the specified clocks it shows nowhere at the ports (tb/README.rst).
-* The gate-level simulation has not yet run the bench of 4db243e, whose short_sets run now takes about 176,000 core
-  cycles, the longest after the workload run.
 * The synthesized size is above the plan's 110,000 cells, for the reason given in runs/first_synthesis.rst.
 * The enable of each cloned clock gate stays one register that drives its copies through repair buffers, rather than a
   register beside each copy (flow/README.rst).
 * Timing and power of the SRAM macros rest on their typical view with a 10% derate and on the specification's 1.5 mW per
-  macro, so the hold margin of 5.8 ps at FF, which ends at a neighbor buffer pin, is an estimate.
+  macro. The SRAM input pins carry 20 ps of extra hold margin from the layout for that reason (runs/closure.rst).
 * Sign-off's DRC ran on 103 of the die's 512 windows, its own draw. The other windows were not run.
 * The scan shift simulation checks chain order and polarity without delays; shift timing rests on sign-off's shift
-  mode.
+  mode. No capture cycle was simulated.
+* The timing models carry no arc at `rst_n` and `apb_rst_n`, whose wires the constraints bound by a maximum delay
+  that the model writer does not keep, and their clock-to-output arcs carry no derate (flow/README.rst).
+* The clock tree of run 13 takes 18.2 mW on the workload, against 13.5 mW in run 11, for its skew bound of 20 ps.
