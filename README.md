@@ -5,9 +5,11 @@ array. It takes a home region of up to 128 particles and a neighbor region of up
 every pair in two FP32 pair lanes at one pair per lane per cycle, and returns the partial force on each particle. The
 block is flat on ASAP7 at 1.4 GHz with 16 SRAM macros.
 
-The block is signed off. The whole sign-off run of commit 32e3199, on the layout of run 13 rebuilt from an empty
-build folder by `make signoff`, ends with `SIGNOFF PASS` (28 checks passed, 6 not applicable), and the project's own
-scripts pass beside it (below). The RTL is frozen. The records of the run are runs/closure.rst and runs/signoff.csv.
+The block is signed off, and release 1.0 is commit 8e389e1. From a clean checkout of it with an empty build folder,
+`make signoff SIGNOFF_ARGS=--release` ended with `SIGNOFF PASS` (29 checks passed, 5 not applicable) and the project's
+own scripts passing beside it (below), and `make handoff` built the hand-off views, which `make handoff-check` passed
+(runs/release.rst). Every figure equalled those of the earlier sign-off run of commit 32e3199 on the same layout,
+run 13, which wrote runs/signoff.csv (runs/closure.rst). The RTL is frozen.
 
 ![Routed layout of pfe: lane 0 macros along the south edge, lane 1 along the north edge, home buffers at the west](doc/images/pfe_routed.png)
 
@@ -18,7 +20,7 @@ straps are hidden.
 ## Targets
 
 Figures are from the whole sign-off run on run 13 (commit 32e3199), or from the project's script that the row names,
-run beside it in the same `make signoff`.
+run beside it in the same `make signoff`. The release run of commit 8e389e1 gave the same figures.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
