@@ -108,9 +108,11 @@ A pair is kept when all of the following hold, and dropped otherwise.
 * r² is not zero.
 * r² is strictly less than ``CUTOFF``.
 
-A dropped pair keeps its slot all the way to the accumulators as a force of zero in every component, and it still writes
-its neighbor entry back. The restart of the home sum, the zero replacement of the neighbor entry and the emission of the
-home record follow the slot's (i, k) counters and never depend on whether a pair was kept.
+A dropped pair keeps its slot all the way to the accumulators as a force of zero in every component. The restart of
+the home sum, the zero replacement of the neighbor entry and the emission of the home record follow the slot's (i, k)
+counters and never depend on whether a pair was kept. From the cutoff compare on, a dropped pair loads no register that
+only a kept pair needs and reads no table (Kept-slot gating, under Pipeline), and its neighbor entry is read and written
+only where the zero replacement or a forward needs it (Neighbor sums).
 
 Normalization and table index
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -215,6 +217,24 @@ written through the write mask. At slot ``(i, k)`` the lane computes
 ``V = sat32(old − X)``, where ``old`` is 0 when ``i = 0`` (zero replacement) and the stored entry otherwise. No clearing
 pass is needed between region pairs.
 
+A dropped pair has ``X = 0``, so ``V = old``, and only a slot with ``i = 0`` changes the stored entry. The register files
+are therefore accessed by the kept bit and the zero replacement of each slot.
+
+==========================  ===========  ==========
+Slot                        Read         Write
+==========================  ===========  ==========
+kept, ``i > 0``             yes          yes
+kept, ``i = 0``             no           yes
+dropped, ``i = 0``          no           yes (zero)
+dropped, ``i > 0``          no           no
+==========================  ===========  ==========
+
+A slot that is not read has no stored value at the register file output, so its write-stage register holds a valid
+entry value only when the slot was written, or when it was forwarded from a slot whose write-stage value was valid.
+That bit (the slot's value is current) follows the slot into the write stage. The forward select of the next slot is
+taken only when this bit is set, and otherwise the next slot uses the stored entry, which its own read returns. The read
+and write clocks of each register file have gates of their own, opened by the read and the write enables.
+
 Read-modify-write edges
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -235,6 +255,11 @@ T+3    The register file writes the word.
 The register file returns the old word for a read of a word that is written at the same edge. A second read of the same
 entry therefore sees the new value only at ``T+4`` or later. A read at ``T+1`` is served by the forward select from the
 write-stage register. Reads at ``T+2`` and ``T+3`` would see a stale value.
+
+A slot at ``T+1`` that takes no forward because the slot ahead of it was dropped and not current reads the stored
+entry. That entry is up to date, because the last slot of the same entry that was written lies at least four cycles
+ahead: the stall rule keeps repeats at two and three cycles apart, and a repeat at one cycle apart is the slot that was
+dropped, whose own write was not needed.
 
 Stall rule
 ~~~~~~~~~~
@@ -371,6 +396,35 @@ Two loops cannot be pipelined.
   write-stage register. The register file's data pins need hold buffers, so they are driven by a copy of that register,
   and the loop register feeds only the forward select.
 
+Kept-slot gating
+~~~~~~~~~~~~~~~~
+
+In the sustained workload the cutoff drops about 83% of the pair slots (82.6%, from the reference model). The kept
+bit is formed with the cutoff compare in stage 6. From stage 7 on, each stage of a lane has a clock gate opened by the
+kept bit of the slot that enters it, so that a register of that stage loads only for a kept pair.
+
+======================================================  =================================================
+Registers                                               Clock
+======================================================  =================================================
+slot valid bits, tags (``k``, ``i``, first, last,       every cycle of a busy lane
+zero), the kept bits
+stages 1 to 6 (slot, neighbor record, differences,      every cycle of a busy lane
+r², cutoff compare)
+stages 7 to 38 (table index, fraction, interpolation,   the stage gate, opened by the kept bit of the slot
+species words, repulsion, force, the differences and    that enters the stage
+the values held beside them, the clamp flag)
+lane output (stage 39)                                  every cycle of a busy lane, loaded with the
+                                                        converted force of a kept pair and with zero for
+                                                        a dropped pair or a bubble
+======================================================  =================================================
+
+The function table is read in stage 7 and the species table in stage 12, each only by a kept pair. A dropped pair
+leaves the registers of stages 7 to 38 and the table outputs as the last kept pair left them. Their values are then
+never used, because the lane output takes zero for that slot, and ``CLAMP_COUNT`` counts the clamp flag only with the
+kept bit at the output. Each stage gate's enable is the kept bit register of the stage ahead, so the gates add no logic
+to any stage's paths, and neither one-cycle loop passes through a gate enable. The fraction table words keep their
+own write gates.
+
 Memories
 --------
 
@@ -385,13 +439,16 @@ Role                                    Macro                  Count  Written by
 home buffer, double                     fakeram7_128x64        2      loader                  issue sequencer, once per
                                                                                               home particle
 neighbor buffer, double fakeram_256x64                         4      loader                  its lane, every cycle
-function table                          fakeram7_64x256        2      register bridge         its lane, every cycle
-species table                           fakeram7_64x256        2      register bridge         its lane, every cycle
+function table                          fakeram7_64x256        2      register bridge         its lane, for each kept
+                                                                                              pair
+species table                           fakeram7_64x256        2      register bridge         its lane, for each kept
+                                                                                              pair
 neighbor force x, y, z                  fakeregfile_128x64     6      neighbor accumulator    accumulator and drain
 ======================================  =====================  =====  ======================  ===========================
 
 Each macro's clock is gated by its chip enable inside its wrapper, so the idle halves of the double buffers and an idle
-table take no clock. The home buffer takes two cycles per home beat, since its word holds one record. The tables are
+table take no clock. A table output keeps the word of the last kept pair while dropped pairs pass, and the stages that
+follow compute on it without effect (Kept-slot gating). The home buffer takes two cycles per home beat, since its word holds one record. The tables are
 written and read only while the engine is idle, through the table window.
 
 Clocks, resets and modes
@@ -443,10 +500,14 @@ Clock gating
 ~~~~~~~~~~~~
 
 Clock gates stop the lanes between region pairs, the loader when no beat arrives, and the table staging registers between
-writes. Each word of the fraction table has a gate of its own, opened only by a write to its entry. A core reset must
+writes. Inside a busy lane, the stage gates stop the registers that only kept pairs need while dropped pairs and bubbles
+pass (Kept-slot gating). Each word of the fraction table has a gate of its own, opened only by a write to its entry. A core reset must
 keep the table, so these gates have no reset term. Nor have the gates in front of the SRAM macros and register files,
 which open only with the macro's own chip, read or write enable, so that a reset never clocks a memory that must keep
 its content. Every other gate enable is ORed with its domain's synchronized reset.
+
+The register files' read and write gates follow the same rule as the other memory gates. The stage gates of the lanes
+are ORed with the core reset like every other gate.
 
 The layout flow clones each gate with more than 32 flops at the leaves before the clock tree is built, each copy
 driving at most 32 nearby flops, so that gated and ungated sinks sit at the same depth of the tree and the skew limit
