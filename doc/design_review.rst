@@ -196,3 +196,76 @@ the cases below were worked through the layout of run 11. Their fixes came with 
        specification now gives.
      - ``make workload`` on the final netlist, and ``make workload-broken``, which has to fail
 
+
+Kept-slot gating review
+-----------------------
+
+The specification's change for kept-slot gating (the stage gates of the lanes, table reads and register file accesses
+only for kept pairs and the zero replacement) was read against the requirements and the specification by a reviewer
+with no part in it, before its RTL was written. The reviewer worked dropped and kept slots through each stage range,
+chains of slots on one neighbor entry at one cycle apart for ``m`` = 1 to 4 with credit gaps, stalls, a core reset and
+scan shift with gates closed, and the gate enables against both one-cycle loops, and recomputed the dropped share
+(82.60%) with the reference model. Each finding was fixed in the specification before the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The table window reads the fraction table through the repulsion unit's segment lookup register in stage 18. A
+       stage gate opened by the kept bit alone does not load it for a window read, so the window returns the segment
+       of the last kept pair for 31 of the 32 entries.
+     - function
+     - The window read is ORed into that stage gate's enable. Window reads happen only while the engine is idle.
+     - ``tables`` (readback of every fraction table entry)
+   * - K2
+     - The reason given for an up-to-date stored entry after a skipped forward claimed that the stall rule keeps
+       repeats two and three cycles apart. With ``m = 1`` such repeats are issued, since each follows a repeat one
+       cycle apart. The conclusion holds, because a run of slots that are not current starts at a slot with no repeat
+       one cycle ahead, at least four cycles after the last write. 20,000 random slot streams matched the model, and
+       680 of them failed with the current bit removed, all with ``m = 1`` and a credit gap.
+     - text
+     - The reason is restated, and the stall rule states the exception for a repeat one cycle earlier.
+     - ``make nacc`` and ``make nacc-broken``. No case of the top-level bench has ``m = 1`` with a credit gap, so none
+       reaches a slot that is not current.
+   * - K3
+     - The kept bit was defined for a pair, not for a slot. A stall bubble still passes stages 1 to 6 on held data and
+       can compare as kept, and after a core reset the kept bits would come from data that has no reset.
+     - function
+     - The kept bit is the slot's valid bit and the drop rules together, and the kept bits are registers with a reset,
+       like the valid bits. ``CLAMP_COUNT`` counts the clamp flag with the kept bit of stage 39.
+     - ``make reset`` (no unknown control output after reset), ``stall_saturation`` and ``core_reset`` (``CLAMP_COUNT``)
+   * - K4
+     - A current bit that followed the slot into the write stage and qualified the forward select there would put an
+       AND gate and a new fan-out into the neighbor read-modify-write loop.
+     - timing
+     - The current bit is folded into the forward select registered at ``T+1``, from registers only, so the loop
+       stage still sees a plain register.
+     - ``make loops`` (neighbor read-modify-write loop at SS, extracted)
+   * - K5
+     - The change did not say whether the stage gates replace the unit gates or sit behind them. Behind them, most lane
+       flops would have two gates on their clock path, which the cloning of gates at the leaves does not balance, with
+       7.4 ps left under the 380 ps insertion limit in run 13.
+     - timing
+     - The stage gate of stages 7 to 38 takes the place of the unit gate for those registers, with the core reset
+       ORed into its enable.
+     - ``make final-clock`` and sign-off's clock checks
+   * - K6
+     - The operator table summed to 37 stages against the stated 39-cycle latency, and put both table reads in one
+       stage, so which kept bit enables which macro was left to inference.
+     - text
+     - Rows for the slot register and the table word register, and the address, chip enable and data stage of each
+       table.
+     - none (document only)
+   * - K7
+     - Small errors: a forward was said to need a register file access, a dropped slot was said to read the stored
+       entry, a table output after a window read was said to hold the last kept pair's word, and the drain was said to
+       start after the last slot was written back.
+     - text
+     - Each is reworded.
+     - none (document only)

@@ -111,8 +111,8 @@ A pair is kept when all of the following hold, and dropped otherwise.
 A dropped pair keeps its slot all the way to the accumulators as a force of zero in every component. The restart of
 the home sum, the zero replacement of the neighbor entry and the emission of the home record follow the slot's (i, k)
 counters and never depend on whether a pair was kept. From the cutoff compare on, a dropped pair loads no register that
-only a kept pair needs and reads no table (Kept-slot gating, under Pipeline), and its neighbor entry is read and written
-only where the zero replacement or a forward needs it (Neighbor sums).
+only a kept pair needs and reads no table (Kept-slot gating, under Pipeline), and its neighbor entry is written only
+at ``i = 0`` and read never (Neighbor sums).
 
 Normalization and table index
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -218,7 +218,8 @@ written through the write mask. At slot ``(i, k)`` the lane computes
 pass is needed between region pairs.
 
 A dropped pair has ``X = 0``, so ``V = old``, and only a slot with ``i = 0`` changes the stored entry. The register files
-are therefore accessed by the kept bit and the zero replacement of each slot.
+are therefore accessed by the kept bit and the zero replacement of each slot. The kept bit of a slot is its valid bit
+and the drop rules together, so a bubble is never kept.
 
 ==========================  ===========  ==========
 Slot                        Read         Write
@@ -229,11 +230,15 @@ dropped, ``i = 0``          no           yes (zero)
 dropped, ``i > 0``          no           no
 ==========================  ===========  ==========
 
-A slot that is not read has no stored value at the register file output, so its write-stage register holds a valid
-entry value only when the slot was written, or when it was forwarded from a slot whose write-stage value was valid.
-That bit (the slot's value is current) follows the slot into the write stage. The forward select of the next slot is
-taken only when this bit is set, and otherwise the next slot uses the stored entry, which its own read returns. The read
-and write clocks of each register file have gates of their own, opened by the read and the write enables.
+A slot that is not read has no stored value at the register file output, so its write-stage register holds the
+entry's value only when the slot is written, or when it was forwarded from a slot whose value was current. The forward
+select registered at ``T+1`` for slot ``N`` with slot ``P`` one cycle ahead is therefore
+
+``forward = valid(P) and k(N) = k(P) and not zero(N) and (kept(P) or zero(P) or forward(P))``
+
+whose terms are all registers between ``T`` and ``T+1``, so the loop stage still sees a plain register. Without a
+forward, slot ``N`` uses the stored entry that its own read returns. The read and write clocks of each register file
+have gates of their own, opened by the read and the write enables.
 
 Read-modify-write edges
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,16 +261,18 @@ The register file returns the old word for a read of a word that is written at t
 entry therefore sees the new value only at ``T+4`` or later. A read at ``T+1`` is served by the forward select from the
 write-stage register. Reads at ``T+2`` and ``T+3`` would see a stale value.
 
-A slot at ``T+1`` that takes no forward because the slot ahead of it was dropped and not current reads the stored
-entry. That entry is up to date, because the last slot of the same entry that was written lies at least four cycles
-ahead: the stall rule keeps repeats at two and three cycles apart, and a repeat at one cycle apart is the slot that was
-dropped, whose own write was not needed.
+A kept slot that takes no forward because the slot one cycle ahead of it on the same entry is not current reads the
+stored entry, and that entry is up to date. A slot that is not current is dropped and either has no slot of its entry
+one cycle ahead or follows one that is not current. Such a run of slots starts at a slot with no repeat one cycle
+ahead, which the stall rule places at least four cycles after the entry's last write, and none of the dropped slots
+changes the entry.
 
 Stall rule
 ~~~~~~~~~~
 
-The issue sequencer does not issue a slot in a cycle when the same neighbor entry was issued two or three cycles earlier.
-It issues nothing in that cycle (a bubble), and each such cycle increments ``STALL_COUNT``. With the force port always
+The issue sequencer does not issue a slot in a cycle when the same neighbor entry was issued two or three cycles earlier,
+unless it was also issued one cycle earlier, which the forward select serves. It issues nothing in that cycle (a bubble),
+and each such cycle increments ``STALL_COUNT``. With the force port always
 ready this gives, for a neighbor set of ``m`` beats:
 
 =============  =========================================  ==============================
@@ -293,7 +300,7 @@ model. A credit wait is not counted in ``STALL_COUNT``.
 Drain and swap
 --------------
 
-After the last slot of a region pair has been written back, the drain reads the neighbor entries in the order
+After the last slot of a region pair has passed the write stage, the drain reads the neighbor entries in the order
 ``j = 0, 1, .. N − 1`` and sends one neighbor record per cycle into the output FIFO. When the last neighbor record is in
 the FIFO the region pair is complete, ``REGION_COUNT`` is incremented, and the next loaded region pair may start. The
 neighbor entries of an unused lane slot are never sent, since every set holds ``LANES`` records per beat.
@@ -366,12 +373,14 @@ placement and are parameters of the lane (``MUL_STAGES``, ``ADD_STAGES``), from 
 =============================================================  ======
 Operator                                                       Stages
 =============================================================  ======
+slot registered in the lane                                    1
 neighbor buffer read, data registered at the macro             1
 differences                                                    1
 squares to five rows, then the r² add                          2
 cutoff compare and leading one                                 1
 table index and fraction                                       1
-function and species table reads, fraction to FP32 alongside   1
+function table read, fraction to FP32 alongside                1
+table word registered                                          1
 fmul: Booth digits and compressor tree, then add, round, pack  2
 fadd: compare and align, add and leading zeros, normalize      3
 and round
@@ -418,12 +427,18 @@ lane output (stage 39)                                  every cycle of a busy la
                                                         a dropped pair or a bubble
 ======================================================  =================================================
 
-The function table is read in stage 7 and the species table in stage 12, each only by a kept pair. A dropped pair
-leaves the registers of stages 7 to 38 and the table outputs as the last kept pair left them. Their values are then
-never used, because the lane output takes zero for that slot, and ``CLAMP_COUNT`` counts the clamp flag only with the
-kept bit at the output. Each stage gate's enable is the kept bit register of the stage ahead, so the gates add no logic
-to any stage's paths, and neither one-cycle loop passes through a gate enable. The fraction table words keep their
-own write gates.
+The stage gate of stages 7 to 38 takes the place of the lane unit's gate for those registers, so that no flop sits
+behind two gates. Its enable is the kept bit register of the stage ahead, ORed with the core reset, so the gates add
+no logic to any stage's paths, and neither one-cycle loop passes through a gate enable. The kept bits are registers
+with a reset, like the valid bits. The fraction table's segment lookup register, which the table window also reads,
+has the window read ORed into its stage gate's enable. Window reads happen only while the engine is idle. The
+fraction table words keep their own write gates.
+
+The function table's address is registered in stage 7, its chip enable is the kept bit of stage 7, and its word is at
+the macro output in stage 8 and registered in stage 9. The species table's address is registered in stage 12, with the
+kept bit of stage 12 as its chip enable, and its word is registered in stage 14. A dropped pair leaves the registers of
+stages 7 to 38 and the table outputs as they were. Their values are then never used, because the lane output takes zero
+for that slot, and ``CLAMP_COUNT`` counts the clamp flag of stage 39 only with the kept bit of stage 39.
 
 Memories
 --------
@@ -447,8 +462,8 @@ neighbor force x, y, z                  fakeregfile_128x64     6      neighbor a
 ======================================  =====================  =====  ======================  ===========================
 
 Each macro's clock is gated by its chip enable inside its wrapper, so the idle halves of the double buffers and an idle
-table take no clock. A table output keeps the word of the last kept pair while dropped pairs pass, and the stages that
-follow compute on it without effect (Kept-slot gating). The home buffer takes two cycles per home beat, since its word holds one record. The tables are
+table take no clock. A table output keeps the word of its last read, by a kept pair or the table window, while dropped
+pairs pass, and the stages that follow compute on it without effect (Kept-slot gating). The home buffer takes two cycles per home beat, since its word holds one record. The tables are
 written and read only while the engine is idle, through the table window.
 
 Clocks, resets and modes
