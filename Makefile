@@ -230,6 +230,9 @@ $(CHAIN_REPORT): $(FLOW_RESULTS)/4_cts.odb
 # hold buffers by cause
 include scripts/hold.mk
 
+# workload power by unit and clock gate
+include scripts/power.mk
+
 # workload run of the routed netlist
 include tb/workload.mk
 
