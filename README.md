@@ -102,6 +102,10 @@ Results go to `build/`.
 on this machine. `make handoff` then writes the hand-off views of the final layout, with the sign-off figures, and
 `make handoff-check` reads them back.
 
+After a whole sign-off run, `make power-units` splits its workload power by unit and by clock gate into
+`build/power/units.txt` and `gates.txt`, and `make drop-share` gives the share of the workload's pair slots that the
+drop rules drop, from the model.
+
 ## Hand-off views
 
 `make handoff` writes these into `build/handoff/`, with `manifest.json`, which names the commit, the run, and every
