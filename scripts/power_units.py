@@ -367,8 +367,8 @@ def main():
         return f"{label:<{width}}{''.join(numbers)}{sum(values.values()):{column_width}.3f}{leak:{column_width}.3f}"
 
     units_text = [
-        f"Power by unit in mW at TT on the sustained workload, lanes 0 and 1 summed, from {power / 'instances.tsv'}"
-        f" and {arguments.netlist}.",
+        f"Power by unit in mW at TT on sign-off's workload activity, which averages the whole bench run, setup "
+        f"included, lanes 0 and 1 summed, from {power / 'instances.tsv'} and {arguments.netlist}.",
         RULE,
         "Leakage is included in each column, and a dash marks a column in which the unit has no instance. macro_mw is "
         "the fixed power per macro of the specification's limits, added to the macros' own.",
