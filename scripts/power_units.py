@@ -431,7 +431,9 @@ def main():
         f"{'gate':<{gate_width}}{'copies':>7}{'sinks':>7}{'open %':>13}{'mW':>8}  unit (sinks)",
     ]
     for total_sinks, gate, copy_count, counts, low, high, gate_power in gate_rows:
-        spread = f"{low:.2f}" if round(low, 2) == round(high, 2) else f"{low:.2f} to {high:.2f}"
+        # a gate opened only by table writes rounds to zero, and is shown as below 0.01
+        shown_low, shown_high = (f"{share:.2f}" if share == 0 or share >= 0.01 else "<0.01" for share in (low, high))
+        spread = shown_low if shown_low == shown_high else f"{shown_low} to {shown_high}"
         by_unit = counts.most_common()
         gates_text.append(f"{gate:<{gate_width}}{copy_count:7d}{total_sinks:7d}{spread:>13}{gate_power:8.3f}  "
                           f"{by_unit[0][0]} ({by_unit[0][1]})")
