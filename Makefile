@@ -112,7 +112,8 @@ signoff: layout-final
 	@failed=0; for step in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "failed: make $$step"; }; done; \
 	signoff run $(SIGNOFF) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory macro-hold || { failed=$$((failed + 1)); echo "failed: make macro-hold"; }; \
+	for step in macro-hold power-units power-units-broken; do \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "failed: make $$step"; }; done; \
 	echo "sign-off and scripts: $$failed failed"; [ $$failed = 0 ]
 
 # hold slack at the SRAM input pins in both modes at SS and FF, from the whole sign-off run's timing tables, and the
