@@ -23,7 +23,7 @@ UNITS = [
     ("table interpolation", "interpolation multiply-adds", r"u_lane\.u_pair\.g_interpolate"),
     ("table interpolation", "function table", r"u_lane\.u_func"),
     ("table interpolation", "species table", r"u_lane\.u_species"),
-    ("", "lane slot tags", r"u_lane\.(valid_pipe|tag_pipe|clamp_pipe|busy)"),
+    ("", "lane slot tags", r"u_lane\.(valid_pipe|tag_pipe|kept_pipe|clamp_pipe|busy)"),
     ("", "repulsion", r"u_lane\.u_repulsion"),
     ("", "force", r"u_lane\.u_force"),
     ("", "home accumulator", r"u_hacc"),
