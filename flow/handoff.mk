@@ -33,15 +33,21 @@ $(HANDOFF_WORK)/pfe_func_model.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
-# timing model and parasitics, one corner a session
+# timing model and parasitics, one corner a session. The model writer drops the bound of each reset, so the reset arcs
+# are added afterwards from the session's figures.
+HANDOFF_RESETS := rst_n apb_rst_n
+
 $(HANDOFF_DIR)/pfe_func_%.lib $(HANDOFF_DIR)/pfe_%.spef: $(HANDOFF_DB) $(HANDOFF_WORK)/pfe_func_model.sdc \
-  $(FLOW_ROOT)/flow/handoff_model.tcl $(FLOW_ROOT)/flow/rc.tcl
+  $(FLOW_ROOT)/flow/handoff_model.tcl $(FLOW_ROOT)/flow/rc.tcl $(FLOW_ROOT)/flow/handoff_arcs.py
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	env DB_FILE=$(HANDOFF_DB) 'LIB_FILES=$(call flow_corner_libs,$(call handoff_corner,$*))' \
-	  SDC_FILE=$(HANDOFF_WORK)/pfe_func_model.sdc LIBRARY_NAME=pfe_func_$* LIB_FILE=$(HANDOFF_DIR)/pfe_func_$*.lib \
+	  SDC_FILE=$(HANDOFF_WORK)/pfe_func_model.sdc LIBRARY_NAME=pfe_func_$* LIB_FILE=$(HANDOFF_WORK)/pfe_func_$*_written.lib \
 	  SPEF_FILE=$(HANDOFF_DIR)/pfe_$*.spef PLATFORM_DIR=$(FLOW_PLATFORM) RCX_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules \
+	  'RESET_PORTS=$(HANDOFF_RESETS)' FIGURES_FILE=$(HANDOFF_WORK)/arcs_$*.tsv \
 	  $(call HANDOFF_OPEN,$(HANDOFF_WORK)/model_$*.log,$(FLOW_ROOT)/flow/handoff_model.tcl)
-	grep -E '^(worst slack|mean clock)' $(HANDOFF_WORK)/model_$*.log; cat $(HANDOFF_WORK)/model_$*.log.time
+	grep -E '^(worst slack|mean clock|arc figures)' $(HANDOFF_WORK)/model_$*.log; cat $(HANDOFF_WORK)/model_$*.log.time
+	python3 $(FLOW_ROOT)/flow/handoff_arcs.py --model $(HANDOFF_WORK)/pfe_func_$*_written.lib \
+	  --figures $(HANDOFF_WORK)/arcs_$*.tsv --output $(HANDOFF_DIR)/pfe_func_$*.lib --record $(HANDOFF_WORK)/pfe_func_$*.arcs.json
 handoff_corner = $(if $(filter ss,$(1)),SS,FF)
 
 # abstract and netlists
@@ -75,7 +81,7 @@ $(HANDOFF_DIR)/manifest.json: $(HANDOFF_FILES) $(wildcard $(FLOW_ROOT)/runs/*) $
 	rm -rf $(HANDOFF_DIR)/runs && cp -r $(FLOW_ROOT)/runs $(HANDOFF_DIR)/runs
 	$(if $(HANDOFF_SIGNOFF),,rm -f $(HANDOFF_DIR)/signoff_figures.json)
 	python3 $(FLOW_ROOT)/flow/handoff_manifest.py manifest --folder $(HANDOFF_DIR) --source $(HANDOFF_SOURCE) \
-	  --signoff '$(HANDOFF_SIGNOFF)' --run '$(HANDOFF_RUN)'
+	  --signoff '$(HANDOFF_SIGNOFF)' --run '$(HANDOFF_RUN)' --work $(HANDOFF_WORK)
 
 # flat port timing of the final layout on the router, the check's reference at every run, one corner a session
 HANDOFF_SPEF := $(HANDOFF_SOURCE)/6_final.spef
@@ -117,7 +123,7 @@ define handoff_broken
 	rm -rf $(HANDOFF_WORK)/broken_$(1) && cp -al $(HANDOFF_DIR) $(HANDOFF_WORK)/broken_$(1)
 	python3 $(FLOW_ROOT)/scripts/handoff_damage.py --folder $(HANDOFF_WORK)/broken_$(1) --kind $(1)
 	python3 $(FLOW_ROOT)/flow/handoff_manifest.py manifest --folder $(HANDOFF_WORK)/broken_$(1) \
-	  --source $(HANDOFF_SOURCE) --signoff '$(HANDOFF_SIGNOFF)' --run '$(HANDOFF_RUN)'
+	  --source $(HANDOFF_SOURCE) --signoff '$(HANDOFF_SIGNOFF)' --run '$(HANDOFF_RUN)' --work $(HANDOFF_WORK)
 	$(HANDOFF_CHECK) --folder $(HANDOFF_WORK)/broken_$(1) --work $(HANDOFF_WORK)/broken_$(1).check \
 	  > $(HANDOFF_WORK)/broken_$(1).log 2>&1; echo "exit $$?" >> $(HANDOFF_WORK)/broken_$(1).log
 	@grep '^FAIL' $(HANDOFF_WORK)/broken_$(1).log || true

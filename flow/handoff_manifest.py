@@ -12,10 +12,10 @@ ORIGINS = {
                 "M9, M1 to M7 blocked over the die where used, M8 supply straps as drawn"),
     "pfe.v": ("6_final.odb", "netlist without fill, taps and decaps"),
     "pfe_physical.v": ("6_final.odb", "netlist with every placed instance, fill, taps and decaps included"),
-    "pfe_func_ss.lib": ("6_final.odb", "timing model at SS, functional mode, extracted parasitics, written without the "
-                        "port driver; rst_n and apb_rst_n have no arc, since the constraints bound them by set_max_delay"),
-    "pfe_func_ff.lib": ("6_final.odb", "timing model at FF, functional mode, extracted parasitics, written without the "
-                        "port driver; rst_n and apb_rst_n have no arc, since the constraints bound them by set_max_delay"),
+    "pfe_func_ss.lib": ("6_final.odb", "timing model at SS, functional mode, extracted parasitics, written by the router "
+                        "without the port driver, with the reset arcs under added"),
+    "pfe_func_ff.lib": ("6_final.odb", "timing model at FF, functional mode, extracted parasitics, written by the router "
+                        "without the port driver, with the reset arcs under added"),
     "pfe_ss.spef": ("6_final.odb", "extracted by the kit's rules, whose one model serves SS and FF alike; the two files differ only in "
                     "the rounding of a few coupling capacitances"),
     "pfe_ff.spef": ("6_final.odb", "extracted by the kit's rules, whose one model serves SS and FF alike; the two files differ only in "
@@ -36,6 +36,23 @@ def sha256(path):
 
 def git(*words):
     return subprocess.run(["git", *words], check=True, capture_output=True, text=True).stdout.strip()
+
+
+RESET_ARC = ("setup_rising against the clock of the reset's synchronizer: the wire from the pin to the first stage "
+             "plus that flop's setup, with the constraints' derates, as the set_max_delay bound without clock latency "
+             "times it, taken at each pin transition in the router's flat timing of the extracted layout; it replaces "
+             "the router's own arc, which counts from the first stage's clock insertion")
+
+
+# what flow/handoff_arcs.py added to a model, from its record in the work folder
+def added(work, name):
+    corner = name.removeprefix("pfe_func_").removesuffix(".lib")
+    record = work / f"pfe_func_{corner}.arcs.json"
+    if not record.is_file():
+        sys.exit(f"no record {record} of the arcs added to {name}")
+    data = json.loads(record.read_text())
+    return {"by": "flow/handoff_arcs.py", "figures": str(work / f"arcs_{corner}.tsv"),
+            "reset_arcs": {"how": RESET_ARC, "arcs": data["reset_arcs"]}}
 
 
 NO_SIGNOFF = ("no sign-off run was named (HANDOFF_SIGNOFF empty), as for a layout without a whole sign-off run, so "
@@ -73,6 +90,8 @@ def manifest(arguments):
         if origin.startswith("6_final") or origin == "report.json":
             origin = str((pathlib.Path(arguments.signoff) if origin == "report.json" else source) / origin)
         files.append({"file": name, "sha256": sha256(path), "bytes": path.stat().st_size, "from": origin, "note": note})
+        if name.startswith("pfe_func_") and name.endswith(".lib"):
+            files[-1]["added"] = added(pathlib.Path(arguments.work), name)
     expected = set(ORIGINS) - (set() if arguments.signoff else {"signoff_figures.json"})
     missing = sorted(expected - {entry["file"] for entry in files})
     if missing:
@@ -101,6 +120,7 @@ command.add_argument("--folder", required=True)
 command.add_argument("--source", required=True)
 command.add_argument("--signoff", required=True)
 command.add_argument("--run", default="")
+command.add_argument("--work", required=True, help="folder of the models' records")
 command.set_defaults(action=manifest)
 arguments = parser.parse_args()
 arguments.action(arguments)

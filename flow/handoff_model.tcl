@@ -28,3 +28,28 @@ foreach clock {clk apb_clk} {
 }
 
 write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name pfe $::env(LIB_FILE)
+
+# reset figures
+# each reset is bounded without clock latency, so its arc is the wire from the pin to the first stage of its
+# synchronizer plus that flop's setup. The pin transitions are set only after the model is written.
+set figures [open $::env(FIGURES_FILE) w]
+foreach port $::env(RESET_PORTS) {
+  foreach slew {0 5 10 20 40 80 160 320} {
+    set_input_transition $slew [get_ports $port]
+    foreach edge {rise fall} {
+      set end [lindex [find_timing_paths -${edge}_from [get_ports $port] -path_delay max] 0]
+      if {$end eq "" || ![$end is_path_delay]} {
+        puts "ERROR no bounded path from $port"
+        exit 1
+      }
+      set points [get_property $end points]
+      set wire [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+      set value [expr {$wire + [sta::time_sta_ui [$end margin]]}]
+      puts $figures [format "reset\t%s\t%s\t%s\t%g\t%.3f" $port [get_name [$end target_clk]] $edge $slew $value]
+    }
+  }
+  set_input_transition 0 [get_ports $port]
+}
+
+close $figures
+puts "arc figures: [llength $::env(RESET_PORTS)] resets"

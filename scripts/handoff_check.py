@@ -9,6 +9,7 @@ import sys
 
 CORNERS = ("ss", "ff")
 BLOCKED = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+RESETS = {"rst_n": "clk", "apb_rst_n": "apb_clk"}
 
 failures = []
 
@@ -86,14 +87,14 @@ def lef_view(path):
     return (float(size.group(1)), float(size.group(2))) if size else None, pins, obstructions
 
 
-# liberty pins: {bit: direction}, {bus: (from, to)}, and the timing types at each bit
+# liberty pins: {bit: direction}, {bus: (from, to)}, the timing types at each bit, and {bit: {(type, related pin)}}
 def liberty_view(path):
     text = pathlib.Path(path).read_text()
     types = {name: (int(start), int(end)) for name, start, end in re.findall(
         r'type\s*\(\s*"?(\w+)"?\s*\)\s*\{[^}]*?bit_from\s*:\s*(\d+)\s*;[^}]*?bit_to\s*:\s*(\d+)\s*;', text)}
     cell = re.search(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)', text)
-    bits, buses, arcs, clocks, insertion = {}, {}, {}, set(), {}
-    bus, pin, kind = None, None, None
+    bits, buses, arcs, clocks, insertion, against = {}, {}, {}, set(), {}, {}
+    bus, pin, kind, related = None, None, None, None
     for line in text[cell.end():].splitlines() if cell else []:
         if found := re.match(r'\s*bus\s*\(\s*"?([^")]+)"?\s*\)', line):
             bus, pin = found.group(1), None
@@ -103,16 +104,21 @@ def liberty_view(path):
             pin = found.group(1)
             bits.setdefault(pin, None)
             arcs.setdefault(pin, set())
+            against.setdefault(pin, set())
         elif (found := re.match(r"\s*direction\s*:\s*(\w+)\s*;", line)) and pin:
             bits[pin] = found.group(1)
         elif re.match(r"\s*clock\s*:\s*true\s*;", line) and pin:
             clocks.add(pin)
+        elif (found := re.match(r'\s*related_pin\s*:\s*"?(\w+)"?\s*;', line)) and pin:
+            related = found.group(1)
         elif (found := re.match(r"\s*timing_type\s*:\s*(\w+)\s*;", line)) and pin:
             kind = found.group(1)
             arcs[pin].add(kind)
+            against[pin].add((kind, related))
+            related = None
         elif (found := re.match(r'\s*values\s*\(\s*"(-?[\d.]+)', line)) and pin and kind and "clock_tree_path" in kind:
             insertion.setdefault((pin, kind[:3]), float(found.group(1)))
-    return (cell.group(1) if cell else None), bits, buses, arcs, clocks, insertion
+    return (cell.group(1) if cell else None), bits, buses, arcs, clocks, insertion, against
 
 
 def wrapper(bits, buses, path, top):
@@ -184,8 +190,7 @@ def model_slacks(arguments, folder, work, corner, driver, name, reference, derat
     return model
 
 
-def compare(name, corner, model, flat, bounded, tolerance, against, note):
-    compared = {key: flat[key] for key in flat if key[0] not in bounded}
+def compare(name, corner, model, compared, tolerance, against, note):
     missing = sorted(key for key in compared if key not in model)
     deltas = {key: (model[key] - compared[key]) * 1000 for key in compared if key in model}
     worst = max(deltas, key=lambda key: abs(deltas[key])) if deltas else None
@@ -203,7 +208,7 @@ def compare(name, corner, model, flat, bounded, tolerance, against, note):
                                                       for port, check in outside[:6]) if outside else "")
           + (f", {len(missing)} without a model path: " + " ".join(f"{port} {check}" for port, check in missing[:6])
              if missing else "")
-          + note + (f"; not compared: {' '.join(sorted(bounded))} (crossing bounds)" if bounded else ""))
+          + note)
 
 
 def main():
@@ -281,8 +286,7 @@ def main():
           f"M8 {len(obstructions.get('M8', []))} shapes" +
           (f", open: {' '.join(unblocked)}" if unblocked else "") + (f", also on {' '.join(extra)}" if extra else ""))
 
-    # ports under a crossing bound are timed by set_max_delay in the flat run, which the model does not carry, and
-    # outputs driven by a tie cell have no arc
+    # the resets are timed by set_max_delay in the flat run, and outputs driven by a tie cell have no arc
     bounded = set()
     for line in (folder / "pfe_func.sdc").read_text().splitlines():
         if line.startswith("set_max_delay") and "get_ports" in line:
@@ -292,7 +296,7 @@ def main():
 
     # liberty
     for corner in CORNERS:
-        cell, lib_bits, lib_buses, arcs, clocks, insertion = liberty_view(folder / f"pfe_func_{corner}.lib")
+        cell, lib_bits, lib_buses, arcs, clocks, insertion, against = liberty_view(folder / f"pfe_func_{corner}.lib")
         differing = sorted(name for name in set(bits) | set(lib_bits) if lib_bits.get(name) != bits.get(name))
         bus_widths = {name: (lsb, msb) if lsb > msb else (msb, lsb) for name, (msb, lsb) in buses.items()}
         wrong_buses = sorted(name for name in set(buses) | set(lib_buses)
@@ -308,16 +312,23 @@ def main():
         checked = [name for name in inputs if {"setup_rising", "hold_rising"} <= arcs.get(name, set())]
         outputs = [name for name, direction in bits.items() if direction == "output"]
         driven = [name for name in outputs if "rising_edge" in arcs.get(name, set())]
-        unchecked = sorted(set(inputs) - set(checked) - {"scan_en"} - bounded)
+        unchecked = sorted(set(inputs) - set(checked) - {"scan_en"} - set(RESETS))
         undriven = sorted(set(outputs) - set(driven) - tied)
-        judge(f"liberty {corner} arcs", sorted(clocks) == ["apb_clk", "clk"] and inserted and not unchecked and not undriven,
+        # a reset has a setup arc against its own clock and no hold arc, as its bound drops the hold check
+        resets = {name: ("setup_rising", clock) in against.get(name, set()) and "hold_rising" not in arcs.get(name, set())
+                  for name, clock in RESETS.items()}
+        judge(f"liberty {corner} arcs", sorted(clocks) == ["apb_clk", "clk"] and inserted and not unchecked and not undriven
+              and all(resets.values()) and bounded == set(RESETS),
               f"clocks {' '.join(sorted(clocks))} with insertion "
               f"({latencies} at a sharp edge), "
               f"setup and hold at {len(checked)} of {len(inputs)} inputs, "
-              f"clock arcs at {len(driven)} of {len(outputs)} outputs; none at scan_en (held), "
-              f"{' '.join(sorted(bounded))} (crossing bounds) and {len(tied)} tied outputs" +
+              f"setup alone at {' and '.join(f'{name} against {clock}' for name, clock in RESETS.items() if resets[name])}, "
+              f"clock arcs at {len(driven)} of {len(outputs)} outputs; none at scan_en (held) and {len(tied)} tied "
+              "outputs" +
               (f", unchecked: {' '.join(unchecked[:8])}" if unchecked else "") +
-              (f", undriven: {' '.join(undriven[:8])}" if undriven else ""))
+              (f", undriven: {' '.join(undriven[:8])}" if undriven else "") +
+              "".join(f", no setup alone against {clock} at {name}" for name, clock in RESETS.items() if not resets[name]) +
+              (f", bounded in the constraints: {' '.join(sorted(bounded))}" if bounded != set(RESETS) else ""))
 
     # gds
     masters = {}
@@ -412,7 +423,7 @@ def main():
             if key in model:
                 sign = -1 if (bits.get(key[0]) == "input") == (key[1] == "setup") else 1
                 model[key] += sign * origin
-        compare(f"timing {corner}", corner, model, flat, bounded, arguments.flat_tolerance, "the router's flat run",
+        compare(f"timing {corner}", corner, model, flat, arguments.flat_tolerance, "the router's flat run",
                 "; references " + ", ".join(f"{clock} {early * 1000:.1f} to {late * 1000:.1f} ps"
                                             for clock, (early, late) in sorted(reference.items(), reverse=True)))
 
@@ -433,7 +444,7 @@ def main():
         if model is None:
             judge(f"sign-off timing {corner}", False, f"the timing run failed, see {work / f'signoff_timing_{corner}.log'}")
             continue
-        compare(f"sign-off timing {corner}", corner, model, flat, bounded, arguments.tolerance, "sign-off",
+        compare(f"sign-off timing {corner}", corner, model, flat, arguments.tolerance, "sign-off",
                 f"; references clk {reference['clk']:.1f} ps, apb_clk {reference['apb_clk']:.1f} ps")
 
     # constraints, run records and sign-off figures
