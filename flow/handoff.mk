@@ -33,8 +33,8 @@ $(HANDOFF_WORK)/pfe_func_model.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
-# timing model and parasitics, one corner a session. The model writer drops the bound of each reset, so the reset arcs
-# are added afterwards from the session's figures.
+# timing model and parasitics, one corner a session. The model writer drops the bound of each reset and writes the
+# clock-to-output and insertion arcs without the derates, so those arcs are added afterwards from the session's figures.
 HANDOFF_RESETS := rst_n apb_rst_n
 
 $(HANDOFF_DIR)/pfe_func_%.lib $(HANDOFF_DIR)/pfe_%.spef: $(HANDOFF_DB) $(HANDOFF_WORK)/pfe_func_model.sdc \
@@ -47,7 +47,8 @@ $(HANDOFF_DIR)/pfe_func_%.lib $(HANDOFF_DIR)/pfe_%.spef: $(HANDOFF_DB) $(HANDOFF
 	  $(call HANDOFF_OPEN,$(HANDOFF_WORK)/model_$*.log,$(FLOW_ROOT)/flow/handoff_model.tcl)
 	grep -E '^(worst slack|mean clock|arc figures)' $(HANDOFF_WORK)/model_$*.log; cat $(HANDOFF_WORK)/model_$*.log.time
 	python3 $(FLOW_ROOT)/flow/handoff_arcs.py --model $(HANDOFF_WORK)/pfe_func_$*_written.lib \
-	  --figures $(HANDOFF_WORK)/arcs_$*.tsv --output $(HANDOFF_DIR)/pfe_func_$*.lib --record $(HANDOFF_WORK)/pfe_func_$*.arcs.json
+	  --figures $(HANDOFF_WORK)/arcs_$*.tsv --constraints $(HANDOFF_WORK)/pfe_func_model.sdc \
+	  --output $(HANDOFF_DIR)/pfe_func_$*.lib --record $(HANDOFF_WORK)/pfe_func_$*.arcs.json
 handoff_corner = $(if $(filter ss,$(1)),SS,FF)
 
 # abstract and netlists

@@ -13,9 +13,9 @@ ORIGINS = {
     "pfe.v": ("6_final.odb", "netlist without fill, taps and decaps"),
     "pfe_physical.v": ("6_final.odb", "netlist with every placed instance, fill, taps and decaps included"),
     "pfe_func_ss.lib": ("6_final.odb", "timing model at SS, functional mode, extracted parasitics, written by the router "
-                        "without the port driver, with the reset arcs under added"),
+                        "without the port driver, with the reset arcs and derates under added"),
     "pfe_func_ff.lib": ("6_final.odb", "timing model at FF, functional mode, extracted parasitics, written by the router "
-                        "without the port driver, with the reset arcs under added"),
+                        "without the port driver, with the reset arcs and derates under added"),
     "pfe_ss.spef": ("6_final.odb", "extracted by the kit's rules, whose one model serves SS and FF alike; the two files differ only in "
                     "the rounding of a few coupling capacitances"),
     "pfe_ff.spef": ("6_final.odb", "extracted by the kit's rules, whose one model serves SS and FF alike; the two files differ only in "
@@ -42,6 +42,10 @@ RESET_ARC = ("setup_rising against the clock of the reset's synchronizer: the wi
              "plus that flop's setup, with the constraints' derates, as the set_max_delay bound without clock latency "
              "times it, taken at each pin transition in the router's flat timing of the extracted layout; it replaces "
              "the router's own arc, which counts from the first stage's clock insertion")
+DERATE = ("every value of the clock-to-output groups multiplied by the late derate where the router wrote the late "
+          "times and by the early derate where it wrote the early ones (the groups with an sdf_cond), and the "
+          "insertion arcs likewise, max by late and min by early; measured is the ratio of derated to plain arrival "
+          "at the outputs in the router's flat timing of the extracted layout")
 
 
 # what flow/handoff_arcs.py added to a model, from its record in the work folder
@@ -52,7 +56,8 @@ def added(work, name):
         sys.exit(f"no record {record} of the arcs added to {name}")
     data = json.loads(record.read_text())
     return {"by": "flow/handoff_arcs.py", "figures": str(work / f"arcs_{corner}.tsv"),
-            "reset_arcs": {"how": RESET_ARC, "arcs": data["reset_arcs"]}}
+            "reset_arcs": {"how": RESET_ARC, "arcs": data["reset_arcs"]},
+            "derate": {"how": DERATE, **data["derate"]}}
 
 
 NO_SIGNOFF = ("no sign-off run was named (HANDOFF_SIGNOFF empty), as for a layout without a whole sign-off run, so "

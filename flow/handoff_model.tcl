@@ -51,5 +51,31 @@ foreach port $::env(RESET_PORTS) {
   set_input_transition 0 [get_ports $port]
 }
 
+# output arrivals from a sharp clock edge, with the constraints' derates and without
+proc output_arrivals {} {
+  set found {}
+  foreach port [get_ports -quiet *] {
+    if {[get_property $port direction] ne "output"} {
+      continue
+    }
+    foreach {delay side} {max late min early} {
+      foreach edge {rise fall} {
+        set end [lindex [find_timing_paths -${edge}_to $port -path_delay $delay] 0]
+        if {$end ne ""} {
+          dict set found [list [get_full_name $port] $side $edge] [get_property [lindex [get_property $end points] end] arrival]
+        }
+      }
+    }
+  }
+  return $found
+}
+set derated [output_arrivals]
+unset_timing_derate
+set plain [output_arrivals]
+dict for {key arrival} $derated {
+  if {[dict exists $plain $key]} {
+    puts $figures [format "output\t%s\t%.3f\t%.3f" [join $key \t] $arrival [dict get $plain $key]]
+  }
+}
 close $figures
-puts "arc figures: [llength $::env(RESET_PORTS)] resets"
+puts "arc figures: [llength $::env(RESET_PORTS)] resets, [dict size $derated] output arrivals"

@@ -152,26 +152,28 @@ def signoff_slacks(path, ports):
     return slacks, reference
 
 
-# the router's flat run: {(port, check): ns}, the arrival that each budget counted from, {clock: (early, late)}
+# the router's flat run: {(port, check): ns}, the arrival that each budget counted from, the credit for the shared clock
+# path in it, {clock: (early, late)}
 def flat_slacks(path):
-    slacks, origins, reference = {}, {}, {}
+    slacks, origins, credits, reference = {}, {}, {}, {}
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             fields = line.rstrip("\n").split("\t")
             if len(fields) == 5 and fields[0] == "reference":
                 reference[fields[1]] = (float(fields[3]), float(fields[4]))
-            elif len(fields) == 5 and fields[0] == "slack" and fields[2] in ("setup", "hold"):
+            elif len(fields) == 6 and fields[0] == "slack" and fields[2] in ("setup", "hold"):
                 slacks[(fields[1], fields[2])] = float(fields[3])
                 origins[(fields[1], fields[2])] = float(fields[4])
+                credits[(fields[1], fields[2])] = float(fields[5])
             else:
                 raise ValueError(f"{path} line {number} not understood")
     if not slacks:
         raise ValueError(f"{path} holds no port slack")
-    return slacks, origins, reference
+    return slacks, origins, credits, reference
 
 
 # worst slack at each port on the model, {(port, check): ns}, or None when the run fails
-def model_slacks(arguments, folder, work, corner, driver, name, reference, derated):
+def model_slacks(arguments, folder, work, corner, driver, name, reference):
     log = work / f"{name}.log"
     result = work / f"{name}.tsv"
     result.unlink(missing_ok=True)
@@ -179,8 +181,7 @@ def model_slacks(arguments, folder, work, corner, driver, name, reference, derat
               str(pathlib.Path(__file__).with_name("handoff_timing.tcl"))], log,
              {"LIB_FILES": f"{driver} {folder / f'pfe_func_{corner}.lib'}", "WRAPPER_FILE": str(work / "pfe_wrap.v"),
               "WRAPPER_TOP": "pfe_wrap", "SDC_FILE": str(folder / "pfe_func.sdc"), "RESULT_FILE": str(result),
-              "REFERENCE": " ".join(f"{clock} {latency}" for clock, latency in reference.items()),
-              "DERATE_ARCS": "1" if derated else "0"})
+              "REFERENCE": " ".join(f"{clock} {latency}" for clock, latency in reference.items())})
     if not ok or not result.is_file():
         return None
     model = {}
@@ -229,9 +230,9 @@ def main():
     # the reference register, with plain derates, for its early and late latencies in the flat run. On run 11 that
     # left up to 15.3 ps, at an input's hold, and the tolerance was set just above it.
     parser.add_argument("--tolerance", type=float, default=16.0, help="ps, against sign-off")
-    # against the router's flat run, each model budget counts from the arrival that the flat path counted from, and the
-    # model's output arcs take the derates, so only the model's own error is left. That was at most 1.5 ps on run 13
-    # and 1.8 ps on run 11, and the tolerance is twice the first.
+    # against the router's flat run, each model budget counts from the arrival that the flat path counted from, so only
+    # the model's own error is left. That was at most 1.5 ps on run 13 and 1.8 ps on run 11, and the tolerance is twice
+    # the first.
     parser.add_argument("--flat-tolerance", type=float, default=3.0, help="ps, against the router's flat run")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
@@ -405,17 +406,18 @@ def main():
         unused = ""
 
     # timing of the ports on the models against the router's flat run
+    credits = {}
     for corner, driver in zip(CORNERS, arguments.driver_lib):
         table = pathlib.Path(arguments.flat) / f"flat_{corner}.tsv"
         try:
-            flat, origins, reference = flat_slacks(table)
+            flat, origins, credits[corner], reference = flat_slacks(table)
         except (OSError, ValueError) as error:
             judge(f"timing {corner}", False, f"router table not read: {error}")
             continue
         if sorted(reference) != ["apb_clk", "clk"]:
             judge(f"timing {corner}", False, f"{table} names no reference register for each clock")
             continue
-        model = model_slacks(arguments, folder, work, corner, driver, f"timing_{corner}", {}, True)
+        model = model_slacks(arguments, folder, work, corner, driver, f"timing_{corner}", {})
         if model is None:
             judge(f"timing {corner}", False, f"the timing run failed, see {work / f'timing_{corner}.log'}")
             continue
@@ -440,10 +442,18 @@ def main():
         if sorted(reference) != ["apb_clk", "clk"]:
             judge(f"sign-off timing {corner}", False, f"{table} names no reference register for each clock")
             continue
-        model = model_slacks(arguments, folder, work, corner, driver, f"signoff_timing_{corner}", reference, False)
+        if corner not in credits:
+            judge(f"sign-off timing {corner}", False, "no credits for the shared clock path without the router's flat run")
+            continue
+        model = model_slacks(arguments, folder, work, corner, driver, f"signoff_timing_{corner}", reference)
         if model is None:
             judge(f"sign-off timing {corner}", False, f"the timing run failed, see {work / f'signoff_timing_{corner}.log'}")
             continue
+        # the model cannot hold the credit for the clock path that the reference register shares with the launching
+        # flop, and sign-off's tables do not give it, so each output takes the router's
+        for key in model:
+            if bits.get(key[0]) == "output":
+                model[key] += credits[corner].get(key, 0.0)
         compare(f"sign-off timing {corner}", corner, model, flat, arguments.tolerance, "sign-off",
                 f"; references clk {reference['clk']:.1f} ps, apb_clk {reference['apb_clk']:.1f} ps")
 

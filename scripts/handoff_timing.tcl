@@ -8,9 +8,9 @@ link_design $::env(WRAPPER_TOP)
 # the constraints set each port budget against the register nearest the mean clock arrival, which the model does not
 # hold. Each budget is moved by the latency of that register in the flat sign-off run instead, which sign-off gives
 # midway between early and late: later for an input, earlier for an output. An input budget launches from that
-# register's clock, late for setup and early for hold, so it takes the derates. An output budget takes none, because
-# the model's clock-to-output arcs carry no derate either, and the flat run gives back about as much as the derate
-# adds, the pessimism of the clock path that the reference register shares with the launching flop.
+# register's clock, late for setup and early for hold, so it takes the derates. An output budget takes none, and the
+# caller adds the credit for the clock path that the reference register shares with the launching flop, which the
+# model cannot hold.
 # without a reference latency, each budget counts from the clock's edge at the port, and the caller moves the slack
 # by the arrival that the flat run counted from.
 set reference $::env(REFERENCE)
@@ -112,14 +112,6 @@ foreach line [split $text \n] {
   uplevel #0 $words
 }
 set_propagated_clock [all_clocks]
-
-# derated clock-to-output arcs
-# the model's output arcs hold the plain delays, so with DERATE_ARCS they take the constraints' cell derates, as the
-# launching clock and path take them in the flat run. Its setup and hold arcs hold the derates already.
-if {[info exists ::env(DERATE_ARCS)] && $::env(DERATE_ARCS)} {
-  set_timing_derate -late [dict get $derate max] -cell_delay [get_lib_cells */pfe]
-  set_timing_derate -early [dict get $derate min] -cell_delay [get_lib_cells */pfe]
-}
 
 # worst slack at each port, in ns
 set result [open $::env(RESULT_FILE) w]
