@@ -116,9 +116,10 @@ handoff-ci:
 
 # the check on copies with one view damaged and the manifest written again, so that only the view's own check can
 # find it. Each copy must fail, with the checks named for its kind among the failures.
-HANDOFF_BROKEN := lef-pin lib-setup
+HANDOFF_BROKEN := lef-pin lib-setup lib-reset
 handoff_expect_lef-pin   := lef pins,abstract and wrapper
 handoff_expect_lib-setup := timing ss
+handoff_expect_lib-reset := liberty ss arcs,timing ss
 
 define handoff_broken
 	rm -rf $(HANDOFF_WORK)/broken_$(1) && cp -al $(HANDOFF_DIR) $(HANDOFF_WORK)/broken_$(1)

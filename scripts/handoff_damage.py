@@ -4,9 +4,10 @@ import re
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--folder", required=True)
-parser.add_argument("--kind", required=True, choices=["lef-pin", "lib-setup"])
-parser.add_argument("--port", default="force_ready")
+parser.add_argument("--kind", required=True, choices=["lef-pin", "lib-setup", "lib-reset"])
+parser.add_argument("--port")
 arguments = parser.parse_args()
+arguments.port = arguments.port or ("rst_n" if arguments.kind == "lib-reset" else "force_ready")
 folder = pathlib.Path(arguments.folder)
 port = re.escape(arguments.port)
 
@@ -32,6 +33,18 @@ if arguments.kind == "lib-setup":
     for group in setups:
         block = block.replace(group, re.sub(r"values\((.*?)\);", later, group, flags=re.S))
     count = len(setups)
+    text = text.replace(pin.group(), block) if pin else text
+
+# the reset arc of one reset pin taken out of the SS model
+if arguments.kind == "lib-reset":
+    path = folder / "pfe_func_ss.lib"
+    text = path.read_text()
+    pin = re.search(rf'^    pin\("{port}"\) {{\n.*?^    }}\n', text, re.S | re.M)
+    groups = re.findall(r"^      timing\(\) \{\n.*?^      \}\n", pin.group(), re.S | re.M) if pin else []
+    block = pin.group() if pin else ""
+    for group in groups:
+        block = block.replace(group, "")
+    count = len(groups)
     text = text.replace(pin.group(), block) if pin else text
 
 if not count:
