@@ -79,10 +79,11 @@ FLOW_CLOCK_REPORT = env LEF_FILES='$(FLOW_LEFS)' SLOW_LIBS='$(call flow_corner_l
   RCX_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules \
   $(OPENROAD_EXE) -exit $(FLOW_ROOT)/scripts/clock_report.tcl
 
-# A stage's sum is rewritten only when its inputs' content or the settings change, and the stage follows its sum.
+# A stage's sum is rewritten only when its inputs' content or the settings change, and the stage follows its sum. The
+# settings are summed with the checkout's path taken out, so that another checkout of the same commit reuses the stages.
 define flow_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) | cut -d ' ' -f 1; echo '$(FLOW_DONT_USE) $(FLOW_CORES)'; $(if $(2),echo '$(2)';) \
+	@{ sha256sum $(1) | cut -d ' ' -f 1; echo '$(FLOW_DONT_USE) $(FLOW_CORES)'; $(if $(2),echo '$(subst $(FLOW_ROOT)/,,$(2))';) \
 	  $(OPENROAD_EXE) -version; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
