@@ -428,8 +428,9 @@ lane output (stage 39)                                  every cycle of a busy la
 ======================================================  =================================================
 
 The stage gate of stages 7 to 38 takes the place of the lane unit's gate for those registers, so that no flop sits
-behind two gates. Its enable is the kept bit register of the stage ahead, ORed with the core reset, so the gates add
-no logic to any stage's paths, and neither one-cycle loop passes through a gate enable. The kept bits are registers
+behind two gates. Its enable is the kept bit register of the stage ahead, ORed with the core reset (in stage 6 the
+valid bit and the cutoff compare's register, ANDed), so the gates add no logic to any stage's paths, and neither
+one-cycle loop passes through a gate enable. The kept bits are registers
 with a reset, like the valid bits. The fraction table's segment lookup register, which the table window also reads,
 has the window read ORed into its stage gate's enable. Window reads happen only while the engine is idle. The
 fraction table words keep their own write gates.
