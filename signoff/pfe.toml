@@ -95,3 +95,9 @@ reason = "scan flops and chains are put in by the layout flow, and the RTL ties 
 [[goal]]
 figure = "core_area_um2"
 max = 46907
+
+# the project's own power goal for release 1.1, 10% under release 1.0's 122.6 mW on the workload at TT; not a limit of
+# the specification
+[[goal]]
+figure = "power_mw"
+max = 110
