@@ -100,6 +100,7 @@ module pfe #(
   logic [LANES-1:0]       out_last;
   logic [LANES-1:0]       out_zero;
   logic [LANES-1:0]       out_clamp;
+  logic [LANES-1:0]       out_kept;
   logic [LANES-1:0]       lane_busy;
   logic [LANES-1:0]       nacc_busy;
   logic                   hacc_busy;
@@ -295,6 +296,7 @@ module pfe #(
       .out_last        (out_last[lane]),
       .out_zero        (out_zero[lane]),
       .out_clamp       (out_clamp[lane]),
+      .out_kept        (out_kept[lane]),
       .busy            (lane_busy[lane])
     );
 
@@ -305,6 +307,7 @@ module pfe #(
       .lane_valid(out_valid[lane]),
       .lane_k    (out_k[lane]),
       .lane_zero (out_zero[lane]),
+      .lane_kept (out_kept[lane]),
       .lane_x    (out_x[lane]),
       .lane_y    (out_y[lane]),
       .lane_z    (out_z[lane]),

@@ -44,6 +44,7 @@ module pfe_lane #(
   output logic         out_last,
   output logic         out_zero,
   output logic         out_clamp,
+  output logic         out_kept,
   output logic         busy
 );
 
@@ -98,6 +99,24 @@ module pfe_lane #(
 
   assign out_valid = valid_pipe[LATENCY-1];
   assign {out_k, out_i, out_first, out_last, out_zero} = tag_pipe[LATENCY-1];
+
+  // kept bits by stage, from the cutoff compare in stage 6 to the output
+  localparam int KEPT_STAGE = 6;
+
+  logic                          kept;
+  logic                          kept_entry;
+  logic [LATENCY:KEPT_STAGE+1]   kept_pipe;
+
+  assign kept_entry = valid_pipe[KEPT_STAGE-1] & kept;
+
+  always_ff @(posedge lane_clk) begin
+    if (rst)
+      kept_pipe <= '0;
+    else
+      kept_pipe <= {kept_pipe[LATENCY-1:KEPT_STAGE+1], kept_entry};
+  end
+
+  assign out_kept = kept_pipe[LATENCY];
 
   // neighbor buffers
   logic        write0;
@@ -162,6 +181,7 @@ module pfe_lane #(
     .table_base   (table_base),
     .species_index(species_index),
     .table_index  (table_index),
+    .kept         (kept),
     .table_entry  (function_entry),
     .delta_x      (delta_x),
     .delta_y      (delta_y),
@@ -186,7 +206,7 @@ module pfe_lane #(
   pfe_sram_64x256 u_func (
     .clk         (clk),
     .scan_en     (scan_en),
-    .chip_enable (valid_pipe[INDEX_STAGE-1] | function_command),
+    .chip_enable (kept_pipe[INDEX_STAGE] | function_command),
     .write_enable(table_write & (table_select == 2'd0)),
     .address     (function_command ? table_entry : table_index),
     .write_data  (table_write_data),
@@ -202,7 +222,7 @@ module pfe_lane #(
   pfe_sram_64x256 u_species (
     .clk         (clk),
     .scan_en     (scan_en),
-    .chip_enable (valid_pipe[SPECIES_STAGE-1] | species_command),
+    .chip_enable (kept_pipe[SPECIES_STAGE] | species_command),
     .write_enable(table_write & (table_select == 2'd1)),
     .address     (species_command ? table_entry : species_pipe[SPECIES_STAGE-3]),
     .write_data  (table_write_data),

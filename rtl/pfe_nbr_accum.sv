@@ -6,6 +6,7 @@ module pfe_nbr_accum (
   input  logic        lane_valid,
   input  logic [7:0]  lane_k,
   input  logic        lane_zero,
+  input  logic        lane_kept,
   input  logic [31:0] lane_x,
   input  logic [31:0] lane_y,
   input  logic [31:0] lane_z,
@@ -23,6 +24,7 @@ module pfe_nbr_accum (
   logic        read_drain;
   logic [7:0]  read_k;
   logic        read_zero;
+  logic        read_kept;
   logic [31:0] read_x;
   logic [31:0] read_y;
   logic [31:0] read_z;
@@ -30,6 +32,7 @@ module pfe_nbr_accum (
   logic        pending_valid;
   logic [7:0]  pending_k;
   logic        pending_zero;
+  logic        pending_kept;
   logic [31:0] pending_x;
   logic [31:0] pending_y;
   logic [31:0] pending_z;
@@ -37,6 +40,9 @@ module pfe_nbr_accum (
   logic        operand_valid;
   logic [7:0]  operand_k;
   logic [2:0]  operand_forward;
+  logic        operand_current;
+  logic        operand_written;
+  logic        forward;
   logic [31:0] operand_old_x;
   logic [31:0] operand_old_y;
   logic [31:0] operand_old_z;
@@ -45,6 +51,9 @@ module pfe_nbr_accum (
   logic [31:0] operand_z;
 
   logic        write_valid;
+  logic        write_written;
+  logic        file_read;
+  logic        file_write;
   logic [7:0]  write_k;
   logic [31:0] write_x;
   logic [31:0] write_y;
@@ -95,6 +104,7 @@ module pfe_nbr_accum (
   always_ff @(posedge clk) begin
     read_k <= lane_valid ? lane_k : drain_k;
     read_zero <= lane_valid & lane_zero;
+    read_kept <= lane_kept;
     read_x <= lane_x;
     read_y <= lane_y;
     read_z <= lane_z;
@@ -111,19 +121,28 @@ module pfe_nbr_accum (
   always_ff @(posedge clk) begin
     pending_k <= read_k;
     pending_zero <= read_zero;
+    pending_kept <= read_kept;
     pending_x <= read_x;
     pending_y <= read_y;
     pending_z <= read_z;
   end
 
   // half select, zero replacement and forward compare
+  // a slot that neither reads nor writes leaves garbage in the write stage, so the next slot forwards only from a
+  // slot whose value is current: written, or itself forwarded from a current one
+  assign forward = pending_valid & ~pending_zero & operand_valid & operand_current & (pending_k == operand_k);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       operand_valid <= 1'b0;
       operand_forward <= 3'd0;
+      operand_current <= 1'b0;
+      operand_written <= 1'b0;
     end else begin
       operand_valid <= pending_valid;
-      operand_forward <= {3{pending_valid & ~pending_zero & operand_valid & (pending_k == operand_k)}};
+      operand_forward <= {3{forward}};
+      operand_current <= pending_valid & (pending_kept | pending_zero | forward);
+      operand_written <= pending_valid & (pending_kept | pending_zero);
     end
   end
 
@@ -143,10 +162,13 @@ module pfe_nbr_accum (
 
   // read-modify-write loop, with the forward bit once per component for fan-out
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       write_valid <= 1'b0;
-    else
+      write_written <= 1'b0;
+    end else begin
       write_valid <= operand_valid;
+      write_written <= operand_written;
+    end
   end
 
   assign next_x = operand_forward[0] ? subtract_saturate(write_x, operand_x) : subtract_saturate(operand_old_x, operand_x);
@@ -169,13 +191,17 @@ module pfe_nbr_accum (
 
   assign write_mask = write_k[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
+  // only a kept slot past the zero replacement reads, and only a kept or zero-replaced slot writes
+  assign file_read = (read_valid & read_kept & ~read_zero) | read_drain;
+  assign file_write = write_written;
+
   pfe_rf_128x64 u_rfx (
     .clk          (clk),
     .scan_en      (scan_en),
-    .read_enable  (read_valid | read_drain),
+    .read_enable  (file_read),
     .read_address (read_k[7:1]),
     .read_data    (file_x),
-    .write_enable (write_valid),
+    .write_enable (file_write),
     .write_address(write_k[7:1]),
     .write_data   ({pins_x, pins_x}),
     .write_mask   (write_mask)
@@ -184,10 +210,10 @@ module pfe_nbr_accum (
   pfe_rf_128x64 u_rfy (
     .clk          (clk),
     .scan_en      (scan_en),
-    .read_enable  (read_valid | read_drain),
+    .read_enable  (file_read),
     .read_address (read_k[7:1]),
     .read_data    (file_y),
-    .write_enable (write_valid),
+    .write_enable (file_write),
     .write_address(write_k[7:1]),
     .write_data   ({pins_y, pins_y}),
     .write_mask   (write_mask)
@@ -196,10 +222,10 @@ module pfe_nbr_accum (
   pfe_rf_128x64 u_rfz (
     .clk          (clk),
     .scan_en      (scan_en),
-    .read_enable  (read_valid | read_drain),
+    .read_enable  (file_read),
     .read_address (read_k[7:1]),
     .read_data    (file_z),
-    .write_enable (write_valid),
+    .write_enable (file_write),
     .write_address(write_k[7:1]),
     .write_data   ({pins_z, pins_z}),
     .write_mask   (write_mask)

@@ -24,6 +24,7 @@ module pfe_pair #(
 
   output logic [5:0]   species_index,
   output logic [5:0]   table_index,
+  output logic         kept,
   input  logic [255:0] table_entry,
 
   // sign and magnitude of each difference, zero for a dropped pair
@@ -168,6 +169,7 @@ module pfe_pair #(
   end
 
   assign normalized = distance_5 << leading;
+  assign kept = kept_6;
 
   always_ff @(posedge pipe_clk) begin
     kept_6 <= allowed_5 & (distance_5 != 42'd0) & (distance_5 < cutoff);

@@ -10,19 +10,27 @@ module pfe_rf_128x64 (
   input  logic [63:0] write_mask
 );
 
-  logic macro_clk;
+  logic read_clk;
+  logic write_clk;
 
-  // one gate for both ports, open for a read or a write
-  pfe_clock_gate u_gate (
+  // a gate for each port, so that a read and a write in different cycles clock only their own port
+  pfe_clock_gate u_read_gate (
     .clk      (clk),
-    .enable   (read_enable | write_enable),
+    .enable   (read_enable),
     .scan_en  (scan_en),
-    .gated_clk(macro_clk)
+    .gated_clk(read_clk)
+  );
+
+  pfe_clock_gate u_write_gate (
+    .clk      (clk),
+    .enable   (write_enable),
+    .scan_en  (scan_en),
+    .gated_clk(write_clk)
   );
 
   fakeregfile_128x64 u_macro (
-    .rclk     (macro_clk),
-    .wclk     (macro_clk),
+    .rclk     (read_clk),
+    .wclk     (write_clk),
     .ren_in   (read_enable),
     .wen_in   (write_enable),
     .raddr_in (read_address),
