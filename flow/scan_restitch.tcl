@@ -27,7 +27,7 @@ proc scan_loads {net} {
           lappend loads [list flop $inst $iterm $inverted]
         } elseif {[string match BUF* $master]} {
           lappend next [list [[$inst findITerm Y] getNet] $inverted]
-        } elseif {[string match INV* $master]} {
+        } elseif {[string match INV* $master] || [string match CKINV* $master]} {
           lappend next [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
         }
       }
