@@ -87,3 +87,6 @@ RESET_SIM = $(POPPY) sim --timescale 1ns/1ps --cache $(RESET_DIR)/cache --thread
 # the cell models carry only zero delays, so their specify blocks stay off.
 workload_simulation = $(POPPY) sim --timescale 1ns/1ps -nospecify --threads 1 --top $(BENCH_TOP) --seed 1 \
   $(2) $(MODEL_FILES) $(1) $(BENCH_FILES) +test=workload +period_ns=$(CORE_PERIOD_NS)
+
+# neighbor accumulator bench, followed by the module's files and the bench's plusargs
+NACC_SIM = $(POPPY) sim --timescale 1ns/1ps --cache $(NACC_DIR)/cache --threads 1 --top nbr_accum_tb --seed 1
