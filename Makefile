@@ -105,8 +105,8 @@ check:
 # the whole sign-off on a layout rebuilt from the sources, with the project's own scripts beside it. SIGNOFF_ARGS=--record
 # writes the run's figures into runs/signoff.csv, which later runs are compared with.
 SIGNOFF_ARGS ?=
-SIGNOFF_SCRIPTS := reset reset-broken scan scan-broken final-clock loops slvt layout-check final-equiv workload workload-broken \
-  hold-buffers
+SIGNOFF_SCRIPTS := reset reset-broken nacc nacc-broken scan scan-broken final-clock loops slvt layout-check final-equiv \
+  workload workload-broken hold-buffers
 
 signoff: layout-final
 	@failed=0; for step in $(SIGNOFF_SCRIPTS); do \
@@ -130,8 +130,8 @@ macro-hold-tight:
 
 # what CI runs
 test:
-	@passed=0; failed=0; for step in model sim reset reset-broken check bench synth equiv layout early clock route final-equiv \
-	  scan scan-broken loops final-clock slvt handoff-ci; do \
+	@passed=0; failed=0; for step in model sim reset reset-broken nacc nacc-broken check bench synth equiv layout early clock \
+	  route final-equiv scan scan-broken loops final-clock slvt handoff-ci; do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "failed: make $$step"; fi; done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed = 0 ]
@@ -236,6 +236,9 @@ include scripts/power.mk
 
 # workload run of the routed netlist
 include tb/workload.mk
+
+# neighbor accumulator bench
+include tests/nbr_accum/nbr_accum.mk
 
 # reset simulation
 # each patch in tests/reset takes the reset off one flop in a copy of the rtl, and its run must fail with every line
