@@ -75,7 +75,7 @@ every side, is 310.176 x 157.680 um (48,909 um2). The specification's limits hol
 | model/ | the bit-exact reference model and the generator of tests/cases/ |
 | rtl/, sim/ | the RTL, and simulation models of the SRAM macros and the clock gate cell |
 | tb/ | the self-checking testbench (twelve runs) and its workload run on the routed netlist, the four-state reset bench and the scan shift bench |
-| tests/ | the model's checks, the bench cases and the patches that the reset simulation must fail on |
+| tests/ | the model's checks, the bench cases, the patches that the reset simulation must fail on, and the neighbor accumulator's own bench |
 | constraints/ | one SDC per mode, func and shift |
 | flow/, scripts/ | the layout flow's settings and hooks, the hand-off views' scripts, the project's own checks (floorplan, clock, loops, SLVT share, scan, hold buffers, SRAM hold, workload figures, hand-off views) and the pin map generator |
 | tools/ | the synthesis script, the make include and the equivalence jobs, with the tools' versions and steps |
@@ -89,13 +89,14 @@ machine's `signoff` command, which is the project's sign-off. Only a `SIGNOFF PA
 
     make test
 
-runs, in order: the model's own checks, every bench run in the simulator, the four-state reset simulation and its
-three patched copies that must fail, the lock and design checks, the bench with mutants and coverage in the sign-off
-command, synthesis with its equivalence proof, the layout through placement with the floorplan check, the early
-sign-off run on the placed design, the clock tree and global route with the clock report, detailed routing (which fails
-on a router marker or negative slack that signoff/pending does not list), the final netlist's equivalence, the scan
-shift simulation and its broken copy, the loop report, the clock report on the final layout, the SLVT share, and the
-hand-off views of that layout with their check (`make handoff-ci`). It ends with a count of passed and failed steps.
+runs, in order: the model's own checks, every bench run in the simulator, the four-state reset simulation and its three
+patched copies that must fail, the neighbor accumulator bench and its broken copy, the lock and design checks, the bench
+with mutants and coverage in the sign-off command, synthesis with its equivalence proof, the layout through placement
+with the floorplan check, the early sign-off run on the placed design, the clock tree and global route with the clock
+report, detailed routing (which fails on a router marker or negative slack that signoff/pending does not list), the
+final netlist's equivalence, the scan shift simulation and its broken copy, the loop report, the clock report on the
+final layout, the SLVT share, and the hand-off views of that layout with their check (`make handoff-ci`). It ends with a
+count of passed and failed steps.
 Results go to `build/`.
 
 `make signoff` rebuilds the layout to GDS, runs the project's scripts and then the whole sign-off, about 40 minutes
