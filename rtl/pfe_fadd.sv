@@ -3,10 +3,10 @@ module pfe_fadd #(
   parameter bit A_FINITE = 1'b0,
   parameter bit B_FINITE = 1'b0
 ) (
-  input  logic        clk,
-  input  logic [31:0] a,
-  input  logic [31:0] b,
-  output logic [31:0] sum
+  input  logic [STAGES-1:0] stage_clk,
+  input  logic [31:0]       a,
+  input  logic [31:0]       b,
+  output logic [31:0]       sum
 );
 
   // operand decode, exponent 255 read as the largest finite value unless the operand is known finite
@@ -52,7 +52,7 @@ module pfe_fadd #(
   logic        subtract_1;
   logic        zero_1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     larger_significand_1 <= {1'b1, larger[22:0]};
     aligned_1 <= aligned;
     sticky_1 <= sticky;
@@ -88,7 +88,7 @@ module pfe_fadd #(
   logic        zero_2;
 
   if (STAGES == 3) begin : g_normalize_stage
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[1]) begin
       total_2 <= total;
       leading_2 <= leading;
       exponent_2 <= exponent_1;
@@ -120,7 +120,7 @@ module pfe_fadd #(
   assign tiny = zero_2 | field[9] | (field == 10'd0);
   assign huge = !field[9] & (field[8] | &field[7:0]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[STAGES-1]) begin
     if (tiny)
       sum <= 32'd0;
     else if (huge)

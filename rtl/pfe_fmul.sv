@@ -4,10 +4,10 @@ module pfe_fmul #(
   parameter bit A_FINITE = 1'b0,
   parameter bit B_FINITE = 1'b0
 ) (
-  input  logic        clk,
-  input  logic [31:0] a,
-  input  logic [31:0] b,
-  output logic [31:0] product
+  input  logic [STAGES-1:0] stage_clk,
+  input  logic [31:0]       a,
+  input  logic [31:0]       b,
+  output logic [31:0]       product
 );
 
   // a finite operand never has exponent 255; B_WIDTH < 24 reads only the leading bits of b's significand, whose
@@ -82,7 +82,7 @@ module pfe_fmul #(
   logic             sign_1;
   logic             zero_1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     sum_1 <= compressed[0];
     carry_1 <= compressed[1];
     exponent_1 <= {1'b0, a_exponent} + {1'b0, b_exponent};
@@ -112,7 +112,7 @@ module pfe_fmul #(
   logic        zero_2;
 
   if (STAGES == 3) begin : g_round_stage
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[1]) begin
       significand_2 <= significand;
       round_up_2 <= guard & (sticky | significand[0]);
       field_2 <= field;
@@ -138,7 +138,7 @@ module pfe_fmul #(
   assign tiny = zero_2 | result_field[9] | (result_field == 10'd0);
   assign huge = !result_field[9] & (result_field[8] | &result_field[7:0]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[STAGES-1]) begin
     if (tiny)
       product <= 32'd0;
     else if (huge)

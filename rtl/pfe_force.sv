@@ -50,10 +50,10 @@ module pfe_force #(
     .A_FINITE(1'b1),
     .B_FINITE(1'b1)
   ) u_c (
-    .clk    (pipe_clk),
-    .a      (word_qq),
-    .b      (value_c),
-    .product(c_value)
+    .stage_clk({MUL_STAGES{pipe_clk}}),
+    .a        (word_qq),
+    .b        (value_c),
+    .product  (c_value)
   );
 
   pfe_fmul #(
@@ -61,10 +61,10 @@ module pfe_force #(
     .A_FINITE(1'b1),
     .B_FINITE(1'b1)
   ) u_d (
-    .clk    (pipe_clk),
-    .a      (word_c6),
-    .b      (value_d),
-    .product(d_value)
+    .stage_clk({MUL_STAGES{pipe_clk}}),
+    .a        (word_c6),
+    .b        (value_d),
+    .product  (d_value)
   );
 
   always_ff @(posedge pipe_clk) begin
@@ -85,10 +85,10 @@ module pfe_force #(
     .A_FINITE(1'b1),
     .B_FINITE(1'b1)
   ) u_s (
-    .clk(pipe_clk),
-    .a  (c_delay[C_DELAY-1]),
-    .b  (repulsion),
-    .sum(s_value)
+    .stage_clk({ADD_STAGES{pipe_clk}}),
+    .a        (c_delay[C_DELAY-1]),
+    .b        (repulsion),
+    .sum      (s_value)
   );
 
   pfe_fadd #(
@@ -96,10 +96,10 @@ module pfe_force #(
     .A_FINITE(1'b1),
     .B_FINITE(1'b1)
   ) u_f (
-    .clk(pipe_clk),
-    .a  (s_value),
-    .b  (d_delay[D_DELAY-1] ^ 32'h80000000),
-    .sum(f_value)
+    .stage_clk({ADD_STAGES{pipe_clk}}),
+    .a        (s_value),
+    .b        (d_delay[D_DELAY-1] ^ 32'h80000000),
+    .sum      (f_value)
   );
 
   // differences held until f, then converted
@@ -136,10 +136,10 @@ module pfe_force #(
       .B_WIDTH (20),
       .A_FINITE(1'b1)
     ) u_component (
-      .clk    (pipe_clk),
-      .a      (f_value),
-      .b      (delta_f[axis]),
-      .product(component[axis])
+      .stage_clk({MUL_STAGES{pipe_clk}}),
+      .a        (f_value),
+      .b        (delta_f[axis]),
+      .product  (component[axis])
     );
 
     pfe_fp_to_int u_integer (

@@ -248,10 +248,10 @@ module pfe_pair #(
       .B_WIDTH (20),
       .A_FINITE(1'b1)
     ) u_change (
-      .clk    (pipe_clk),
-      .a      (entry_9[64*w+32 +: 32]),
-      .b      (fraction_9),
-      .product(change)
+      .stage_clk({MUL_STAGES{pipe_clk}}),
+      .a        (entry_9[64*w+32 +: 32]),
+      .b        (fraction_9),
+      .product  (change)
     );
 
     always_ff @(posedge pipe_clk) begin
@@ -265,10 +265,10 @@ module pfe_pair #(
       .A_FINITE(1'b1),
       .B_FINITE(1'b1)
     ) u_value (
-      .clk(pipe_clk),
-      .a  (start[MUL_STAGES-1]),
-      .b  (change),
-      .sum(values[w])
+      .stage_clk({ADD_STAGES{pipe_clk}}),
+      .a        (start[MUL_STAGES-1]),
+      .b        (change),
+      .sum      (values[w])
     );
   end
 

@@ -67,10 +67,10 @@ module pfe_repulsion #(
     .A_FINITE(1'b1),
     .B_FINITE(1'b1)
   ) u_t (
-    .clk    (pipe_clk),
-    .a      (word_k),
-    .b      (value_r),
-    .product(t)
+    .stage_clk({MUL_STAGES{pipe_clk}}),
+    .a        (word_k),
+    .b        (value_r),
+    .product  (t)
   );
 
   // u = floor(|t| 2^16), zero for |t| below 2^-16, out of range from 64 up
@@ -126,10 +126,10 @@ module pfe_repulsion #(
     .STAGES (MUL_STAGES),
     .B_WIDTH(11)
   ) u_change (
-    .clk    (pipe_clk),
-    .a      (change_s),
-    .b      (x_s),
-    .product(change_x)
+    .stage_clk({MUL_STAGES{pipe_clk}}),
+    .a        (change_s),
+    .b        (x_s),
+    .product  (change_x)
   );
 
   logic [31:0] start_finite;
@@ -150,10 +150,10 @@ module pfe_repulsion #(
     .A_FINITE(1'b1),
     .B_FINITE(1'b1)
   ) u_g (
-    .clk(pipe_clk),
-    .a  (start_delay[MUL_STAGES-1]),
-    .b  (change_x),
-    .sum(g)
+    .stage_clk({ADD_STAGES{pipe_clk}}),
+    .a        (start_delay[MUL_STAGES-1]),
+    .b        (change_x),
+    .sum      (g)
   );
 
   // E = g 2^-n on the exponent field
@@ -193,10 +193,10 @@ module pfe_repulsion #(
     .A_FINITE(1'b1),
     .B_FINITE(1'b1)
   ) u_a (
-    .clk    (pipe_clk),
-    .a      (ar_delay[AR_DELAY-1]),
-    .b      (e_value),
-    .product(a_value)
+    .stage_clk({MUL_STAGES{pipe_clk}}),
+    .a        (ar_delay[AR_DELAY-1]),
+    .b        (e_value),
+    .product  (a_value)
   );
 
   // b = a - FS
@@ -216,10 +216,10 @@ module pfe_repulsion #(
     .A_FINITE(1'b1),
     .B_FINITE(1'b1)
   ) u_b (
-    .clk(pipe_clk),
-    .a  (a_value),
-    .b  (fs_delay[FS_DELAY-1] ^ 32'h80000000),
-    .sum(b_value)
+    .stage_clk({ADD_STAGES{pipe_clk}}),
+    .a        (a_value),
+    .b        (fs_delay[FS_DELAY-1] ^ 32'h80000000),
+    .sum      (b_value)
   );
 
   // rep = b Q
@@ -238,10 +238,10 @@ module pfe_repulsion #(
     .A_FINITE(1'b1),
     .B_FINITE(1'b1)
   ) u_rep (
-    .clk    (pipe_clk),
-    .a      (b_value),
-    .b      (q_delay[Q_DELAY-1]),
-    .product(repulsion)
+    .stage_clk({MUL_STAGES{pipe_clk}}),
+    .a        (b_value),
+    .b        (q_delay[Q_DELAY-1]),
+    .product  (repulsion)
   );
 
 endmodule
