@@ -9,6 +9,9 @@ module pfe_force #(
   input  logic        scan_en,
   input  logic        enable,
 
+  // kept bit of the slot that enters the output registers
+  input  logic        kept,
+
   input  logic [31:0] value_c,
   input  logic [31:0] value_d,
   // species words, already finite
@@ -118,6 +121,7 @@ module pfe_force #(
       delta_delay[s] <= delta_delay[s-1];
   end
 
+  // a dropped pair or a bubble leaves zero in the output registers
   for (genvar axis = 0; axis < 3; axis++) begin : g_component
     pfe_fp_from_int #(
       .WIDTH(20),
@@ -148,7 +152,7 @@ module pfe_force #(
     );
 
     always_ff @(posedge pipe_clk)
-      force_out[axis] <= component_integer[axis];
+      force_out[axis] <= kept ? component_integer[axis] : 32'd0;
   end
 
   assign force_x = force_out[0];

@@ -278,6 +278,7 @@ module pfe_lane #(
     .rst      (rst),
     .scan_en  (scan_en),
     .enable   (active),
+    .kept     (kept_pipe[LATENCY-1]),
     .value_c  (value_c),
     .value_d  (value_d),
     .word_qq  (species_words[31:0]),
@@ -291,7 +292,7 @@ module pfe_lane #(
     .force_z  (out_z)
   );
 
-  // clamp flag follows the slot from the table index on
+  // clamp flag follows the slot from the table index on, and counts only for a kept pair
   logic clamp_pipe [LATENCY-INDEX_STAGE];
 
   always_ff @(posedge lane_clk) begin
@@ -300,7 +301,7 @@ module pfe_lane #(
       clamp_pipe[s] <= clamp_pipe[s-1];
   end
 
-  assign out_clamp = clamp_pipe[LATENCY-INDEX_STAGE-1];
+  assign out_clamp = clamp_pipe[LATENCY-INDEX_STAGE-1] & out_kept;
 
   // window readback, from the macros' held outputs or the fraction lookup register
   logic [1:0] read_select;

@@ -27,7 +27,7 @@ module pfe_pair #(
   output logic         kept,
   input  logic [255:0] table_entry,
 
-  // sign and magnitude of each difference, zero for a dropped pair
+  // sign and magnitude of each difference
   output logic [20:0]  delta_x,
   output logic [20:0]  delta_y,
   output logic [20:0]  delta_z,
@@ -198,10 +198,10 @@ module pfe_pair #(
     else
       table_index <= {binade[2:0], mantissa_6[22:20]};
     fraction_7 <= (below | above) ? 20'd0 : mantissa_6[19:0];
-    clamp_7 <= kept_6 & (below | above);
-    delta_x <= kept_6 ? {negative_6[0], magnitude_6[0]} : 21'd0;
-    delta_y <= kept_6 ? {negative_6[1], magnitude_6[1]} : 21'd0;
-    delta_z <= kept_6 ? {negative_6[2], magnitude_6[2]} : 21'd0;
+    clamp_7 <= below | above;
+    delta_x <= {negative_6[0], magnitude_6[0]};
+    delta_y <= {negative_6[1], magnitude_6[1]};
+    delta_z <= {negative_6[2], magnitude_6[2]};
   end
 
   assign clamp = clamp_7;
