@@ -2,7 +2,8 @@ module pfe_force #(
   parameter int MUL_STAGES       = 2,
   parameter int ADD_STAGES       = 3,
   parameter int REPULSION_STAGES = 16,
-  parameter int DELTA_LEAD       = 7
+  parameter int DELTA_STAGE      = 7,
+  parameter int VALUE_STAGE      = 14
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -12,13 +13,13 @@ module pfe_force #(
   // kept bit of the slot that enters the output registers
   input  logic        kept,
 
+  // values and species words registered in VALUE_STAGE, the latter already finite
   input  logic [31:0] value_c,
   input  logic [31:0] value_d,
-  // species words, already finite
   input  logic [31:0] word_qq,
   input  logic [31:0] word_c6,
 
-  // REPULSION_STAGES after the values, and the differences DELTA_LEAD before them
+  // REPULSION_STAGES after the values, and the differences registered in DELTA_STAGE
   input  logic [31:0] repulsion,
   input  logic [20:0] delta_x,
   input  logic [20:0] delta_y,
@@ -29,9 +30,11 @@ module pfe_force #(
   output logic [31:0] force_z
 );
 
-  localparam int C_DELAY = REPULSION_STAGES - MUL_STAGES;
-  localparam int D_DELAY = C_DELAY + ADD_STAGES;
-  localparam int DELTA_DELAY = DELTA_LEAD + REPULSION_STAGES + 2 * ADD_STAGES - 1;
+  // stages of the results
+  localparam int C_STAGE = VALUE_STAGE + MUL_STAGES;
+  localparam int REPULSION_STAGE = VALUE_STAGE + REPULSION_STAGES;
+  localparam int S_STAGE = REPULSION_STAGE + ADD_STAGES;
+  localparam int F_STAGE = S_STAGE + ADD_STAGES;
 
   logic pipe_clk;
 
@@ -43,10 +46,8 @@ module pfe_force #(
   );
 
   // c = QQ C and d = C6 D, held until the repulsion arrives
-  logic [31:0] c_value;
-  logic [31:0] d_value;
-  logic [31:0] c_delay [C_DELAY];
-  logic [31:0] d_delay [D_DELAY];
+  logic [31:0] c_delay [C_STAGE:REPULSION_STAGE];
+  logic [31:0] d_delay [C_STAGE:S_STAGE];
 
   pfe_fmul #(
     .STAGES  (MUL_STAGES),
@@ -56,7 +57,7 @@ module pfe_force #(
     .stage_clk({MUL_STAGES{pipe_clk}}),
     .a        (word_qq),
     .b        (value_c),
-    .product  (c_value)
+    .product  (c_delay[C_STAGE])
   );
 
   pfe_fmul #(
@@ -67,16 +68,25 @@ module pfe_force #(
     .stage_clk({MUL_STAGES{pipe_clk}}),
     .a        (word_c6),
     .b        (value_d),
-    .product  (d_value)
+    .product  (d_delay[C_STAGE])
   );
 
-  always_ff @(posedge pipe_clk) begin
-    c_delay[0] <= c_value;
-    for (int s = 1; s < C_DELAY; s++)
-      c_delay[s] <= c_delay[s-1];
-    d_delay[0] <= d_value;
-    for (int s = 1; s < D_DELAY; s++)
-      d_delay[s] <= d_delay[s-1];
+  for (genvar s = C_STAGE + 1; s <= REPULSION_STAGE; s++) begin : g_c_delay
+    logic [31:0] held;
+
+    always_ff @(posedge pipe_clk)
+      held <= c_delay[s-1];
+
+    assign c_delay[s] = held;
+  end
+
+  for (genvar s = C_STAGE + 1; s <= S_STAGE; s++) begin : g_d_delay
+    logic [31:0] held;
+
+    always_ff @(posedge pipe_clk)
+      held <= d_delay[s-1];
+
+    assign d_delay[s] = held;
   end
 
   // f = (c + rep) - d
@@ -89,7 +99,7 @@ module pfe_force #(
     .B_FINITE(1'b1)
   ) u_s (
     .stage_clk({ADD_STAGES{pipe_clk}}),
-    .a        (c_delay[C_DELAY-1]),
+    .a        (c_delay[REPULSION_STAGE]),
     .b        (repulsion),
     .sum      (s_value)
   );
@@ -101,24 +111,29 @@ module pfe_force #(
   ) u_f (
     .stage_clk({ADD_STAGES{pipe_clk}}),
     .a        (s_value),
-    .b        (d_delay[D_DELAY-1] ^ 32'h80000000),
+    .b        (d_delay[S_STAGE] ^ 32'h80000000),
     .sum      (f_value)
   );
 
   // differences held until f, then converted
-  logic [20:0] delta_delay [DELTA_DELAY][3];
+  logic [20:0] delta_delay [DELTA_STAGE:F_STAGE-1][3];
   logic [31:0] delta_value [3];
   logic [31:0] delta_f [3];
   logic [31:0] component [3];
   logic [31:0] component_integer [3];
   logic [31:0] force_out [3];
 
-  always_ff @(posedge pipe_clk) begin
-    delta_delay[0][0] <= delta_x;
-    delta_delay[0][1] <= delta_y;
-    delta_delay[0][2] <= delta_z;
-    for (int s = 1; s < DELTA_DELAY; s++)
-      delta_delay[s] <= delta_delay[s-1];
+  assign delta_delay[DELTA_STAGE][0] = delta_x;
+  assign delta_delay[DELTA_STAGE][1] = delta_y;
+  assign delta_delay[DELTA_STAGE][2] = delta_z;
+
+  for (genvar s = DELTA_STAGE + 1; s < F_STAGE; s++) begin : g_delta_delay
+    logic [20:0] held [3];
+
+    always_ff @(posedge pipe_clk)
+      held <= delta_delay[s-1];
+
+    assign delta_delay[s] = held;
   end
 
   // a dropped pair or a bubble leaves zero in the output registers
@@ -127,8 +142,8 @@ module pfe_force #(
       .WIDTH(20),
       .SCALE(0)
     ) u_delta (
-      .sign     (delta_delay[DELTA_DELAY-1][axis][20]),
-      .magnitude(delta_delay[DELTA_DELAY-1][axis][19:0]),
+      .sign     (delta_delay[F_STAGE-1][axis][20]),
+      .magnitude(delta_delay[F_STAGE-1][axis][19:0]),
       .value    (delta_value[axis])
     );
 

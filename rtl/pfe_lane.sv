@@ -196,7 +196,7 @@ module pfe_lane #(
   // function and species tables, read by the slots or by the window
   logic         function_command;
   logic         species_command;
-  logic [5:0]   species_pipe [SPECIES_STAGE-2];
+  logic [5:0]   species_pipe [2:SPECIES_STAGE];
   logic [255:0] species_entry;
   logic [159:0] species_words;
 
@@ -213,10 +213,16 @@ module pfe_lane #(
     .read_data   (function_entry)
   );
 
-  always_ff @(posedge lane_clk) begin
-    species_pipe[0] <= species_index;
-    for (int s = 1; s < SPECIES_STAGE - 2; s++)
-      species_pipe[s] <= species_pipe[s-1];
+  // species index from the neighbor record to the species table address
+  assign species_pipe[2] = species_index;
+
+  for (genvar s = 3; s <= SPECIES_STAGE; s++) begin : g_species
+    logic [5:0] held;
+
+    always_ff @(posedge lane_clk)
+      held <= species_pipe[s-1];
+
+    assign species_pipe[s] = held;
   end
 
   pfe_sram_64x256 u_species (
@@ -224,7 +230,7 @@ module pfe_lane #(
     .scan_en     (scan_en),
     .chip_enable (kept_pipe[SPECIES_STAGE] | species_command),
     .write_enable(table_write & (table_select == 2'd1)),
-    .address     (species_command ? table_entry : species_pipe[SPECIES_STAGE-3]),
+    .address     (species_command ? table_entry : species_pipe[SPECIES_STAGE]),
     .write_data  (table_write_data),
     .read_data   (species_entry)
   );
@@ -247,8 +253,9 @@ module pfe_lane #(
   logic [31:0] repulsion;
 
   pfe_repulsion #(
-    .MUL_STAGES(MUL_STAGES),
-    .ADD_STAGES(ADD_STAGES)
+    .MUL_STAGES (MUL_STAGES),
+    .ADD_STAGES (ADD_STAGES),
+    .VALUE_STAGE(VALUE_STAGE)
   ) u_repulsion (
     .clk             (clk),
     .rst             (rst),
@@ -272,7 +279,8 @@ module pfe_lane #(
     .MUL_STAGES      (MUL_STAGES),
     .ADD_STAGES      (ADD_STAGES),
     .REPULSION_STAGES(REPULSION_STAGES),
-    .DELTA_LEAD      (VALUE_STAGE - INDEX_STAGE)
+    .DELTA_STAGE     (INDEX_STAGE),
+    .VALUE_STAGE     (VALUE_STAGE)
   ) u_force (
     .clk      (clk),
     .rst      (rst),
@@ -293,15 +301,20 @@ module pfe_lane #(
   );
 
   // clamp flag follows the slot from the table index on, and counts only for a kept pair
-  logic clamp_pipe [LATENCY-INDEX_STAGE];
+  logic clamp_pipe [INDEX_STAGE:LATENCY];
 
-  always_ff @(posedge lane_clk) begin
-    clamp_pipe[0] <= clamp;
-    for (int s = 1; s < LATENCY - INDEX_STAGE; s++)
-      clamp_pipe[s] <= clamp_pipe[s-1];
+  assign clamp_pipe[INDEX_STAGE] = clamp;
+
+  for (genvar s = INDEX_STAGE + 1; s <= LATENCY; s++) begin : g_clamp
+    logic held;
+
+    always_ff @(posedge lane_clk)
+      held <= clamp_pipe[s-1];
+
+    assign clamp_pipe[s] = held;
   end
 
-  assign out_clamp = clamp_pipe[LATENCY-INDEX_STAGE-1] & out_kept;
+  assign out_clamp = clamp_pipe[LATENCY] & out_kept;
 
   // window readback, from the macros' held outputs or the fraction lookup register
   logic [1:0] read_select;

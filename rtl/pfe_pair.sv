@@ -241,7 +241,7 @@ module pfe_pair #(
 
   for (genvar w = 0; w < 4; w++) begin : g_interpolate
     logic [31:0] change;
-    logic [31:0] start [MUL_STAGES];
+    logic [31:0] start [9:9+MUL_STAGES];
 
     pfe_fmul #(
       .STAGES  (MUL_STAGES),
@@ -254,10 +254,16 @@ module pfe_pair #(
       .product  (change)
     );
 
-    always_ff @(posedge pipe_clk) begin
-      start[0] <= entry_9[64*w +: 32];
-      for (int s = 1; s < MUL_STAGES; s++)
-        start[s] <= start[s-1];
+    // start word beside the multiply
+    assign start[9] = entry_9[64*w +: 32];
+
+    for (genvar s = 10; s <= 9 + MUL_STAGES; s++) begin : g_start
+      logic [31:0] held;
+
+      always_ff @(posedge pipe_clk)
+        held <= start[s-1];
+
+      assign start[s] = held;
     end
 
     pfe_fadd #(
@@ -266,7 +272,7 @@ module pfe_pair #(
       .B_FINITE(1'b1)
     ) u_value (
       .stage_clk({ADD_STAGES{pipe_clk}}),
-      .a        (start[MUL_STAGES-1]),
+      .a        (start[9+MUL_STAGES]),
       .b        (change),
       .sum      (values[w])
     );

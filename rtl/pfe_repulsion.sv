@@ -1,12 +1,14 @@
 module pfe_repulsion #(
-  parameter int MUL_STAGES = 2,
-  parameter int ADD_STAGES = 3
+  parameter int MUL_STAGES  = 2,
+  parameter int ADD_STAGES  = 3,
+  parameter int VALUE_STAGE = 14
 ) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
   input  logic        enable,
 
+  // values and species words registered in VALUE_STAGE
   input  logic [31:0] value_r,
   input  logic [31:0] value_q,
   // species words, already finite
@@ -24,7 +26,13 @@ module pfe_repulsion #(
   output logic [31:0] repulsion
 );
 
-  localparam int G_STAGES = MUL_STAGES + ADD_STAGES;
+  // stages of the results
+  localparam int T_STAGE = VALUE_STAGE + MUL_STAGES;
+  localparam int U_STAGE = T_STAGE + 1;
+  localparam int SEGMENT_STAGE = U_STAGE + 1;
+  localparam int G_STAGE = SEGMENT_STAGE + MUL_STAGES + ADD_STAGES;
+  localparam int A_STAGE = G_STAGE + MUL_STAGES;
+  localparam int B_STAGE = A_STAGE + ADD_STAGES;
 
   logic pipe_clk;
 
@@ -119,7 +127,7 @@ module pfe_repulsion #(
 
   // g = F0 + F1 x
   logic [31:0] change_x;
-  logic [31:0] start_delay [MUL_STAGES];
+  logic [31:0] start_delay [SEGMENT_STAGE:SEGMENT_STAGE+MUL_STAGES];
   logic [31:0] g;
 
   pfe_fmul #(
@@ -132,17 +140,18 @@ module pfe_repulsion #(
     .product  (change_x)
   );
 
-  logic [31:0] start_finite;
-
   pfe_fp_finite u_start (
     .value (start_s),
-    .finite(start_finite)
+    .finite(start_delay[SEGMENT_STAGE])
   );
 
-  always_ff @(posedge pipe_clk) begin
-    start_delay[0] <= start_finite;
-    for (int s = 1; s < MUL_STAGES; s++)
-      start_delay[s] <= start_delay[s-1];
+  for (genvar s = SEGMENT_STAGE + 1; s <= SEGMENT_STAGE + MUL_STAGES; s++) begin : g_start_delay
+    logic [31:0] held;
+
+    always_ff @(posedge pipe_clk)
+      held <= start_delay[s-1];
+
+    assign start_delay[s] = held;
   end
 
   pfe_fadd #(
@@ -151,42 +160,76 @@ module pfe_repulsion #(
     .B_FINITE(1'b1)
   ) u_g (
     .stage_clk({ADD_STAGES{pipe_clk}}),
-    .a        (start_delay[MUL_STAGES-1]),
+    .a        (start_delay[SEGMENT_STAGE+MUL_STAGES]),
     .b        (change_x),
     .sum      (g)
   );
 
   // E = g 2^-n on the exponent field
-  logic [5:0]  n_delay [G_STAGES];
-  logic        out_of_range_delay [G_STAGES];
+  logic [5:0]  n_delay [SEGMENT_STAGE:G_STAGE];
+  logic        out_of_range_delay [SEGMENT_STAGE:G_STAGE];
   logic [8:0]  e_field;
   logic        e_zero;
   logic [31:0] e_value;
 
-  always_ff @(posedge pipe_clk) begin
-    n_delay[0] <= n_s;
-    out_of_range_delay[0] <= out_of_range_s;
-    for (int s = 1; s < G_STAGES; s++) begin
-      n_delay[s] <= n_delay[s-1];
-      out_of_range_delay[s] <= out_of_range_delay[s-1];
+  assign n_delay[SEGMENT_STAGE] = n_s;
+  assign out_of_range_delay[SEGMENT_STAGE] = out_of_range_s;
+
+  for (genvar s = SEGMENT_STAGE + 1; s <= G_STAGE; s++) begin : g_n_delay
+    logic [5:0] held;
+    logic       held_out_of_range;
+
+    always_ff @(posedge pipe_clk) begin
+      held <= n_delay[s-1];
+      held_out_of_range <= out_of_range_delay[s-1];
     end
+
+    assign n_delay[s] = held;
+    assign out_of_range_delay[s] = held_out_of_range;
   end
 
-  assign e_field = {1'b0, g[30:23]} - {3'd0, n_delay[G_STAGES-1]};
-  assign e_zero = out_of_range_delay[G_STAGES-1] | (g[30:23] == 8'd0) | e_field[8] | (e_field == 9'd0);
+  assign e_field = {1'b0, g[30:23]} - {3'd0, n_delay[G_STAGE]};
+  assign e_zero = out_of_range_delay[G_STAGE] | (g[30:23] == 8'd0) | e_field[8] | (e_field == 9'd0);
   assign e_value = {g[31], e_zero ? 8'd0 : e_field[7:0], g[22:0]};
 
-  // a = AR E
-  localparam int AR_DELAY = MUL_STAGES + 2 + G_STAGES;
+  // AR, FS and Q held until they are used
+  logic [31:0] ar_delay [VALUE_STAGE:G_STAGE];
+  logic [31:0] fs_delay [VALUE_STAGE:A_STAGE];
+  logic [31:0] q_delay [VALUE_STAGE:B_STAGE];
 
-  logic [31:0] ar_delay [AR_DELAY];
-  logic [31:0] a_value;
+  assign ar_delay[VALUE_STAGE] = word_ar;
+  assign fs_delay[VALUE_STAGE] = word_fs;
+  assign q_delay[VALUE_STAGE] = value_q;
 
-  always_ff @(posedge pipe_clk) begin
-    ar_delay[0] <= word_ar;
-    for (int s = 1; s < AR_DELAY; s++)
-      ar_delay[s] <= ar_delay[s-1];
+  for (genvar s = VALUE_STAGE + 1; s <= G_STAGE; s++) begin : g_ar_delay
+    logic [31:0] held;
+
+    always_ff @(posedge pipe_clk)
+      held <= ar_delay[s-1];
+
+    assign ar_delay[s] = held;
   end
+
+  for (genvar s = VALUE_STAGE + 1; s <= A_STAGE; s++) begin : g_fs_delay
+    logic [31:0] held;
+
+    always_ff @(posedge pipe_clk)
+      held <= fs_delay[s-1];
+
+    assign fs_delay[s] = held;
+  end
+
+  for (genvar s = VALUE_STAGE + 1; s <= B_STAGE; s++) begin : g_q_delay
+    logic [31:0] held;
+
+    always_ff @(posedge pipe_clk)
+      held <= q_delay[s-1];
+
+    assign q_delay[s] = held;
+  end
+
+  // a = AR E
+  logic [31:0] a_value;
 
   pfe_fmul #(
     .STAGES  (MUL_STAGES),
@@ -194,22 +237,13 @@ module pfe_repulsion #(
     .B_FINITE(1'b1)
   ) u_a (
     .stage_clk({MUL_STAGES{pipe_clk}}),
-    .a        (ar_delay[AR_DELAY-1]),
+    .a        (ar_delay[G_STAGE]),
     .b        (e_value),
     .product  (a_value)
   );
 
   // b = a - FS
-  localparam int FS_DELAY = AR_DELAY + MUL_STAGES;
-
-  logic [31:0] fs_delay [FS_DELAY];
   logic [31:0] b_value;
-
-  always_ff @(posedge pipe_clk) begin
-    fs_delay[0] <= word_fs;
-    for (int s = 1; s < FS_DELAY; s++)
-      fs_delay[s] <= fs_delay[s-1];
-  end
 
   pfe_fadd #(
     .STAGES  (ADD_STAGES),
@@ -218,21 +252,11 @@ module pfe_repulsion #(
   ) u_b (
     .stage_clk({ADD_STAGES{pipe_clk}}),
     .a        (a_value),
-    .b        (fs_delay[FS_DELAY-1] ^ 32'h80000000),
+    .b        (fs_delay[A_STAGE] ^ 32'h80000000),
     .sum      (b_value)
   );
 
   // rep = b Q
-  localparam int Q_DELAY = FS_DELAY + ADD_STAGES;
-
-  logic [31:0] q_delay [Q_DELAY];
-
-  always_ff @(posedge pipe_clk) begin
-    q_delay[0] <= value_q;
-    for (int s = 1; s < Q_DELAY; s++)
-      q_delay[s] <= q_delay[s-1];
-  end
-
   pfe_fmul #(
     .STAGES  (MUL_STAGES),
     .A_FINITE(1'b1),
@@ -240,7 +264,7 @@ module pfe_repulsion #(
   ) u_rep (
     .stage_clk({MUL_STAGES{pipe_clk}}),
     .a        (b_value),
-    .b        (q_delay[Q_DELAY-1]),
+    .b        (q_delay[B_STAGE]),
     .product  (repulsion)
   );
 
