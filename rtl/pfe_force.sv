@@ -5,10 +5,9 @@ module pfe_force #(
   parameter int DELTA_STAGE      = 7,
   parameter int VALUE_STAGE      = 14
 ) (
+  // the output registers run on the lane's clock, every stage before them on its own gated clock
   input  logic        clk,
-  input  logic        rst,
-  input  logic        scan_en,
-  input  logic        enable,
+  input  logic [VALUE_STAGE+REPULSION_STAGES+2*ADD_STAGES+MUL_STAGES:DELTA_STAGE+1] stage_clk,
 
   // kept bit of the slot that enters the output registers
   input  logic        kept,
@@ -36,15 +35,6 @@ module pfe_force #(
   localparam int S_STAGE = REPULSION_STAGE + ADD_STAGES;
   localparam int F_STAGE = S_STAGE + ADD_STAGES;
 
-  logic pipe_clk;
-
-  pfe_clock_gate u_gate (
-    .clk      (clk),
-    .enable   (enable | rst),
-    .scan_en  (scan_en),
-    .gated_clk(pipe_clk)
-  );
-
   // c = QQ C and d = C6 D, held until the repulsion arrives
   logic [31:0] c_delay [C_STAGE:REPULSION_STAGE];
   logic [31:0] d_delay [C_STAGE:S_STAGE];
@@ -54,7 +44,7 @@ module pfe_force #(
     .A_FINITE(1'b1),
     .B_FINITE(1'b1)
   ) u_c (
-    .stage_clk({MUL_STAGES{pipe_clk}}),
+    .stage_clk(stage_clk[VALUE_STAGE+1 +: MUL_STAGES]),
     .a        (word_qq),
     .b        (value_c),
     .product  (c_delay[C_STAGE])
@@ -65,7 +55,7 @@ module pfe_force #(
     .A_FINITE(1'b1),
     .B_FINITE(1'b1)
   ) u_d (
-    .stage_clk({MUL_STAGES{pipe_clk}}),
+    .stage_clk(stage_clk[VALUE_STAGE+1 +: MUL_STAGES]),
     .a        (word_c6),
     .b        (value_d),
     .product  (d_delay[C_STAGE])
@@ -74,7 +64,7 @@ module pfe_force #(
   for (genvar s = C_STAGE + 1; s <= REPULSION_STAGE; s++) begin : g_c_delay
     logic [31:0] held;
 
-    always_ff @(posedge pipe_clk)
+    always_ff @(posedge stage_clk[s])
       held <= c_delay[s-1];
 
     assign c_delay[s] = held;
@@ -83,7 +73,7 @@ module pfe_force #(
   for (genvar s = C_STAGE + 1; s <= S_STAGE; s++) begin : g_d_delay
     logic [31:0] held;
 
-    always_ff @(posedge pipe_clk)
+    always_ff @(posedge stage_clk[s])
       held <= d_delay[s-1];
 
     assign d_delay[s] = held;
@@ -98,7 +88,7 @@ module pfe_force #(
     .A_FINITE(1'b1),
     .B_FINITE(1'b1)
   ) u_s (
-    .stage_clk({ADD_STAGES{pipe_clk}}),
+    .stage_clk(stage_clk[REPULSION_STAGE+1 +: ADD_STAGES]),
     .a        (c_delay[REPULSION_STAGE]),
     .b        (repulsion),
     .sum      (s_value)
@@ -109,7 +99,7 @@ module pfe_force #(
     .A_FINITE(1'b1),
     .B_FINITE(1'b1)
   ) u_f (
-    .stage_clk({ADD_STAGES{pipe_clk}}),
+    .stage_clk(stage_clk[S_STAGE+1 +: ADD_STAGES]),
     .a        (s_value),
     .b        (d_delay[S_STAGE] ^ 32'h80000000),
     .sum      (f_value)
@@ -130,7 +120,7 @@ module pfe_force #(
   for (genvar s = DELTA_STAGE + 1; s < F_STAGE; s++) begin : g_delta_delay
     logic [20:0] held [3];
 
-    always_ff @(posedge pipe_clk)
+    always_ff @(posedge stage_clk[s])
       held <= delta_delay[s-1];
 
     assign delta_delay[s] = held;
@@ -147,7 +137,7 @@ module pfe_force #(
       .value    (delta_value[axis])
     );
 
-    always_ff @(posedge pipe_clk)
+    always_ff @(posedge stage_clk[F_STAGE])
       delta_f[axis] <= delta_value[axis];
 
     pfe_fmul #(
@@ -155,7 +145,7 @@ module pfe_force #(
       .B_WIDTH (20),
       .A_FINITE(1'b1)
     ) u_component (
-      .stage_clk({MUL_STAGES{pipe_clk}}),
+      .stage_clk(stage_clk[F_STAGE+1 +: MUL_STAGES]),
       .a        (f_value),
       .b        (delta_f[axis]),
       .product  (component[axis])
@@ -166,7 +156,7 @@ module pfe_force #(
       .integer_value(component_integer[axis])
     );
 
-    always_ff @(posedge pipe_clk)
+    always_ff @(posedge clk)
       force_out[axis] <= kept ? component_integer[axis] : 32'd0;
   end
 

@@ -118,6 +118,24 @@ module pfe_lane #(
 
   assign out_kept = kept_pipe[LATENCY];
 
+  // stage gates, each opened by the kept bit of the slot that enters its stage
+  // a window read opens the segment lookup stage as well, because the window reads the fraction table through it
+  localparam int SEGMENT_STAGE = VALUE_STAGE + MUL_STAGES + 2;
+
+  logic [LATENCY:KEPT_STAGE]    kept_stage;
+  logic [LATENCY-1:INDEX_STAGE] stage_clk;
+
+  assign kept_stage = {kept_pipe, kept_entry};
+
+  for (genvar s = INDEX_STAGE; s < LATENCY; s++) begin : g_stage
+    pfe_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (kept_stage[s-1] | rst | (s == SEGMENT_STAGE && table_read)),
+      .scan_en  (scan_en),
+      .gated_clk(stage_clk[s])
+    );
+  end
+
   // neighbor buffers
   logic        write0;
   logic        write1;
@@ -170,6 +188,7 @@ module pfe_lane #(
     .rst          (rst),
     .scan_en      (scan_en),
     .enable       (active),
+    .stage_clk    (stage_clk[VALUE_STAGE:INDEX_STAGE]),
     .home         (home_1),
     .half         (half_1),
     .self_pair    (self_1),
@@ -219,8 +238,13 @@ module pfe_lane #(
   for (genvar s = 3; s <= SPECIES_STAGE; s++) begin : g_species
     logic [5:0] held;
 
-    always_ff @(posedge lane_clk)
-      held <= species_pipe[s-1];
+    if (s < INDEX_STAGE) begin : g_lane
+      always_ff @(posedge lane_clk)
+        held <= species_pipe[s-1];
+    end else begin : g_gated
+      always_ff @(posedge stage_clk[s])
+        held <= species_pipe[s-1];
+    end
 
     assign species_pipe[s] = held;
   end
@@ -245,7 +269,7 @@ module pfe_lane #(
     );
   end
 
-  always_ff @(posedge lane_clk)
+  always_ff @(posedge stage_clk[VALUE_STAGE])
     species_words <= species_finite;
 
   // repulsion unit
@@ -258,9 +282,8 @@ module pfe_lane #(
     .VALUE_STAGE(VALUE_STAGE)
   ) u_repulsion (
     .clk             (clk),
-    .rst             (rst),
     .scan_en         (scan_en),
-    .enable          (active),
+    .stage_clk       (stage_clk[VALUE_STAGE+REPULSION_STAGES:VALUE_STAGE+1]),
     .value_r         (value_r),
     .value_q         (value_q),
     .word_ar         (species_words[63:32]),
@@ -282,10 +305,8 @@ module pfe_lane #(
     .DELTA_STAGE     (INDEX_STAGE),
     .VALUE_STAGE     (VALUE_STAGE)
   ) u_force (
-    .clk      (clk),
-    .rst      (rst),
-    .scan_en  (scan_en),
-    .enable   (active),
+    .clk      (lane_clk),
+    .stage_clk(stage_clk[LATENCY-1:INDEX_STAGE+1]),
     .kept     (kept_pipe[LATENCY-1]),
     .value_c  (value_c),
     .value_d  (value_d),
@@ -308,8 +329,13 @@ module pfe_lane #(
   for (genvar s = INDEX_STAGE + 1; s <= LATENCY; s++) begin : g_clamp
     logic held;
 
-    always_ff @(posedge lane_clk)
-      held <= clamp_pipe[s-1];
+    if (s < LATENCY) begin : g_gated
+      always_ff @(posedge stage_clk[s])
+        held <= clamp_pipe[s-1];
+    end else begin : g_lane
+      always_ff @(posedge lane_clk)
+        held <= clamp_pipe[s-1];
+    end
 
     assign clamp_pipe[s] = held;
   end

@@ -9,6 +9,9 @@ module pfe_pair #(
   input  logic         scan_en,
   input  logic         enable,
 
+  // stage gates, from the table index to the values
+  input  logic [9+MUL_STAGES+ADD_STAGES:7] stage_clk,
+
   // slot fields as registered by the lane
   input  logic [63:0]  home,
   input  logic         half,
@@ -190,7 +193,7 @@ module pfe_pair #(
   assign below = binade[6];
   assign above = !binade[6] & (binade[5:3] != 3'd0);
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge stage_clk[7]) begin
     if (below)
       table_index <= 6'd0;
     else if (above)
@@ -230,8 +233,10 @@ module pfe_pair #(
     .value    (fraction_value)
   );
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge stage_clk[8])
     fraction_8 <= fraction_value;
+
+  always_ff @(posedge stage_clk[9]) begin
     fraction_9 <= fraction_8;
     entry_9 <= entry_finite;
   end
@@ -248,7 +253,7 @@ module pfe_pair #(
       .B_WIDTH (20),
       .A_FINITE(1'b1)
     ) u_change (
-      .stage_clk({MUL_STAGES{pipe_clk}}),
+      .stage_clk(stage_clk[10 +: MUL_STAGES]),
       .a        (entry_9[64*w+32 +: 32]),
       .b        (fraction_9),
       .product  (change)
@@ -260,7 +265,7 @@ module pfe_pair #(
     for (genvar s = 10; s <= 9 + MUL_STAGES; s++) begin : g_start
       logic [31:0] held;
 
-      always_ff @(posedge pipe_clk)
+      always_ff @(posedge stage_clk[s])
         held <= start[s-1];
 
       assign start[s] = held;
@@ -271,7 +276,7 @@ module pfe_pair #(
       .A_FINITE(1'b1),
       .B_FINITE(1'b1)
     ) u_value (
-      .stage_clk({ADD_STAGES{pipe_clk}}),
+      .stage_clk(stage_clk[10+MUL_STAGES +: ADD_STAGES]),
       .a        (start[9+MUL_STAGES]),
       .b        (change),
       .sum      (values[w])

@@ -4,11 +4,11 @@ module pfe_repulsion #(
   parameter int VALUE_STAGE = 14
 ) (
   input  logic        clk,
-  input  logic        rst,
   input  logic        scan_en,
-  input  logic        enable,
 
-  // values and species words registered in VALUE_STAGE
+  // one gated clock for each stage after the values
+  input  logic [VALUE_STAGE+4*MUL_STAGES+2*ADD_STAGES+2:VALUE_STAGE+1] stage_clk,
+
   input  logic [31:0] value_r,
   input  logic [31:0] value_q,
   // species words, already finite
@@ -33,15 +33,6 @@ module pfe_repulsion #(
   localparam int G_STAGE = SEGMENT_STAGE + MUL_STAGES + ADD_STAGES;
   localparam int A_STAGE = G_STAGE + MUL_STAGES;
   localparam int B_STAGE = A_STAGE + ADD_STAGES;
-
-  logic pipe_clk;
-
-  pfe_clock_gate u_gate (
-    .clk      (clk),
-    .enable   (enable | rst),
-    .scan_en  (scan_en),
-    .gated_clk(pipe_clk)
-  );
 
   // fraction table, F0 in the low word and F1 in the high word
   // each word has its own gate, with no reset term, because a core reset keeps the table
@@ -75,7 +66,7 @@ module pfe_repulsion #(
     .A_FINITE(1'b1),
     .B_FINITE(1'b1)
   ) u_t (
-    .stage_clk({MUL_STAGES{pipe_clk}}),
+    .stage_clk(stage_clk[VALUE_STAGE+1 +: MUL_STAGES]),
     .a        (word_k),
     .b        (value_r),
     .product  (t)
@@ -90,12 +81,13 @@ module pfe_repulsion #(
   assign shift = 8'd134 - t[30:23];
   assign shifted = 22'({1'b1, t[22:0]} >> shift[4:0]);
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge stage_clk[U_STAGE]) begin
     out_of_range_u <= t[30:23] > 8'd132;
     u <= shift > 8'd23 ? 22'd0 : shifted;
   end
 
   // segment lookup, shared with the window readback
+  // the lane opens this stage's gate for a window read as well, since the window reads these registers
   logic [31:0] x_value;
   logic [4:0]  segment;
   logic [31:0] start_s;
@@ -115,7 +107,7 @@ module pfe_repulsion #(
 
   assign segment = table_read ? table_entry : u[15:11];
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge stage_clk[SEGMENT_STAGE]) begin
     start_s <= fraction_table[segment][31:0];
     change_s <= fraction_table[segment][63:32];
     x_s <= x_value;
@@ -134,7 +126,7 @@ module pfe_repulsion #(
     .STAGES (MUL_STAGES),
     .B_WIDTH(11)
   ) u_change (
-    .stage_clk({MUL_STAGES{pipe_clk}}),
+    .stage_clk(stage_clk[SEGMENT_STAGE+1 +: MUL_STAGES]),
     .a        (change_s),
     .b        (x_s),
     .product  (change_x)
@@ -148,7 +140,7 @@ module pfe_repulsion #(
   for (genvar s = SEGMENT_STAGE + 1; s <= SEGMENT_STAGE + MUL_STAGES; s++) begin : g_start_delay
     logic [31:0] held;
 
-    always_ff @(posedge pipe_clk)
+    always_ff @(posedge stage_clk[s])
       held <= start_delay[s-1];
 
     assign start_delay[s] = held;
@@ -159,7 +151,7 @@ module pfe_repulsion #(
     .A_FINITE(1'b1),
     .B_FINITE(1'b1)
   ) u_g (
-    .stage_clk({ADD_STAGES{pipe_clk}}),
+    .stage_clk(stage_clk[SEGMENT_STAGE+MUL_STAGES+1 +: ADD_STAGES]),
     .a        (start_delay[SEGMENT_STAGE+MUL_STAGES]),
     .b        (change_x),
     .sum      (g)
@@ -179,7 +171,7 @@ module pfe_repulsion #(
     logic [5:0] held;
     logic       held_out_of_range;
 
-    always_ff @(posedge pipe_clk) begin
+    always_ff @(posedge stage_clk[s]) begin
       held <= n_delay[s-1];
       held_out_of_range <= out_of_range_delay[s-1];
     end
@@ -204,7 +196,7 @@ module pfe_repulsion #(
   for (genvar s = VALUE_STAGE + 1; s <= G_STAGE; s++) begin : g_ar_delay
     logic [31:0] held;
 
-    always_ff @(posedge pipe_clk)
+    always_ff @(posedge stage_clk[s])
       held <= ar_delay[s-1];
 
     assign ar_delay[s] = held;
@@ -213,7 +205,7 @@ module pfe_repulsion #(
   for (genvar s = VALUE_STAGE + 1; s <= A_STAGE; s++) begin : g_fs_delay
     logic [31:0] held;
 
-    always_ff @(posedge pipe_clk)
+    always_ff @(posedge stage_clk[s])
       held <= fs_delay[s-1];
 
     assign fs_delay[s] = held;
@@ -222,7 +214,7 @@ module pfe_repulsion #(
   for (genvar s = VALUE_STAGE + 1; s <= B_STAGE; s++) begin : g_q_delay
     logic [31:0] held;
 
-    always_ff @(posedge pipe_clk)
+    always_ff @(posedge stage_clk[s])
       held <= q_delay[s-1];
 
     assign q_delay[s] = held;
@@ -236,7 +228,7 @@ module pfe_repulsion #(
     .A_FINITE(1'b1),
     .B_FINITE(1'b1)
   ) u_a (
-    .stage_clk({MUL_STAGES{pipe_clk}}),
+    .stage_clk(stage_clk[G_STAGE+1 +: MUL_STAGES]),
     .a        (ar_delay[G_STAGE]),
     .b        (e_value),
     .product  (a_value)
@@ -250,7 +242,7 @@ module pfe_repulsion #(
     .A_FINITE(1'b1),
     .B_FINITE(1'b1)
   ) u_b (
-    .stage_clk({ADD_STAGES{pipe_clk}}),
+    .stage_clk(stage_clk[A_STAGE+1 +: ADD_STAGES]),
     .a        (a_value),
     .b        (fs_delay[A_STAGE] ^ 32'h80000000),
     .sum      (b_value)
@@ -262,7 +254,7 @@ module pfe_repulsion #(
     .A_FINITE(1'b1),
     .B_FINITE(1'b1)
   ) u_rep (
-    .stage_clk({MUL_STAGES{pipe_clk}}),
+    .stage_clk(stage_clk[B_STAGE+1 +: MUL_STAGES]),
     .a        (b_value),
     .b        (q_delay[B_STAGE]),
     .product  (repulsion)
