@@ -39,16 +39,19 @@ proc iterm_center {iterm} {
 # midway arrivals of the flops of clk at SS, and the latest late arrival among them in ::late_max
 proc flop_arrivals {} {
   set arrivals {}
+  set earlies {}
   set lates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       set times [clock_times [get_pins "[$inst getName]/CLK"] slow]
       if {$times ne ""} {
         lappend arrivals [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+        lappend earlies [lindex $times 0]
         lappend lates [lindex $times 1]
       }
     }
   }
+  set ::early_min [tcl::mathfunc::min {*}$earlies]
   set ::late_max [tcl::mathfunc::max {*}$lates]
   utl::report [format "Clock tree: %d flops of clk from %.1f to %.1f ps at SS, mean %.1f, latest late %.1f" \
     [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
@@ -106,6 +109,35 @@ while {$::late_max + $stage < $target && [llength $delays] < 12} {
   set arrival [mean [flop_arrivals]]
   set stage [expr {$::late_max - $previous}]
 }
+# a chain buffer can step by more than the room left at both ends of the window. Where the earliest flop still lies
+# below the start target, the last buffer of the chain is swapped for weaker ones in turn, each a few ps slower, and
+# the first that lifts the earliest flop to the target with the latest late arrival still under its target stays.
+set early_target $::env(CLOCK_EARLY_TARGET)
+if {$::early_min < $early_target && [llength $delays] > 0} {
+  set last [lindex $delays end]
+  set kept_master [$last getMaster]
+  foreach cell $::env(CLOCK_TRIM_CELLS) {
+    set previous_early $::early_min
+    set previous_late $::late_max
+    $last swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set arrival [mean [flop_arrivals]]
+    utl::report [format "Clock tree: last chain buffer as %s, earliest flop %.1f ps, latest late %.1f ps" $cell \
+      $::early_min $::late_max]
+    if {$::late_max >= $target} {
+      $last swapMaster $kept_master
+      estimate_parasitics -placement
+      set arrival [mean [flop_arrivals]]
+      break
+    }
+    set kept_master [$last getMaster]
+    if {$::early_min >= $early_target} {
+      break
+    }
+  }
+  utl::report [format "Clock tree: last chain buffer kept as %s" [$kept_master getName]]
+}
+
 # legalizing around the repair buffers later would push these away from the port and slow the whole tree.
 foreach buffer $delays {
   $buffer setPlacementStatus FIRM
