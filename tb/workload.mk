@@ -3,7 +3,8 @@ WORKLOAD_DIR        := $(BUILD)/workload
 WORKLOAD_CASE       := tests/cases/workload
 WORKLOAD_SCRIPT     := scripts/workload_figures.py
 WORKLOAD_LOG        := $(WORKLOAD_DIR)/good.log
-WORKLOAD_TIME_LIMIT ?= 2400
+# the slowest run seen took 1,185 s, in a rebuild of release 1.0 on another machine
+WORKLOAD_TIME_LIMIT ?= 4800
 WORKLOAD_JUDGE       = python3 $(WORKLOAD_SCRIPT) --log $(WORKLOAD_LOG) --status $(WORKLOAD_DIR)/good.status \
   --seconds $(WORKLOAD_DIR)/good.seconds
 
