@@ -23,12 +23,17 @@ Run   Commit   Stage reached        WNS    TNS    Hold   Overflow  DRC    Area u
 12    none     GDS                  +14.2  0      +6.4   0         0      .           closure: window, hold, scan
 13    07e7fa4  sign-off             +23.2  0      +9.0   0         0      21,578      closure: window, hold, scan
 14    8e389e1  sign-off, release    +23.2  0      +9.0   0         0      21,578      release 1.0
+15    88f4e35  GDS, power           +14.2  0      +10.0  .         .      .           power: accesses (global route)
+16    d0f129d  GDS, power           +14.1  0      +10.1  2         0      .           power: stage gates (global route)
+17    3e103f4  GDS, power           +18.3  0      +9.4   4         0      .           power: clock tree cells
 ====  =======  ===================  =====  =====  =====  ========  =====  ==========  ===============================
 
 The records are ``first_synthesis.rst`` (runs 1 and 2), ``first_placement.rst`` (runs 3 to 5),
 ``clock_tree_global_route.rst`` (run 6, whose hold figure is the worse of SS and FF), ``first_detailed_route.rst``
-(run 7), ``first_full_pass.rst`` (runs 8 to 11), ``closure.rst`` (runs 12 and 13) and ``release.rst`` (run 14, the release
-run, which rebuilt run 13's layout from a clean checkout). The figures of runs 8 to 10 and
+(run 7), ``first_full_pass.rst`` (runs 8 to 11), ``closure.rst`` (runs 12 and 13), ``release.rst`` (run 14, the release
+run, which rebuilt run 13's layout from a clean checkout) and ``power.rst`` (runs 15 to 17, the power recovery of
+release 1.1, judged by sign-off's power check alone). Overflow in runs 16 and 17 is the tracks left over on gcell
+edges after global route, none of them short of tracks, and the hold figure is at FF. The figures of runs 8 to 10 and
 12 come from the flow's own report after extraction. Those of runs 11 and 13 come from a whole sign-off run, whose
 setup and hold are the worst over both modes and every corner, and whose area is the standard cells' area without
 fill and taps. Run 13 is the layout of commit 07e7fa4, rebuilt from an empty build folder by ``make signoff`` at

@@ -48,3 +48,92 @@ four in five wrote back the value that they had read.
 The final netlist holds 28,390 flops and 768 clock gates. 17,732 inverters are driven by a flop's QN and 10,189 flop
 D pins by an inverter, 13% of the cells, most in the delay lines, where a register's value passes unchanged to the
 next one.
+
+Measures
+--------
+
+The measures were taken in the order of the figures above, each judged on a routed run with sign-off's power check
+(``signoff run --only power``) before the next. Kept-slot gating changed the specification after the RTL freeze, and
+its review is in the design review (Kept-slot gating review, findings K1 to K7). Setup and hold are the flow's own
+report after extraction at SS and FF unless a cell says global route. Window is the clock report on the final layout:
+earliest early and latest late arrival of any sink at SS.
+
+=====  =======================================  ======  ======  ======  ======  ======  =============  ============  ======================
+Run    Change                                   Power   Clock   Seq.    Comb.   Macro   Setup SS       Hold SS, FF   Window, ps
+=====  =======================================  ======  ======  ======  ======  ======  =============  ============  ======================
+13     release 1.0                              122.60  18.21   30.08   17.30   57.01   +18.2          +30.4, +9.1   304.1 to 372.6, passes
+15     table and register file accesses only    96.50   17.83   28.94   15.28   34.45   +14.2 (global  +31.1, +10.0  285.2 to 353.3, fails:
+       for kept pairs and the zero                                                      route)         (global       17,515 sinks early
+       replacement, one gate per file port                                                             route)        and the window margin
+16     run 15 with stage gates from stage 7     68.43   11.51   15.61   6.88    34.43   +14.1 (global  +27.3, +10.1  305.5 to 381.2, fails:
+       to 38, and the port chain's last                                                 route)         (global       82 sinks late by up
+       buffer trimmed                                                                                  route)        to 1.2
+17     run 16 with the tree sized from BUFx4,   67.59   10.58   15.62   6.96    34.43   +18.3          +25.3, +9.4   301.0 to 369.1, passes
+       BUFx6f, BUFx8 and BUFx12
+=====  =======================================  ======  ======  ======  ======  ======  =============  ============  ======================
+
+Table and register file accesses (run 15)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kept bit follows the slot from the cutoff compare to the lane output. The function and species tables take their
+chip enable from it, and the neighbor accumulator reads an entry only for a kept slot past ``i = 0`` and writes it only
+for a kept slot or the zero replacement. Each register file port got a gate of its own, so that a read and the write
+three cycles later clock one port each. The register files fell from 21.24 to 4.47 mW and the tables from 7.57 to
+1.77 mW, 26.1 mW in all. A slot that was neither read nor written leaves no valid value in the write stage, so the
+forward select now takes a current bit. The top-level bench passed with and without that bit, since no case has
+``m = 1`` with a credit gap (design review, K2), so ``make nacc`` holds the neighbor accumulator to a model of its
+entries with such streams, and ``make nacc-broken`` sees it fail without the bit.
+
+The tree of run 15 came in 14 ps earlier than run 13's, and one BUFx4 at the port left 17,515 sinks below the
+window's start (the earliest at 285.2 ps), and put the reference register's late arrival 39.2 ps before the window's
+end, more than the 30 ps margin of the port budgets, while a second BUFx4 would have put the latest late arrival at
+386 ps. The port chain's last buffer is
+now swapped for BUFx3 and then BUFx2 until the earliest flop reaches 305 ps at placement, as long as the latest late
+arrival stays under 375 ps. The scan re-stitch on the built tree also stopped on a chain that a placement repair had
+routed through a CKINVDCx16, which the trace now takes for an inverter.
+
+Stage gates (run 16)
+~~~~~~~~~~~~~~~~~~~~
+
+Stages 7 to 38 of each lane have 32 gates, one a stage, opened by the kept bit of the slot that enters the stage, in
+place of the pair, repulsion and force units' gates. The operators take one clock per stage. The lane output loads
+zero for a slot that is not kept, and the clamp flag counts with the kept bit of stage 39. Repulsion fell from 8.91 to
+2.22 mW, force from 12.32 to 3.48 mW and the interpolation from 7.53 to 1.78 mW, and the clock network from 17.83 to
+11.51 mW, because a closed gate stops its leaf buffers too. Power fell by 28.1 mW.
+
+The window failed at its end: 82 flops of one fraction table word of lane 1 arrived late at up to 381.2 ps, whose gate
+drives its 32 flops through two levels of BUFx12, against one elsewhere. Its earliest sink was at 305.5 ps, so the
+window held 75.7 ps of an 85 ps span. The hold buffers rose from 8,433 to 11,639, 0.58 mW, because consecutive lane
+stages now hang on the copies of different gates, 15 ps apart on average (``make hold-buffers``: 5,058 on lane
+register paths, against 2,546).
+
+Clock tree cells (run 17)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder sizes its buffers from BUFx4, BUFx6f, BUFx8 and BUFx12 instead of BUFx12 alone, which turns the
+delay stages and small leaves that balance the tree into BUFx4 and BUFx6f. On run 13's RTL and placement this took
+the clock network from 18.21 to 14.15 mW (sign-off's power check, total 118.12 mW). With the stage gates most leaves
+are already stopped, so run 17 gained 0.84 mW on run 16 (clock tree 10.76 to 9.85 mW). The tree came in 8 ps later,
+and with the trimmed chain the window holds: 301.0 to 369.1 ps at SS, reference register 308.7 early and 355.4 late.
+Loops: home +60.0 ps, neighbor +104.2 ps. The other variants tried on run 13's RTL (gate copies of 64 flops, a skew
+bound of 30 ps, ICGx5 copies) left sinks outside the window.
+
+Measures not taken
+~~~~~~~~~~~~~~~~~~
+
+Run 17 is 67.6 mW, 45% under release 1.0 and 42.4 mW under the goal. The three remaining items of the breakdown were
+measured on run 17 and not taken, because each is small against that margin and each would cost a check or a target.
+
+* Inverters at flop outputs and inputs: all 28,803 inverters of run 17 take 1.64 mW, most of it now in stages that
+  only kept pairs clock. ASAP7's scan flops have QN alone, so a register that passes its value unchanged to the next
+  needs an inverter unless one of the two stores the complement. Synthesis was run with its register policy free and
+  its same-polarity rule off, which the project keeps on because sign-off and the equivalence proof pair registers by
+  name and value: it kept 26,437 inverters against 26,341 and stored no register inverted, so it has no such
+  optimization to give. Storing alternate delay stages inverted in the RTL is the only way left, an architecture
+  change for at most the inverters' share of 1.64 mW.
+* Leakage: 2.47 mW in all, 2.06 mW of it in the macros' views. The standard cells leak 0.41 mW at TT, so swapping
+  SLVT cells that no critical path needs can save a fraction of that.
+* Hold buffers: 11,639 take 0.58 mW. None lost its cause in a measure above; the stage gates added 2,500 of them.
+
+The power figures rest on the SRAM macros' Liberty views and the specification's 1.5 mW per macro, so they are
+estimates, as sign-off notes.
