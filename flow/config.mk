@@ -27,7 +27,7 @@ export POST_SYNTH_TCL     = $(FLOW_SCRIPTS)/import.tcl
 
 # floorplan
 export CORE_UTILIZATION   = 62
-export CORE_ASPECT_RATIO  = 0.5
+export CORE_SIZE          = 305.856 153.360
 export CORE_MARGIN        = 2.16
 export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan.tcl

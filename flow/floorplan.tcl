@@ -7,20 +7,15 @@ proc snap_up {value pitch} {
 }
 
 if {[llength [$block getRows]] == 0} {
-  # outline from the synthesized cells and macros
+  # outline frozen at the RTL freeze: the cells and macros of the frozen netlist at 62%, 2:1, in rows of eight (2.16 um),
+  # so that the macros' M4 pins stay on track along both long edges. Later netlists report their utilization in it.
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
-  set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-  set aspect $::env(CORE_ASPECT_RATIO)
+  lassign $::env(CORE_SIZE) core_width core_height
   set margin $::env(CORE_MARGIN)
-
-  # eight rows (2.16 um) keep the macros' M4 pins on track along both long edges.
-  set core_area [expr {$area / $utilization}]
-  set core_height [expr {2.16 * round(sqrt($core_area * $aspect) / 2.16)}]
-  set core_width [expr {0.432 * round($core_area / $core_height / 0.432)}]
   set die_width [expr {$core_width + 2 * $margin}]
   set die_height [expr {$core_height + 2 * $margin}]
 
@@ -28,9 +23,8 @@ if {[llength [$block getRows]] == 0} {
   set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
   unset ::env(CORE_UTILIZATION)
 
-  utl::report [format "Outline: cells and macros %.1f um2 at %.1f%% give a core of %.3f x %.3f um (%.2f%%),\
-    die %.3f x %.3f um" $area [expr {100 * $utilization}] $core_width $core_height \
-    [expr {100 * $area / $core_width / $core_height}] $die_width $die_height]
+  utl::report [format "Outline: core %.3f x %.3f um, die %.3f x %.3f um, cells and macros %.1f um2 (%.2f%%)" \
+    $core_width $core_height $die_width $die_height $area [expr {100 * $area / $core_width / $core_height}]]
   return
 }
 
