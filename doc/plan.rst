@@ -533,7 +533,8 @@ Floorplan
 ---------
 
 The outline is a 2:1 rectangle with the long side east-west, sized for 62% utilization at the first floorplan, counting
-cells and macros over the core. Signals use M1 to M7. M8 and M9 carry the chip's power grid, and the supply pins are on
+cells and macros over the core. It was frozen with the RTL at a core of 305.856 x 153.360 um, and later netlists keep it
+(the kept-slot netlist fills 62.08%). Signals use M1 to M7. M8 and M9 carry the chip's power grid, and the supply pins are on
 M9.
 
 Data flows from west to east. Lane 0 takes the south half and lane 1 the north half as its mirror image. Each lane's
