@@ -118,6 +118,14 @@ and with the trimmed chain the window holds: 301.0 to 369.1 ps at SS, reference 
 Loops: home +60.0 ps, neighbor +104.2 ps. The other variants tried on run 13's RTL (gate copies of 64 flops, a skew
 bound of 30 ps, ICGx5 copies) left sinks outside the window.
 
+Outline
+~~~~~~~
+
+Runs 15 to 17 took their outline from the floorplan script as before, which sized it from each netlist: the kept-slot
+netlist's 29,119 um2 of cells and macros gave a core of 306.3 x 153.4 um, over the core and die area goals of the
+frozen outline (305.856 x 153.360 um). The outline is now a setting, held at the frozen core, in which the kept-slot
+netlist fills 62.08%. The whole sign-off run of release 1.1 (run 18) is the first on it.
+
 Measures not taken
 ~~~~~~~~~~~~~~~~~~
 
