@@ -1,16 +1,16 @@
 name,figure,value
 pfe,bench_pair_cycles,32768
 pfe,bench_region_cycles,33337
-pfe,cell_area_um2,21578
+pfe,cell_area_um2,21771.6
 pfe,core_area_um2,46906.1
 pfe,die_area_um2,48908.6
 pfe,excepted_endpoints,332
 pfe,exceptions,22
-pfe,hold_slack_ns,0.008983
+pfe,hold_slack_ns,0.008442
 pfe,max_delays_ns,0.714
 pfe,period_ns,0.714
-pfe,power_mw,122.598
-pfe,setup_slack_ns,0.023169
-pfe,synth_cells,116490
-pfe,timed_endpoints,119600
-pfe,wire_length_um,836699
+pfe,power_mw,67.7032
+pfe,setup_slack_ns,0.022058
+pfe,synth_cells,116857
+pfe,timed_endpoints,119968
+pfe,wire_length_um,882171
