@@ -26,20 +26,22 @@ Run   Commit   Stage reached        WNS    TNS    Hold   Overflow  DRC    Area u
 15    88f4e35  GDS, power           +14.2  0      +10.0  .         .      .           power: accesses (global route)
 16    d0f129d  GDS, power           +14.1  0      +10.1  2         0      .           power: stage gates (global route)
 17    3e103f4  GDS, power           +18.3  0      +9.4   4         0      .           power: clock tree cells
+18    5c2f667  sign-off             +22.1  0      +8.4   .         0      21,772      power: release 1.1 sign-off
 ====  =======  ===================  =====  =====  =====  ========  =====  ==========  ===============================
 
 The records are ``first_synthesis.rst`` (runs 1 and 2), ``first_placement.rst`` (runs 3 to 5),
 ``clock_tree_global_route.rst`` (run 6, whose hold figure is the worse of SS and FF), ``first_detailed_route.rst``
 (run 7), ``first_full_pass.rst`` (runs 8 to 11), ``closure.rst`` (runs 12 and 13), ``release.rst`` (run 14, the release
 run, which rebuilt run 13's layout from a clean checkout) and ``power.rst`` (runs 15 to 17, the power recovery of
-release 1.1, judged by sign-off's power check alone). Overflow in runs 16 and 17 is the tracks left over on gcell
+release 1.1, judged by sign-off's power check alone, and run 18, its whole sign-off on the frozen outline). Overflow in runs 16 and 17 is the tracks left over on gcell
 edges after global route, none of them short of tracks, and the hold figure is at FF. The figures of runs 8 to 10 and
 12 come from the flow's own report after extraction. Those of runs 11 and 13 come from a whole sign-off run, whose
 setup and hold are the worst over both modes and every corner, and whose area is the standard cells' area without
 fill and taps. Run 13 is the layout of commit 07e7fa4, rebuilt from an empty build folder by ``make signoff`` at
 commit 32e3199, which changed nothing that the layout reads.
 
-``signoff.csv`` holds the main figures of the sign-off run on run 13. It is written by ``signoff run --record`` and
-not edited, and later whole runs are compared with it. The file of run 11 is in the history of the repository.
+``signoff.csv`` holds the main figures of run 18's whole sign-off (commit 5c2f667), written by ``make signoff
+SIGNOFF_ARGS=--record`` from an empty build folder. It is written by ``signoff run --record`` and not edited, and
+later whole runs are compared with it. The files of runs 11 and 13 are in the history of the repository.
 
 Runs 4 and 5 are the CI target (``make test``) on a clean clone of the commit named.

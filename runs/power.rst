@@ -126,6 +126,46 @@ netlist's 29,119 um2 of cells and macros gave a core of 306.3 x 153.4 um, over t
 frozen outline (305.856 x 153.360 um). The outline is now a setting, held at the frozen core, in which the kept-slot
 netlist fills 62.08%. The whole sign-off run of release 1.1 (run 18) is the first on it.
 
+Sign-off of release 1.1 (run 18)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 18 is run 17's sources on the frozen outline, rebuilt from an empty build folder by ``make signoff
+SIGNOFF_ARGS=--record`` at commit 5c2f667, on a machine of 15 cores with the router at 8 threads, in 33.3 minutes::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    sign-off and scripts: 0 failed
+
+=================================  ==================  ==================
+Figure                             Run 13 (1.0)        Run 18 (1.1)
+=================================  ==================  ==================
+power on the workload              122.60 mW           67.70 mW
+clock network                      18.21 mW            10.92 mW
+sequential cells                   30.08 mW            15.64 mW
+combinational cells                17.30 mW            6.71 mW
+macros, with 24.0 mW estimate      57.01 mW            34.43 mW
+leakage                            2.47 mW             2.38 mW
+workload energy                    25.57 uJ            14.12 uJ
+setup slack, worst                 +23.2 ps            +22.1 ps
+hold slack, worst (FF)             +9.0 ps             +8.4 ps
+static drop VDD                    1.94%               1.10%
+cell area                          21,578 um2          21,772 um2
+placed cells                       132,067             136,419
+synthesized cells                  116,490             116,857
+clock window, clk at SS            304.1 to 372.6 ps   300.6 to 367.2 ps
+late skew, clk at SS               27.5 ps             22.3 ps
+home loop, neighbor loop           +60.4, +105.5 ps    +42.0, +78.9 ps
+SRAM input hold, FF                +31.1 ps            +24.9 ps
+hold buffers                       8,433               12,207
+SLVT share                         18.5%               17.4%
+routed workload run                315 s               127 s
+=================================  ==================  ==================
+
+Every target, margin and test of release 1.0 holds. Both cycle figures are 32,768 and 33,337 on the RTL and on the
+routed netlist, coverage is 100% of lines and 98.4% of branches, and sign-off caught 30 of 30 mutants and 20 of 20 in
+control logic. The power goal of 110 mW in signoff/pfe.toml passes with 42.3 mW to spare.
+
 Measures not taken
 ~~~~~~~~~~~~~~~~~~
 
