@@ -27,12 +27,13 @@ Run   Commit   Stage reached        WNS    TNS    Hold   Overflow  DRC    Area u
 16    d0f129d  GDS, power           +14.1  0      +10.1  2         0      .           power: stage gates (global route)
 17    3e103f4  GDS, power           +18.3  0      +9.4   4         0      .           power: clock tree cells
 18    5c2f667  sign-off             +22.1  0      +8.4   .         0      21,772      power: release 1.1 sign-off
+19    7896271  sign-off, release    +22.1  0      +8.4   .         0      21,772      release 1.1
 ====  =======  ===================  =====  =====  =====  ========  =====  ==========  ===============================
 
 The records are ``first_synthesis.rst`` (runs 1 and 2), ``first_placement.rst`` (runs 3 to 5),
 ``clock_tree_global_route.rst`` (run 6, whose hold figure is the worse of SS and FF), ``first_detailed_route.rst``
-(run 7), ``first_full_pass.rst`` (runs 8 to 11), ``closure.rst`` (runs 12 and 13), ``release.rst`` (run 14, the release
-run, which rebuilt run 13's layout from a clean checkout) and ``power.rst`` (runs 15 to 17, the power recovery of
+(run 7), ``first_full_pass.rst`` (runs 8 to 11), ``closure.rst`` (runs 12 and 13), ``release.rst`` (runs 14 and 19, the release
+runs of releases 1.0 and 1.1, each from a clean checkout) and ``power.rst`` (runs 15 to 17, the power recovery of
 release 1.1, judged by sign-off's power check alone, and run 18, its whole sign-off on the frozen outline). Overflow in runs 16 and 17 is the tracks left over on gcell
 edges after global route, none of them short of tracks, and the hold figure is at FF. The figures of runs 8 to 10 and
 12 come from the flow's own report after extraction. Those of runs 11 and 13 come from a whole sign-off run, whose

@@ -1,5 +1,86 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 7896271. It holds the power recovery of runs 15 to 18 (power.rst) and the timing models with
+reset arcs and derated outputs. A clean checkout of it, with an empty build folder, ran once on this machine (15
+cores, the router at 8 threads)::
+
+    make signoff SIGNOFF_ARGS=--release && make handoff && make handoff-check && make handoff-check-broken
+
+signoff/pending was empty. The run took 39.0 minutes in all, while a CI rehearsal of the same commit ran beside it.
+The layout is run 18's, rebuilt from the sources.
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS hold slack at every macro input pin at least 15 ps
+    sign-off and scripts: 0 failed
+
+The record check compared the run's figures with ``signoff.csv``, written by run 18's sign-off at commit 5c2f667.
+Of the report's 94 figures none moved, except the RTL simulation's wall time, 33.5 s against 43.5 s, which the
+machine's load sets.
+
+=====================  ===============  ===============  ===============
+Figure                 Release 1.0      signoff.csv      Release run
+=====================  ===============  ===============  ===============
+setup slack            +23.169 ps       +22.058 ps       +22.058 ps
+hold slack             +8.983 ps        +8.442 ps        +8.442 ps
+power on the workload  122.598 mW       67.703 mW        67.703 mW
+cell area              21,578 um2       21,772 um2       21,772 um2
+wire length            836,699 um       882,171 um       882,171 um
+synthesized cells      116,490          116,857          116,857
+pair_cycles            32,768           32,768           32,768
+region_cycles          33,337           33,337           33,337
+=====================  ===============  ===============  ===============
+
+The manifest names commit 7896271 with a clean work tree and, as its run, the folder of final results, since
+``HANDOFF_RUN`` was not given. The views and the first 12 digits of their sha256:
+
+========================  ============
+File                      sha256
+========================  ============
+``pfe.gds``               189055af6424
+``pfe.lef``               8bb50192e9fb
+``pfe.v``                 07c8cf2bff94
+``pfe_physical.v``        37032f85882b
+``pfe_func_ss.lib``       c70afe1a5212
+``pfe_func_ff.lib``       7cfb993f1fd5
+``pfe_ss.spef``           9ea9b574e380
+``pfe_ff.spef``           836f09207b2c
+``pfe_func.sdc``          320bceccbfd1
+``pfe_shift.sdc``         3b31e30ae8df
+``signoff_figures.json``  6a963ce1a959
+========================  ============
+
+The check passed every item. Its model and timing lines::
+
+    PASS  liberty ss arcs          clocks apb_clk clk with insertion (clk 289.4 to 354.4 ps, apb_clk 69.5 to 81.0 ps at a sharp edge), setup and hold at 196 of 199 inputs, setup alone at rst_n against clk and apb_rst_n against apb_clk, clock arcs at 158 of 180 outputs; none at scan_en (held) and 22 tied outputs
+    PASS  timing ss                710 port checks within 3 ps of the router's flat run, largest +1.4 ps at apb_pwdata[16] hold
+    PASS  timing ff                710 port checks within 3 ps of the router's flat run, largest +0.7 ps at apb_pwdata[16] hold
+    PASS  sign-off timing ss       710 port checks within 16 ps of sign-off, largest -14.7 ps at part_ready setup
+    PASS  sign-off timing ff       710 port checks within 16 ps of sign-off, largest -8.9 ps at scan_out[3] hold
+
+The three damaged copies failed as they must: the abstract without ``force_ready`` (``lef pins``, ``abstract and
+wrapper``), the SS model with that port's setup raised by 40 ps (−39.4 ps against the router, −37.2 ps against
+sign-off), and the SS model without the setup arc at ``rst_n`` (``liberty ss arcs``, and +45.3 ps and +52.3 ps in the
+timing comparisons).
+
+The CI rehearsal of the same commit, ``.ci/run`` on a clean clone with an empty ``HOME``, ended with 21 passed, 0
+failed, in 16.7 minutes.
+
+Release 1.0 rebuilt
+~~~~~~~~~~~~~~~~~~~
+
+A clean checkout of release 1.0 (8e389e1) with an empty build folder ran ``make layout-final`` on this machine in 4.1
+minutes. Its final netlist and DEF are byte for byte those of run 13. The whole sign-off of that commit was not rerun
+here.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 8e389e1. A clean checkout of it, with an empty build folder, ran once::
 
@@ -11,7 +92,7 @@ minutes for the views and 2.5 minutes for both checks. The layout is run 13's, r
 the sources.
 
 Sign-off
---------
+~~~~~~~~
 
 ::
 
@@ -39,7 +120,7 @@ region_cycles          33,337           33,337
 =====================  ===============  ===============
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 The manifest names commit 8e389e1 with a clean work tree and the sign-off run above. The views and the first 12
 digits of their sha256:

@@ -5,67 +5,84 @@ array. It takes a home region of up to 128 particles and a neighbor region of up
 every pair in two FP32 pair lanes at one pair per lane per cycle, and returns the partial force on each particle. The
 block is flat on ASAP7 at 1.4 GHz with 16 SRAM macros.
 
-The block is signed off, and release 1.0 is commit 8e389e1. From a clean checkout of it with an empty build folder,
-`make signoff SIGNOFF_ARGS=--release` ended with `SIGNOFF PASS` (29 checks passed, 5 not applicable) and the project's
-own scripts passing beside it (below), and `make handoff` built the hand-off views, which `make handoff-check` passed
-(runs/release.rst). Every figure equalled those of the earlier sign-off run of commit 32e3199 on the same layout,
-run 13, which wrote runs/signoff.csv (runs/closure.rst). The RTL is frozen.
+The block is signed off, and release 1.1 is commit 7896271. From a clean checkout of it with an empty build folder,
+`make signoff SIGNOFF_ARGS=--release` ended with `SIGNOFF PASS` (29 checks passed, the record check among them, and 5
+not applicable) and the project's own scripts passing beside it, and `make handoff` built the hand-off views, which
+`make handoff-check` passed (runs/release.rst). Its figures equal those of run 18, the sign-off run of commit 5c2f667
+that wrote runs/signoff.csv (runs/power.rst).
+
+| Release | Commit | Contains | Power on the workload |
+|---|---|---|---|
+| 1.0 | 8e389e1 | the first signed-off layout (run 13) and its hand-off views | 122.6 mW |
+| 1.1 | 7896271 | kept-slot gating of the lanes, table and register file accesses only for kept pairs, a clock tree sized by load, timing models with reset arcs and derated outputs (run 18) | 67.7 mW |
+
+Release 1.0 stays rebuildable from its own commit: `make layout-final` on a clean checkout of 8e389e1 gives run 13's
+final netlist and DEF byte for byte (runs/release.rst).
 
 ![Routed layout of pfe: lane 0 macros along the south edge, lane 1 along the north edge, home buffers at the west](doc/images/pfe_routed.png)
 
-The picture is the routed design of run 13 (commit 07e7fa4), drawn by scripts/layout_picture.tcl
+The picture is the routed design of run 18 (commit 5c2f667), drawn by scripts/layout_picture.tcl
 (`make layout-picture-final`) and scaled to 900 pixels wide with ImageMagick's `convert -resize 900x`. The supply
 straps are hidden.
 
 ## Targets
 
-Figures are from the whole sign-off run on run 13 (commit 32e3199), or from the project's script that the row names,
-run beside it in the same `make signoff`. The release run of commit 8e389e1 gave the same figures.
+Figures are from the whole sign-off run on run 18 (commit 5c2f667), or from the project's script that the row names,
+run beside it in the same `make signoff`. The release run of commit 7896271 gave the same figures. Release 1.0's
+figures (run 13, commit 32e3199) are in runs/closure.rst.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| core clock, setup at SS | 0.714 ns | +23.2 ps worst slack, both modes | sign-off | met |
-| hold at SS, TT and FF | 0 ps | +30.3 ps SS, +16.8 ps TT, +9.0 ps FF | sign-off | met |
-| hold at the SRAM input pins | 15 ps at SS and FF, both modes | +71.7 ps SS, +31.1 ps FF (estimates) | `make macro-hold`, sign-off's tables | met |
-| home accumulate loop | one cycle | +60.4 ps at SS, extracted | `make loops` | met |
-| neighbor read-modify-write loop | one cycle | +105.5 ps at SS, extracted | `make loops` | met |
-| clock insertion, late arrival at SS | 380 ps at every flop and macro clock pin | 345.1 to 372.6 ps (`clk`), 77.2 to 78.7 ps (`apb_clk`) | `make final-clock` | met |
-| window start, early arrival at SS | 295 ps at every sink of `clk` | 304.1 ps and later | `make final-clock` | met |
-| skew of late arrivals | 60 ps | 27.5 ps at SS, 25.7 ps at FF | `make final-clock` | met |
-| clock slew | 60 ps | 26.4 ps | sign-off | met |
+| core clock, setup at SS | 0.714 ns | +22.1 ps worst slack, both modes | sign-off | met |
+| hold at SS, TT and FF | 0 ps | +25.7 ps SS, +16.4 ps TT, +8.4 ps FF | sign-off | met |
+| hold at the SRAM input pins | 15 ps at SS and FF, both modes | +71.7 ps SS, +24.9 ps FF (estimates) | `make macro-hold`, sign-off's tables | met |
+| home accumulate loop | one cycle | +42.0 ps at SS, extracted | `make loops` | met |
+| neighbor read-modify-write loop | one cycle | +78.9 ps at SS, extracted | `make loops` | met |
+| clock insertion, late arrival at SS | 380 ps at every flop and macro clock pin | 344.9 to 367.2 ps (`clk`), 100.2 to 101.5 ps (`apb_clk`) | `make final-clock` | met |
+| window start, early arrival at SS | 295 ps at every sink of `clk` | 300.6 ps and later | `make final-clock` | met |
+| skew of late arrivals | 60 ps | 22.3 ps at SS, 15.6 ps at FF | `make final-clock` | met |
+| clock slew | 60 ps | 33.2 ps | sign-off | met |
 | pair_cycles (one full region pair) | 32,768 | 32,768 on the RTL and on the routed netlist | sign-off bench, `make workload` | met |
 | region_cycles (sustained) | 33,536 | 33,337 on the RTL and on the routed netlist, as the model predicts | sign-off bench, `make workload` | met |
-| static IR drop | 3% per rail | 1.94% VDD, 1.60% VSS at 122.6 mW | sign-off | met |
+| power on the workload at TT | project goal 110 mW (release 1.0: 122.6 mW) | 67.7 mW (estimate) | sign-off | met |
+| static IR drop | 3% per rail | 1.10% VDD, 0.93% VSS at 67.7 mW | sign-off | met |
 | routing layers | M1 to M7 | 0 nets above M7, 0 opens, 0 shorts, 0 router markers | sign-off | met |
 | DRC and LVS | no class beyond a stock block's | pass | sign-off | met |
 | coverage | 90% of lines and branches | 100% of lines, 98.4% of branches | sign-off | met |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off | met |
-| SLVT share | 28% of cells | 18.5% of placed cells | `make slvt` | met |
-| synthesized cells | plan 110,000, sign-off limit 240,000 | 116,490 (115,777 without buffers and ties) | sign-off | over the plan, see runs/first_synthesis.rst |
-| outline | 2:1, 62% at the floorplan | core 305.856 x 153.360 um (1.994:1), 62.0%; die 48,909 um2 | sign-off, `make layout-check` | met |
+| SLVT share | 28% of cells | 17.4% of placed cells | `make slvt` | met |
+| synthesized cells | plan 110,000, sign-off limit 240,000 | 116,857 (116,186 without buffers and ties) | sign-off | over the plan, see runs/first_synthesis.rst |
+| outline | 2:1, 62% at the floorplan | core 305.856 x 153.360 um (1.994:1), frozen; 62.1% for this netlist; die 48,909 um2 | sign-off, `make layout-check` | met |
 | macros | 16, at least 11,400 um2 | 16, 11,441 um2 | sign-off | met |
-| scan chains | 16, balanced within 5% | 15 core chains of 1,886 or 1,887 flops, APB chain of 90, each flushed | `make scan` | met |
+| scan chains | 16, balanced within 5% | 15 core chains of 1,891 or 1,892 flops, APB chain of 90, each flushed | `make scan` | met |
 
 Timing through the SRAM macros rests on their typical view with a 10% derate, and their power on the 1.5 mW per
 macro that the specification counts, so those paths, the power and the drop are estimates, as sign-off notes.
 
 The project's scripts that ran beside sign-off, all passing: the four-state reset simulation and its three patched
-copies that must fail, the scan shift simulation of every chain and its broken copy, the clock report, the loop
-report, the SLVT share, the floorplan check, the final netlist's equivalence, the workload run on the routed netlist
-and its copy with a wrong prediction, the hold buffer report and the SRAM hold figure.
+copies that must fail, the neighbor accumulator bench and its broken copy, the scan shift simulation of every chain and
+its broken copy, the clock report, the loop report, the SLVT share, the floorplan check, the final netlist's
+equivalence, the workload run on the routed netlist and its copy with a wrong prediction, the hold buffer report, the
+SRAM hold figure, and the power unit table and its broken copy.
+
+Run times on this machine (15 cores, the router at 8 threads): run 18's `make signoff SIGNOFF_ARGS=--record` took
+33.3 minutes from an empty build folder, the release run 39.0 minutes with the views and their checks, the workload run
+on the routed netlist 127 s of its 4,800 s limit, and a CI rehearsal 16.7 minutes. A rebuild of release 1.0 on another
+machine took 93 minutes for `make signoff` and 1,185 s for the workload run.
 
 ## RTL freeze
 
-The RTL is frozen at commit 6a2a978, the last commit that changed rtl/, and this freeze is declared with the
-sign-off run of commit 8b7284b. The first full pass (runs 8 to 11) asked for no RTL change: routing, sign-off, the
-scan shift and the reset simulations and the review table pass on it. A later change to rtl/ needs a reason from a
-report, a review or a failing test.
+The RTL was frozen at commit 6a2a978 for release 1.0. Release 1.1 changed it for power, with the power record of run
+13 as the reason (runs/power.rst): the specification's change (Kept-slot gating) was reviewed before its RTL, and the
+findings stand in doc/design_review.rst (K1 to K7). A later change to rtl/ needs a reason from a report, a review or a
+failing test.
 
-The outline is the one the floorplan script derives from the synthesized netlist. The cells and macros of run 5's
-netlist take 29,067.7 um2, which at the specification's 62% utilization asks for a core of 46,883 um2. At the 2:1
-aspect the core is 153.1 um tall, rounded to 153.360 um, a multiple of 2.16 um (eight rows), and the width is rounded
-to the 0.432 um grid: 305.856 um. The core is 305.856 x 153.360 um (46,906 um2, 1.994:1) and the die, 2.16 um wider on
-every side, is 310.176 x 157.680 um (48,909 um2). The specification's limits hold the die area as a goal from the freeze on, and signoff/pfe.toml the core area.
+The outline was derived at the freeze from the frozen netlist: its cells and macros take 29,067.7 um2, which at the
+specification's 62% utilization asks for a core of 46,883 um2. At the 2:1 aspect the core is 153.1 um tall, rounded to
+153.360 um, a multiple of 2.16 um (eight rows), and the width is rounded to the 0.432 um grid: 305.856 um. The core is
+305.856 x 153.360 um (46,906 um2, 1.994:1) and the die, 2.16 um wider on every side, is 310.176 x 157.680 um (48,909
+um2). The floorplan holds that core as a setting (`CORE_SIZE` in flow/config.mk). The specification's limits hold the
+die area as a goal, and signoff/pfe.toml the core area and the power.
 
 ## What is here
 
@@ -99,7 +116,7 @@ final layout, the SLVT share, and the hand-off views of that layout with their c
 count of passed and failed steps.
 Results go to `build/`.
 
-`make signoff` rebuilds the layout to GDS, runs the project's scripts and then the whole sign-off, about 40 minutes
+`make signoff` rebuilds the layout to GDS, runs the project's scripts and then the whole sign-off, about 35 minutes
 on this machine. `make handoff` then writes the hand-off views of the final layout, with the sign-off figures, and
 `make handoff-check` reads them back.
 
@@ -117,7 +134,7 @@ doc/integration.rst.
 |---|---|
 | GDS, with the 16 SRAM macros as empty cells under their own names (the kit ships no layout for them) | `pfe.gds` |
 | abstract LEF: outline, signal pins, supply pins on M9, M1 to M7 blocked, the M8 straps as drawn | `pfe.lef` |
-| Liberty timing models in func mode at SS and FF, from the extracted layout | `pfe_func_ss.lib`, `pfe_func_ff.lib` |
+| Liberty timing models in func mode at SS and FF, from the extracted layout, with reset arcs and derated outputs | `pfe_func_ss.lib`, `pfe_func_ff.lib` |
 | final netlist without and with physical cells | `pfe.v`, `pfe_physical.v` |
 | parasitics at SS and FF | `pfe_ss.spef`, `pfe_ff.spef` |
 | constraints of both modes, as sign-off reads them | `pfe_func.sdc`, `pfe_shift.sdc` |
@@ -126,20 +143,25 @@ doc/integration.rst.
 `make handoff-check` links the abstract with the netlist, compares the pins of the abstract, the models and the
 netlists, and times the ports on each model against the functional budgets. The result must agree with the router's
 own flat run of the layout within 3 ps and, after a whole sign-off run, with sign-off's port slacks within 16 ps.
-`make handoff-check-broken` shows the check failing on two damaged copies.
+The models carry a setup arc at `rst_n` and `apb_rst_n` from their maximum-delay bounds and the specification's 5%
+derate on every clock-to-output arc, which the hand-off script adds where the router's model writer leaves them out,
+as the manifest records. `make handoff-check-broken` shows the check failing on three damaged copies, one of them a
+model without the reset arc.
 
 ## Open items
 
 * No run catches the request-state term of the read data load of `u_apb.apb_prdata` stuck at 1, which the mutant
   draw does not include. At the specified clocks it shows nowhere at the ports (tb/README.rst).
+* The top-level bench (locked) has no case with one neighbor beat and a credit gap, so it does not reach the forward
+  select's current bit; `make nacc` covers it. A probe also found that the top-level bench passes with the neighbor
+  accumulator's `busy` tied low; the unit bench fails on it (tb/README.rst).
 * The synthesized size is above the plan's 110,000 cells, for the reason given in runs/first_synthesis.rst.
 * The enable of each cloned clock gate stays one register that drives its copies through repair buffers, rather than a
   register beside each copy (flow/README.rst).
+* The stage gates put consecutive lane stages on different gate copies, so hold buffers rose from 8,433 to 12,207
+  (0.6 mW); the inverters at flop outputs and the SLVT cells were measured and left (runs/power.rst).
 * Timing and power of the SRAM macros rest on their typical view with a 10% derate and on the specification's 1.5 mW per
   macro. The SRAM input pins carry 20 ps of extra hold margin from the layout for that reason (runs/closure.rst).
 * Sign-off's DRC ran on 103 of the die's 512 windows, its own draw. The other windows were not run.
 * The scan shift simulation checks chain order and polarity without delays; shift timing rests on sign-off's shift
   mode. No capture cycle was simulated.
-* The timing models carry no arc at `rst_n` and `apb_rst_n`, whose wires the constraints bound by a maximum delay
-  that the model writer does not keep, and their clock-to-output arcs carry no derate (flow/README.rst).
-* The clock tree of run 13 takes 18.2 mW on the workload, against 13.5 mW in run 11, for its skew bound of 20 ps.
