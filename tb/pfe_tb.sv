@@ -129,6 +129,8 @@ module pfe_tb;
   longint pair_last_cycle [0:PairSpace-1];
   int pair_homes [0:PairSpace-1];
   int pair_neighbors [0:PairSpace-1];
+  realtime stream_start_ns = -1.0;  // the loader accepts the first particle beat after the register loading
+  realtime stream_end_ns = -1.0;    // the force port accepts the last expected record
 
   // stimulus modes
   bit stream_gaps = 1'b0;
@@ -277,9 +279,13 @@ module pfe_tb;
         take_record(force_data);
       else
         ignored++;
+      if (collecting && received == expected_count)
+        stream_end_ns = $realtime;
     end
     if (part_valid && part_ready === 1'b1)
       last_progress = core_cycle;
+    if (collecting && part_valid && part_ready === 1'b1 && stream_start_ns < 0.0)
+      stream_start_ns = $realtime;
     if (part_valid && part_ready === 1'b0 && rst_n) begin
       held_cycles++;
       if (held_cycles > longest_hold)
@@ -719,6 +725,8 @@ module pfe_tb;
     end
     $display("FIGURE pair_cycles %0d", pair_cycles);
     $display("FIGURE region_cycles %0d", region_cycles);
+    $display("FIGURE stream_start_ns %0.3f", stream_start_ns);
+    $display("FIGURE stream_end_ns %0.3f", stream_end_ns);
   endtask
 
   function automatic bit pair_boundary(input int count);
