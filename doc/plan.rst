@@ -589,3 +589,14 @@ The chip grid feeds the block through its M9 straps, which are the block's suppl
 takes a feed point 10 um from each of its ends and one at its middle, and the drop is judged from those points, with
 the chip grid above them taken as ideal. Every macro must be crossed by at least one M7 strap of each rail, since the
 macros' own straps on M5 and M6 reach the grid only through M7.
+
+Power
+-----
+
+The block's power is taken on the sustained workload run in func mode at TT, over its streaming window: from the
+clock edge at which the loader accepts the first particle beat after the register loading to the one at which the force
+port accepts the last record of the last region pair. Before the window the run loads the tables and registers over
+APB, for more than half of its length, and after it the bench only reads status, so an average over the whole run
+counts those phases at the power of an engine that waits and gives about half the power of one that streams region
+pairs back to back. The window's power is the one that the chip's grid and power budget carry for each engine that
+streams, and the static drop limit (Floorplan) holds at it.

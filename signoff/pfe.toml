@@ -21,6 +21,12 @@ output_ns = [0.0, 0.285]
 [power]
 sources.VDD = [["M9", 9.760, 12.15], ["M9", 9.760, 78.84], ["M9", 9.760, 145.53], ["M9", 20.560, 12.15], ["M9", 20.560, 78.84], ["M9", 20.560, 145.53], ["M9", 31.360, 12.15], ["M9", 31.360, 78.84], ["M9", 31.360, 145.53], ["M9", 42.160, 12.15], ["M9", 42.160, 78.84], ["M9", 42.160, 145.53], ["M9", 52.960, 12.15], ["M9", 52.960, 78.84], ["M9", 52.960, 145.53], ["M9", 63.760, 12.15], ["M9", 63.760, 78.84], ["M9", 63.760, 145.53], ["M9", 74.560, 12.15], ["M9", 74.560, 78.84], ["M9", 74.560, 145.53], ["M9", 85.360, 12.15], ["M9", 85.360, 78.84], ["M9", 85.360, 145.53], ["M9", 96.160, 12.15], ["M9", 96.160, 78.84], ["M9", 96.160, 145.53], ["M9", 106.960, 12.15], ["M9", 106.960, 78.84], ["M9", 106.960, 145.53], ["M9", 117.760, 12.15], ["M9", 117.760, 78.84], ["M9", 117.760, 145.53], ["M9", 128.560, 12.15], ["M9", 128.560, 78.84], ["M9", 128.560, 145.53], ["M9", 139.360, 12.15], ["M9", 139.360, 78.84], ["M9", 139.360, 145.53], ["M9", 150.160, 12.15], ["M9", 150.160, 78.84], ["M9", 150.160, 145.53], ["M9", 160.960, 12.15], ["M9", 160.960, 78.84], ["M9", 160.960, 145.53], ["M9", 171.760, 12.15], ["M9", 171.760, 78.84], ["M9", 171.760, 145.53], ["M9", 182.560, 12.15], ["M9", 182.560, 78.84], ["M9", 182.560, 145.53], ["M9", 193.360, 12.15], ["M9", 193.360, 78.84], ["M9", 193.360, 145.53], ["M9", 204.160, 12.15], ["M9", 204.160, 78.84], ["M9", 204.160, 145.53], ["M9", 214.960, 12.15], ["M9", 214.960, 78.84], ["M9", 214.960, 145.53], ["M9", 225.760, 12.15], ["M9", 225.760, 78.84], ["M9", 225.760, 145.53], ["M9", 236.560, 12.15], ["M9", 236.560, 78.84], ["M9", 236.560, 145.53], ["M9", 247.360, 12.15], ["M9", 247.360, 78.84], ["M9", 247.360, 145.53], ["M9", 258.160, 12.15], ["M9", 258.160, 78.84], ["M9", 258.160, 145.53], ["M9", 268.960, 12.15], ["M9", 268.960, 78.84], ["M9", 268.960, 145.53], ["M9", 279.760, 12.15], ["M9", 279.760, 78.84], ["M9", 279.760, 145.53], ["M9", 290.560, 12.15], ["M9", 290.560, 78.84], ["M9", 290.560, 145.53], ["M9", 301.360, 12.15], ["M9", 301.360, 78.84], ["M9", 301.360, 145.53]]
 sources.VSS = [["M9", 6.160, 12.15], ["M9", 6.160, 78.84], ["M9", 6.160, 145.53], ["M9", 16.960, 12.15], ["M9", 16.960, 78.84], ["M9", 16.960, 145.53], ["M9", 27.760, 12.15], ["M9", 27.760, 78.84], ["M9", 27.760, 145.53], ["M9", 38.560, 12.15], ["M9", 38.560, 78.84], ["M9", 38.560, 145.53], ["M9", 49.360, 12.15], ["M9", 49.360, 78.84], ["M9", 49.360, 145.53], ["M9", 60.160, 12.15], ["M9", 60.160, 78.84], ["M9", 60.160, 145.53], ["M9", 70.960, 12.15], ["M9", 70.960, 78.84], ["M9", 70.960, 145.53], ["M9", 81.760, 12.15], ["M9", 81.760, 78.84], ["M9", 81.760, 145.53], ["M9", 92.560, 12.15], ["M9", 92.560, 78.84], ["M9", 92.560, 145.53], ["M9", 103.360, 12.15], ["M9", 103.360, 78.84], ["M9", 103.360, 145.53], ["M9", 114.160, 12.15], ["M9", 114.160, 78.84], ["M9", 114.160, 145.53], ["M9", 124.960, 12.15], ["M9", 124.960, 78.84], ["M9", 124.960, 145.53], ["M9", 135.760, 12.15], ["M9", 135.760, 78.84], ["M9", 135.760, 145.53], ["M9", 146.560, 12.15], ["M9", 146.560, 78.84], ["M9", 146.560, 145.53], ["M9", 157.360, 12.15], ["M9", 157.360, 78.84], ["M9", 157.360, 145.53], ["M9", 168.160, 12.15], ["M9", 168.160, 78.84], ["M9", 168.160, 145.53], ["M9", 178.960, 12.15], ["M9", 178.960, 78.84], ["M9", 178.960, 145.53], ["M9", 189.760, 12.15], ["M9", 189.760, 78.84], ["M9", 189.760, 145.53], ["M9", 200.560, 12.15], ["M9", 200.560, 78.84], ["M9", 200.560, 145.53], ["M9", 211.360, 12.15], ["M9", 211.360, 78.84], ["M9", 211.360, 145.53], ["M9", 222.160, 12.15], ["M9", 222.160, 78.84], ["M9", 222.160, 145.53], ["M9", 232.960, 12.15], ["M9", 232.960, 78.84], ["M9", 232.960, 145.53], ["M9", 243.760, 12.15], ["M9", 243.760, 78.84], ["M9", 243.760, 145.53], ["M9", 254.560, 12.15], ["M9", 254.560, 78.84], ["M9", 254.560, 145.53], ["M9", 265.360, 12.15], ["M9", 265.360, 78.84], ["M9", 265.360, 145.53], ["M9", 276.160, 12.15], ["M9", 276.160, 78.84], ["M9", 276.160, 145.53], ["M9", 286.960, 12.15], ["M9", 286.960, 78.84], ["M9", 286.960, 145.53], ["M9", 297.760, 12.15], ["M9", 297.760, 78.84], ["M9", 297.760, 145.53]]
+# power and drop are judged on the streaming phase of the workload run, from the loader's first particle beat after the
+# register loading (FIGURE stream_start_ns) to the force port's last record (FIGURE stream_end_ns): before it the run
+# loads the tables and registers over APB for more than half its length, and after it only reads status, so an average
+# over the whole run understates the power of an engine that streams region pairs by about half
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
 
 [[mode]]
 name = "func"
