@@ -106,7 +106,7 @@ check:
 # writes the run's figures into runs/signoff.csv, which later runs are compared with.
 SIGNOFF_ARGS ?=
 SIGNOFF_SCRIPTS := reset reset-broken nacc nacc-broken scan scan-broken final-clock loops slvt layout-check final-equiv \
-  workload workload-broken hold-buffers
+  workload workload-broken workload-window-broken hold-buffers
 
 signoff: layout-final
 	@failed=0; for step in $(SIGNOFF_SCRIPTS); do \

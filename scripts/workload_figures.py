@@ -6,6 +6,9 @@ import sys
 
 FIGURES = ("pair_cycles", "region_cycles")
 FIGURE_LINE = re.compile(r"^FIGURE (\w+) (\d+)$")
+# the streaming window that sign-off's power check takes: printed, present once each and in order, not predicted
+WINDOW = ("stream_start_ns", "stream_end_ns")
+WINDOW_LINE = re.compile(r"^FIGURE (\w+) (\d+\.\d+)$")
 PREDICTION_LINE = re.compile(r"^(\w+) (\d+)$")
 TEST_LINE = "pfe_tb: test workload,"
 
@@ -54,20 +57,32 @@ def read_status(path, problems):
 def read_log(path, problems):
     lines = read_lines(path, problems)
     measured = {}
+    window = {}
     for line in lines:
         if not line.startswith("FIGURE"):
             continue
         print(line)
         match = FIGURE_LINE.match(line)
-        if not match or match.group(1) not in FIGURES:
+        window_match = WINDOW_LINE.match(line)
+        if window_match and window_match.group(1) in WINDOW:
+            if window_match.group(1) in window:
+                problems.append(f"{window_match.group(1)} reported twice")
+            window[window_match.group(1)] = float(window_match.group(2))
+        elif not match or match.group(1) not in FIGURES:
             problems.append(f"unparsed line in the log: {line}")
         elif match.group(1) in measured:
             problems.append(f"{match.group(1)} reported twice")
         else:
             measured[match.group(1)] = int(match.group(2))
-    for name in FIGURES:
-        if lines and name not in measured:
+    for name in FIGURES + WINDOW:
+        if lines and name not in measured and name not in window:
             problems.append(f"no FIGURE {name} line in the log")
+    if len(window) == len(WINDOW):
+        start, end = (window[name] for name in WINDOW)
+        if not 0.0 < start < end:
+            problems.append(f"the streaming window runs from {start} to {end} ns")
+        else:
+            print(f"streaming window {start:.3f} to {end:.3f} ns, {end - start:.3f} ns long")
 
     if lines and not any(line.startswith(TEST_LINE) for line in lines):
         problems.append("the log is not from the workload run")

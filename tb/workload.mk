@@ -8,7 +8,7 @@ WORKLOAD_TIME_LIMIT ?= 4800
 WORKLOAD_JUDGE       = python3 $(WORKLOAD_SCRIPT) --log $(WORKLOAD_LOG) --status $(WORKLOAD_DIR)/good.status \
   --seconds $(WORKLOAD_DIR)/good.seconds
 
-.PHONY: workload workload-broken
+.PHONY: workload workload-broken workload-window-broken
 
 workload: $(WORKLOAD_LOG) $(WORKLOAD_DIR)/predicted.txt
 	@$(WORKLOAD_JUDGE) --prediction $(WORKLOAD_DIR)/predicted.txt
@@ -16,6 +16,14 @@ workload: $(WORKLOAD_LOG) $(WORKLOAD_DIR)/predicted.txt
 # the same judgement against a prediction one cycle off, which passes only when pair_cycles alone fails
 workload-broken: $(WORKLOAD_LOG) $(WORKLOAD_DIR)/wrong.txt
 	@$(WORKLOAD_JUDGE) --prediction $(WORKLOAD_DIR)/wrong.txt --expect-mismatch pair_cycles
+
+# the same judgement on a copy of the log without the streaming window's end, which must give no judgement
+workload-window-broken: $(WORKLOAD_LOG) $(WORKLOAD_DIR)/predicted.txt
+	@grep -v '^FIGURE stream_end_ns' $(WORKLOAD_LOG) > $(WORKLOAD_DIR)/no_window_end.log
+	@python3 $(WORKLOAD_SCRIPT) --log $(WORKLOAD_DIR)/no_window_end.log --status $(WORKLOAD_DIR)/good.status \
+	  --prediction $(WORKLOAD_DIR)/predicted.txt; status=$$?; \
+	  if [ $$status = 2 ]; then echo "workload: no judgement without the window's end, as required"; \
+	  else echo "workload: the log without the window's end gave exit status $$status, not 2"; exit 1; fi
 
 $(STAMPS)/workload.sum: $(NETLIST) always
 	$(call input_sum,$(NETLIST) $(MODEL_FILES) $(BENCH_FILES) $(wildcard $(WORKLOAD_CASE)/*) $(SCAN_SCRIPT) \
