@@ -39,6 +39,7 @@ UNIT_RULES = [(unit, re.compile(rf"(?:{pattern})(?:[\[$.]|$)")) for _, unit, pat
 PORT_UNITS = [("part_", "loader"), ("force_", "drain"), ("apb_", "registers and APB bridge")]
 
 COLUMNS = ["sequential", "clock", "combinational", "macro"]
+WINDOW_NOTE = re.compile(r"activity is counted from (\d+) to (\d+) ns of the run's (\d+)")
 FIGURES = {"sequential": "sequential_power_mw", "clock": "clock_power_mw", "combinational": "combinational_power_mw",
            "macro": "macro_power_mw"}
 OUTPUT_PINS = {"Y", "QN", "GCLK", "CON", "SN", "H", "L", "rd_out", "rdata_out"}
@@ -196,6 +197,19 @@ def main():
         fail(f"{report_path}: cannot read the figures")
     if not isinstance(figures, dict):
         fail(f"{report_path}: cannot read the figures")
+    # the span of the run that sign-off counted activity over, from its power check's note
+    try:
+        power_notes = json.loads(report_path.read_text())["checks"]["power"]["notes"]
+    except (ValueError, KeyError, TypeError):
+        fail(f"{report_path}: cannot read the power check's notes")
+    spans = [WINDOW_NOTE.fullmatch(note) for note in power_notes if note.startswith("activity is counted")]
+    if len(spans) > 1 or (spans and not spans[0]):
+        fail(f"{report_path}: cannot read the activity window in the power check's notes")
+    if spans:
+        start, end, length = spans[0].groups()
+        span_text = f"counted from {start} to {end} ns of the workload run's {length} ns"
+    else:
+        span_text = "averaged over the whole workload run"
     report = {}
     for key in [*FIGURES.values(), "power_mw", "leakage_power_mw"]:
         if not isinstance(figures.get(key), (int, float)):
@@ -367,8 +381,8 @@ def main():
         return f"{label:<{width}}{''.join(numbers)}{sum(values.values()):{column_width}.3f}{leak:{column_width}.3f}"
 
     units_text = [
-        f"Power by unit in mW at TT on sign-off's workload activity, which averages the whole bench run, setup "
-        f"included, lanes 0 and 1 summed, from {power / 'instances.tsv'} and {arguments.netlist}.",
+        f"Power by unit in mW at TT on sign-off's workload activity, {span_text}, lanes 0 and 1 summed, from "
+        f"{power / 'instances.tsv'} and {arguments.netlist}.",
         RULE,
         "Leakage is included in each column, and a dash marks a column in which the unit has no instance. macro_mw is "
         "the fixed power per macro of the specification's limits, added to the macros' own.",
