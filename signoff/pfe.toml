@@ -102,8 +102,10 @@ reason = "scan flops and chains are put in by the layout flow, and the RTL ties 
 figure = "core_area_um2"
 max = 46907
 
-# the project's own power goal for release 1.1, 10% under release 1.0's 122.6 mW on the workload at TT; not a limit of
-# the specification
+# the project's own power goal, not a limit of the specification: 90% of release 1.0's power on the workload's
+# streaming window at TT, 213.73 mW (its layout rebuilt from commit 8e389e1 with the two window figures added to the
+# bench, and sign-off's power check run on it with this window), rounded down to a whole mW: 0.9 x 213.73 = 192.36.
+# The earlier goal of 110 mW was 10% under release 1.0's 122.6 mW averaged over the whole workload run.
 [[goal]]
 figure = "power_mw"
-max = 110
+max = 192
