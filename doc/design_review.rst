@@ -99,8 +99,10 @@ bench run (``+test=NAME``), script or flow run that covers it, and its state in 
        for 24 mW of macros fails the 3% drop.
      - target
      - The grid is sized for the sum, and the macros' clocks are gated by their chip enables.
-     - sign-off power and IR drop on the sustained workload: 118.4 mW, 1.91% on VDD and 1.58% on VSS (run records,
-       first full pass)
+     - sign-off power and IR drop on the sustained workload, averaged over the whole run: 118.4 mW, 1.91% on VDD and
+       1.58% on VSS (run records, first full pass). On the streaming window, which the specification now takes (Power),
+       release 1.0's layout drops 3.51% on VDD at 213.7 mW, over the limit, and release 1.1.1's 1.68% on VDD and 1.39%
+       on VSS at 97.2 mW (run records, power recovery)
    * - R15
      - One clock gate per lane puts 33,000 cells under one gate, and the tree builder's balance of gated against ungated
        branches misses the 60 ps skew.

@@ -28,21 +28,27 @@ Run   Commit   Stage reached        WNS    TNS    Hold   Overflow  DRC    Area u
 17    3e103f4  GDS, power           +18.3  0      +9.4   4         0      .           power: clock tree cells
 18    5c2f667  sign-off             +22.1  0      +8.4   .         0      21,772      power: release 1.1 sign-off
 19    7896271  sign-off, release    +22.1  0      +8.4   .         0      21,772      release 1.1
+20    5c2f667  power, window        .      .      .      .         .      .           power: streaming window, 1.1
+21    8e389e1  power, window        .      .      .      .         .      .           power: streaming window, 1.0
+22    9ad232b  sign-off             +22.1  0      +8.4   .         0      21,772      power: release 1.1.1 sign-off
 ====  =======  ===================  =====  =====  =====  ========  =====  ==========  ===============================
 
 The records are ``first_synthesis.rst`` (runs 1 and 2), ``first_placement.rst`` (runs 3 to 5),
 ``clock_tree_global_route.rst`` (run 6, whose hold figure is the worse of SS and FF), ``first_detailed_route.rst``
 (run 7), ``first_full_pass.rst`` (runs 8 to 11), ``closure.rst`` (runs 12 and 13), ``release.rst`` (runs 14 and 19, the release
 runs of releases 1.0 and 1.1, each from a clean checkout) and ``power.rst`` (runs 15 to 17, the power recovery of
-release 1.1, judged by sign-off's power check alone, and run 18, its whole sign-off on the frozen outline). Overflow in runs 16 and 17 is the tracks left over on gcell
+release 1.1, judged by sign-off's power check alone, and run 18, its whole sign-off on the frozen outline; runs 20 to
+22, power and drop on the workload's streaming window). Runs 20 and 21 are sign-off's power and drop checks alone on
+the window, run 20 on release 1.1's layout and run 21 on release 1.0's, rebuilt from a copy of commit 8e389e1 patched
+with the window alone (``release_1.0_window.patch``), which is a measurement and not a sign-off of release 1.0. Overflow in runs 16 and 17 is the tracks left over on gcell
 edges after global route, none of them short of tracks, and the hold figure is at FF. The figures of runs 8 to 10 and
 12 come from the flow's own report after extraction. Those of runs 11 and 13 come from a whole sign-off run, whose
 setup and hold are the worst over both modes and every corner, and whose area is the standard cells' area without
 fill and taps. Run 13 is the layout of commit 07e7fa4, rebuilt from an empty build folder by ``make signoff`` at
 commit 32e3199, which changed nothing that the layout reads.
 
-``signoff.csv`` holds the main figures of run 18's whole sign-off (commit 5c2f667), written by ``make signoff
-SIGNOFF_ARGS=--record`` from an empty build folder. It is written by ``signoff run --record`` and not edited, and
-later whole runs are compared with it. The files of runs 11 and 13 are in the history of the repository.
+``signoff.csv`` holds the main figures of run 22's whole sign-off (commit 9ad232b), written by ``make signoff
+SIGNOFF_ARGS=--record`` from an empty build folder; its power figure is on the streaming window. It is written by ``signoff run --record`` and not edited, and
+later whole runs are compared with it. The files of runs 11, 13 and 18 are in the history of the repository.
 
 Runs 4 and 5 are the CI target (``make test``) on a clean clone of the commit named.

@@ -1,9 +1,12 @@
 Power recovery
 ==============
 
-Release 1.0 (run 13) signs off at 122.6 mW on the sustained workload at TT. The chip carries 48 engines, so the
-project's own goal for release 1.1 is 110 mW, 10% lower, with every target, margin and test of release 1.0 kept. The
-figures below are sign-off's power check unless a row says otherwise, in mW at TT on the workload's activity.
+Release 1.0 (run 13) signs off at 122.6 mW on the sustained workload at TT, averaged over the whole workload run.
+The chip carries 48 engines, so the project's own goal for release 1.1 was 110 mW, 10% lower, with every target,
+margin and test of release 1.0 kept. The figures below are sign-off's power check unless a row says otherwise, in mW
+at TT on the workload's activity. Up to the section Streaming window they are averages over the whole workload run,
+as sign-off took them until release 1.1, and they stand as they were measured. That section gives both releases on
+the streaming window, which sign-off has taken since release 1.1.1, and the goal restated on it.
 
 Where the power goes
 --------------------
@@ -185,3 +188,139 @@ measured on run 17 and not taken, because each is small against that margin and 
 
 The power figures rest on the SRAM macros' Liberty views and the specification's 1.5 mW per macro, so they are
 estimates, as sign-off notes.
+
+Streaming window
+----------------
+
+The workload run is 1,604 register writes over APB, then four full region pairs, then the status reads. The loader
+accepts its first particle beat at 112,461.783 ns and the force port its last record at 207,949.287 ns, of the run's
+208,591.410 ns. Between the two lie 95,487.504 ns, 133,736 core cycles, 45.8% of the run. Averaged over the whole run,
+the power of an engine that streams region pairs was therefore diluted by the loading phase, in which the lanes wait.
+Since commit 068798d the bench prints both times (``FIGURE stream_start_ns`` and ``FIGURE stream_end_ns``, the same on
+the RTL and on the routed netlist), and since commit b0f50d5 signoff/pfe.toml takes them as the power window, so that
+sign-off's power and drop checks judge the streaming phase (specification, Power). The power check's activity rule
+held on the window in every run below: 100% of the 530,107 pins annotated, against at least 95%.
+
+Runs
+~~~~
+
+* Run 20: release 1.1's layout (run 18's build folder, the sources of commit 5c2f667) with ``signoff run --only
+  power,ir`` and its own ``--out`` at commit b0f50d5, 20.8 minutes: 97.24 mW, drop 1.68% on VDD and 1.39% on VSS.
+* Run 21: a measurement on a patched copy of release 1.0, not a sign-off of it. A checkout of 8e389e1 took the eight
+  bench lines of commit 068798d and the window in signoff/pfe.toml, and nothing else (``release_1.0_window.patch``).
+  ``make layout-final`` from an empty build folder rebuilt its layout in 3.4 minutes, and its 6_final.def equals run
+  13's byte for byte. ``signoff run --only power,ir`` with its own ``--out`` then took 22.7 minutes: 213.73 mW, and
+  a drop of 3.51% on VDD, which fails the specification's 3%, and 2.92% on VSS::
+
+      FAIL  ir           1 of 2 items passed, 1358 s
+              fail drop/VDD: 3.5123 % (at most 3), 24.6 mV at g_lane[0].u_nacc.u_rfy.u_macro (238.324, 19.104)
+
+* Run 22: the whole sign-off of release 1.1.1's sources, ``make signoff SIGNOFF_ARGS=--record`` from an empty build
+  folder on a clean clone of commit 9ad232b, 31.7 minutes on 15 cores with the router at 8 threads. The flow rebuilt
+  release 1.1's layout: its 6_final.def equals run 18's byte for byte, and its 6_final.gds differs from run 18's only
+  in the date fields of the library and structure headers (199 records). Every figure of the report equals run 18's
+  but the power figures, which now cover the window and equal run 20's, the RTL simulation's wall time, and the two new
+  window figures. runs/signoff.csv follows it (17 figures)::
+
+      PASS  power        4 of 4 items passed, 1278 s
+      PASS  ir           2 of 2 items passed, 1440 s
+      PASS  goals        6 of 6 items passed, 0 s
+      N/A   record       17 figures were written to runs/signoff.csv, not compared
+      SIGNOFF PASS pfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+      sign-off and scripts: 0 failed
+
+  Its goal and drop items: ``power_mw 97.238 (at most 192)``, ``drop/VDD 1.681 % (at most 3), 11.8 mV at rebuffer856
+  (214.542, 33.21)``, ``drop/VSS 1.3897 % (at most 3), 9.73 mV at rebuffer878 (232.659, 28.62)``. The project's
+  scripts beside it passed, among them the routed workload run (110 s, window 112,461.783 to 207,949.287 ns, the same
+  as on the RTL), its copy without the window's end, refused as required, and ``make power-units`` on the window.
+  Nothing of release 1.1 moved: setup +22.1 ps, hold +8.4 ps at FF, the clock window, the loops, the SRAM pin hold,
+  coverage 100% and 98.4%, mutants 30 of 30 and 20 of 20, both cycle figures 32,768 and 33,337 on the RTL and the
+  routed netlist, and the scan, reset and neighbor accumulator benches.
+
+Both releases on both measures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Whole run is the average over the whole workload run, window the average over the streaming window. Release 1.0's
+whole-run figures are those of its release run (run 14, the layout of run 13), and its window figures run 21's, on the
+same layout. Release 1.1.1's whole-run figures are run 18's, and its window figures run 22's, on the same layout (see
+below). Power in mW at TT, drop in percent of 0.70 V at the feed points of signoff/pfe.toml.
+
+==========================  ==============  ==============  ==============  ==============
+Figure                      1.0 whole run   1.0 window      1.1.1 whole     1.1.1 window
+                                                            run
+==========================  ==============  ==============  ==============  ==============
+total power                 122.60          213.73          67.70           97.24
+internal                    74.75           146.09          30.08           51.76
+switching                   21.38           41.19           11.24           19.11
+leakage                     2.47            2.45            2.38            2.37
+clock network               18.21           27.30           10.92           13.88
+sequential cells            30.08           55.29           15.64           24.64
+combinational cells         17.30           37.48           6.71            14.39
+macros, with 24.0 estimate  57.01           93.67           34.43           44.33
+drop VDD                    1.94%           3.51% (fails)   1.10%           1.68%
+drop VSS                    1.60%           2.92%           0.93%           1.39%
+workload length             208.591 us      95.488 us       208.591 us      95.488 us
+workload energy             25.573 uJ       20.409 uJ       14.122 uJ       9.285 uJ
+==========================  ==============  ==============  ==============  ==============
+
+On the window release 1.1.1 takes 54.5% less than release 1.0, against 44.8% less on the whole-run averages. The
+window's power is 1.74 times the whole-run average in release 1.0 and 1.44 times in release 1.1.1, not twice, since
+the phase outside the window is not idle in power terms (below).
+
+Power while not streaming
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Derived, not measured by a run of its own: the workload energy of the whole run less that of the window, over the time
+outside the window (113,103.906 ns), each release from the two runs of its one layout named above.
+
+* Release 1.0: (25,572.93 - 20,408.61) nJ / 113,103.906 ns = 45.66 mW (runs 14 and 21).
+* Release 1.1.1: (14,122.30 - 9,285.03) nJ / 113,103.906 ns = 42.77 mW (runs 18 and 22).
+
+This span holds the reset at the start, the register and table loading over APB, the status reads and 400 cycles of
+waiting after the last record. The 24.0 mW that sign-off adds for the 16 macros count in it as in the window, and the
+clock tree, the drain's FIFO, the issue sequencer and the home accumulator keep their clocks, so the two releases wait
+at about the same power.
+
+By unit on the window
+~~~~~~~~~~~~~~~~~~~~~
+
+``make power-units`` (scripts/power_units.py) on runs 21 and 22, lanes 0 and 1 summed, in mW:
+
+=============================  ==========  ==========
+Unit                           1.0 window  1.1.1 window
+=============================  ==========  ==========
+pair front (stages 1 to 7)     15.98       15.67
+table interpolation            37.74       7.70
+lane slot tags                 2.59        2.75
+repulsion                      21.42       4.50
+force                          27.19       7.13
+home accumulator               1.61        1.60
+neighbor accumulators          51.53       15.16
+loader                         0.43        0.42
+drain                          3.71        3.68
+registers and APB bridge       0.98        0.90
+issue sequencer                0.81        0.81
+clock tree                     25.74       12.91
+specification, 16 x 1.5 mW     24.00       24.00
+total                          213.73      97.24
+=============================  ==========  ==========
+
+While the engine streams, release 1.0's neighbor accumulators draw 51.5 mW, 45.5 mW of it in the Liberty power of
+the six register files, and its VDD drop peaks at lane 0's register file ``u_rfy``. With kept-slot gating the
+accumulators draw 15.2 mW, 8.8 mW of it in the register files.
+
+Goal
+~~~~
+
+The project's power goal was 110 mW, 10% under release 1.0's whole-run average, and release 1.1 met it there at 67.7
+mW. It is restated on the window as 90% of release 1.0's window power, rounded down to a whole mW: 0.9 x 213.73 =
+192.36, so 192 mW (signoff/pfe.toml, since commit 9ad232b). It is the project's goal, not a limit of the
+specification.
+
+Drop
+~~~~
+
+The specification's drop limit, 3% per rail with every SRAM macro at 1.5 mW on top of its Liberty power and the chip
+grid feeding the block as in release 1.1, holds for release 1.1.1 on the window: 1.68% on VDD and 1.39% on VSS. The
+layout stays release 1.1's, and the grid was not changed. Release 1.0 exceeds it on VDD on the window (3.51%); it met
+it on the whole-run average (1.94%), the measure on which it was signed off.

@@ -1,6 +1,8 @@
 name,figure,value
 pfe,bench_pair_cycles,32768
 pfe,bench_region_cycles,33337
+pfe,bench_stream_end_ns,207949
+pfe,bench_stream_start_ns,112462
 pfe,cell_area_um2,21771.6
 pfe,core_area_um2,46906.1
 pfe,die_area_um2,48908.6
@@ -9,7 +11,7 @@ pfe,exceptions,22
 pfe,hold_slack_ns,0.008442
 pfe,max_delays_ns,0.714
 pfe,period_ns,0.714
-pfe,power_mw,67.7032
+pfe,power_mw,97.2382
 pfe,setup_slack_ns,0.022058
 pfe,synth_cells,116857
 pfe,timed_endpoints,119968

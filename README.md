@@ -5,16 +5,16 @@ array. It takes a home region of up to 128 particles and a neighbor region of up
 every pair in two FP32 pair lanes at one pair per lane per cycle, and returns the partial force on each particle. The
 block is flat on ASAP7 at 1.4 GHz with 16 SRAM macros.
 
-The block is signed off, and release 1.1 is commit 7896271. From a clean checkout of it with an empty build folder,
-`make signoff SIGNOFF_ARGS=--release` ended with `SIGNOFF PASS` (29 checks passed, the record check among them, and 5
-not applicable) and the project's own scripts passing beside it, and `make handoff` built the hand-off views, which
-`make handoff-check` passed (runs/release.rst). Its figures equal those of run 18, the sign-off run of commit 5c2f667
-that wrote runs/signoff.csv (runs/power.rst).
+The block is signed off. Run 22, the whole sign-off of commit 9ad232b from an empty build folder, ended with `SIGNOFF
+PASS` (28 checks passed and 6 not applicable) with power and drop judged on the workload's streaming window and the
+project's own scripts passing beside it (runs/power.rst), and it wrote runs/signoff.csv. Release 1.1.1 is made from
+it and keeps release 1.1's layout; its release run is recorded in runs/release.rst. Release 1.1 is commit 7896271.
 
-| Release | Commit | Contains | Power on the workload |
-|---|---|---|---|
-| 1.0 | 8e389e1 | the first signed-off layout (run 13) and its hand-off views | 122.6 mW |
-| 1.1 | 7896271 | kept-slot gating of the lanes, table and register file accesses only for kept pairs, a clock tree sized by load, timing models with reset arcs and derated outputs (run 18) | 67.7 mW |
+| Release | Commit | Contains | Power, streaming window | Power, whole-run average |
+|---|---|---|---|---|
+| 1.0 | 8e389e1 | the first signed-off layout (run 13) and its hand-off views | 213.7 mW, drop 3.51% on VDD, over the limit (run 21, patched copy) | 122.6 mW |
+| 1.1 | 7896271 | kept-slot gating of the lanes, table and register file accesses only for kept pairs, a clock tree sized by load, timing models with reset arcs and derated outputs (run 18) | 97.2 mW (run 20, same layout) | 67.7 mW |
+| 1.1.1 | runs/release.rst | power and drop judged on the workload's streaming window, the bench's two window figures, the power goal restated on the window, and release 1.1's layout unchanged (run 22) | 97.2 mW, drop 1.68% on VDD | 67.7 mW (run 18) |
 
 Release 1.0 stays rebuildable from its own commit: `make layout-final` on a clean checkout of 8e389e1 gives run 13's
 final netlist and DEF byte for byte (runs/release.rst).
@@ -27,8 +27,9 @@ straps are hidden.
 
 ## Targets
 
-Figures are from the whole sign-off run on run 18 (commit 5c2f667), or from the project's script that the row names,
-run beside it in the same `make signoff`. The release run of commit 7896271 gave the same figures. Release 1.0's
+Figures are from run 22, the whole sign-off run of commit 9ad232b, or from the project's script that the row names,
+run beside it in the same `make signoff`. Its layout is run 18's (commit 5c2f667, release 1.1) byte for byte, and all
+its figures but power, drop and the RTL simulation's wall time equal run 18's. Release 1.0's
 figures (run 13, commit 32e3199) are in runs/closure.rst.
 
 | Target | Limit | Measured | Source | State |
@@ -44,8 +45,8 @@ figures (run 13, commit 32e3199) are in runs/closure.rst.
 | clock slew | 60 ps | 33.2 ps | sign-off | met |
 | pair_cycles (one full region pair) | 32,768 | 32,768 on the RTL and on the routed netlist | sign-off bench, `make workload` | met |
 | region_cycles (sustained) | 33,536 | 33,337 on the RTL and on the routed netlist, as the model predicts | sign-off bench, `make workload` | met |
-| power on the workload at TT | project goal 110 mW (release 1.0: 122.6 mW) | 67.7 mW (estimate) | sign-off | met |
-| static IR drop | 3% per rail | 1.10% VDD, 0.93% VSS at 67.7 mW | sign-off | met |
+| power on the workload's streaming window at TT | project goal 192 mW, 90% of release 1.0's 213.7 mW there | 97.2 mW (estimate); averaged over the whole workload run 67.7 mW, release 1.0 122.6 mW | sign-off | met |
+| static IR drop, at the streaming window's power | 3% per rail | 1.68% VDD, 1.39% VSS at 97.2 mW (release 1.0's layout: 3.51% VDD, over the limit) | sign-off | met |
 | routing layers | M1 to M7 | 0 nets above M7, 0 opens, 0 shorts, 0 router markers | sign-off | met |
 | DRC and LVS | no class beyond a stock block's | pass | sign-off | met |
 | coverage | 90% of lines and branches | 100% of lines, 98.4% of branches | sign-off | met |
@@ -59,10 +60,20 @@ figures (run 13, commit 32e3199) are in runs/closure.rst.
 Timing through the SRAM macros rests on their typical view with a 10% derate, and their power on the 1.5 mW per
 macro that the specification counts, so those paths, the power and the drop are estimates, as sign-off notes.
 
+Power and drop are judged on the workload's streaming window (specification, Power): from the loader's first particle
+beat after the register loading to the force port's last record, 95.5 us of the run's 208.6 us. Up to release 1.1
+sign-off averaged them over the whole run, whose first 112.5 us load registers and tables over APB. The project's goal
+was then 110 mW, 10% under release 1.0's whole-run average of 122.6 mW, and release 1.1 met it there at 67.7 mW. An
+engine that waits for its next region pair takes about 42.8 mW, derived from the two measures of one layout
+(runs/power.rst). Release 1.0's layout exceeds the specification's drop limit on the window: 3.51% on VDD at
+213.7 mW, measured on a patched copy of release 1.0 with only the window added (run 21). It was signed off on the
+whole-run average, at which it dropped 1.94%.
+
 The project's scripts that ran beside sign-off, all passing: the four-state reset simulation and its three patched
 copies that must fail, the neighbor accumulator bench and its broken copy, the scan shift simulation of every chain and
 its broken copy, the clock report, the loop report, the SLVT share, the floorplan check, the final netlist's
-equivalence, the workload run on the routed netlist and its copy with a wrong prediction, the hold buffer report, the
+equivalence, the workload run on the routed netlist and its copies with a wrong prediction and without the window's
+end, the hold buffer report, the
 SRAM hold figure, and the power unit table and its broken copy.
 
 Run times on this machine (15 cores, the router at 8 threads): run 18's `make signoff SIGNOFF_ARGS=--record` took
@@ -152,7 +163,7 @@ model without the reset arc.
 
 * No run catches the request-state term of the read data load of `u_apb.apb_prdata` stuck at 1, which the mutant
   draw does not include. At the specified clocks it shows nowhere at the ports (tb/README.rst).
-* The top-level bench (locked) has no case with one neighbor beat and a credit gap, so it does not reach the forward
+* The top-level bench has no case with one neighbor beat and a credit gap, so it does not reach the forward
   select's current bit; `make nacc` covers it. A probe also found that the top-level bench passes with the neighbor
   accumulator's `busy` tied low; the unit bench fails on it (tb/README.rst).
 * The synthesized size is above the plan's 110,000 cells, for the reason given in runs/first_synthesis.rst.
