@@ -1,6 +1,90 @@
 Releases
 ========
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 is commit 3b393ac. It judges power and drop on the workload's streaming window, with the bench's two
+window figures, the power goal restated on the window (192 mW), and release 1.1's layout unchanged (power.rst,
+Streaming window). A clean checkout of it, with an empty build folder, ran once on this machine (15 cores, the router
+at 8 threads)::
+
+    make signoff SIGNOFF_ARGS=--release && make handoff && make handoff-check && make handoff-check-broken
+
+signoff/pending was empty. The run took 42.4 minutes in all, while a rebuild of release 1.1's layout and then a CI
+rehearsal of the same commit ran beside it. The layout is run 18's, rebuilt from the sources: its 6_final.def equals
+run 18's and run 22's byte for byte.
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS hold slack at every macro input pin at least 15 ps
+    sign-off and scripts: 0 failed
+
+The record check compared the run's figures with ``signoff.csv``, written by run 22's sign-off at commit 9ad232b. Of
+the report's 100 figures none moved, except the RTL simulation's wall time, 52.9 s against 39.4 s, which the machine's
+load sets.
+
+========================  ===============  ===============  ===============
+Figure                    Release 1.1      signoff.csv      Release run
+========================  ===============  ===============  ===============
+setup slack               +22.058 ps       +22.058 ps       +22.058 ps
+hold slack                +8.442 ps        +8.442 ps        +8.442 ps
+power, streaming window   (97.238 mW,      97.238 mW        97.238 mW
+                          run 20)
+power, whole-run average  67.703 mW        (67.703 mW,      .
+                                           run 18)
+drop VDD, window          (1.681%, run 20) 1.681%           1.681%
+stream_start_ns           .                112,462          112,462
+stream_end_ns             .                207,949          207,949
+cell area                 21,772 um2       21,772 um2       21,772 um2
+wire length               882,171 um       882,171 um       882,171 um
+synthesized cells         116,857          116,857          116,857
+pair_cycles               32,768           32,768           32,768
+region_cycles             33,337           33,337           33,337
+========================  ===============  ===============  ===============
+
+The manifest names commit 3b393ac with a clean work tree and, as its run, the folder of final results. The views, the
+first 12 digits of their sha256, and whether each is byte for byte release 1.1's:
+
+========================  ============  ==========================================================================
+File                      sha256        Against release 1.1
+========================  ============  ==========================================================================
+``pfe.gds``               1b711ca12942  differs only in the date fields of the library and structure headers (199
+                                        records); every other record is release 1.1's
+``pfe.lef``               8bb50192e9fb  the same
+``pfe.v``                 07c8cf2bff94  the same
+``pfe_physical.v``        37032f85882b  the same
+``pfe_func_ss.lib``       c70afe1a5212  the same
+``pfe_func_ff.lib``       7cfb993f1fd5  the same
+``pfe_ss.spef``           9ea9b574e380  the same
+``pfe_ff.spef``           836f09207b2c  the same
+``pfe_func.sdc``          320bceccbfd1  the same
+``pfe_shift.sdc``         3b31e30ae8df  the same
+``signoff_figures.json``  5dd8ea1bac5c  differs: power and drop on the window, the window figures, wall time
+========================  ============  ==========================================================================
+
+The check passed every item, with the same model and timing lines as release 1.1's::
+
+    PASS  timing ss                710 port checks within 3 ps of the router's flat run, largest +1.4 ps at apb_pwdata[16] hold
+    PASS  timing ff                710 port checks within 3 ps of the router's flat run, largest +0.7 ps at apb_pwdata[16] hold
+    PASS  sign-off timing ss       710 port checks within 16 ps of sign-off, largest -14.7 ps at part_ready setup
+    PASS  sign-off timing ff       710 port checks within 16 ps of sign-off, largest -8.9 ps at scan_out[3] hold
+
+The three damaged copies failed as they must, as in release 1.1.
+
+The CI rehearsal of the same commit, ``.ci/run`` on a clean clone with an empty ``HOME``, ended with 21 passed, 0
+failed, in 16.0 minutes.
+
+Releases 1.0 and 1.1 rebuilt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the same session, ``make layout-final`` on a clean checkout of each earlier release with an empty build folder:
+release 1.1 (7896271) in 3.5 minutes, whose final netlist and DEF are byte for byte run 18's, and release 1.0 (8e389e1,
+with the window patch of run 21, which no layout step reads) in 3.4 minutes, whose DEF is byte for byte run 13's.
+Neither release's whole sign-off was rerun.
+
 Release 1.1
 -----------
 

@@ -5,23 +5,26 @@ array. It takes a home region of up to 128 particles and a neighbor region of up
 every pair in two FP32 pair lanes at one pair per lane per cycle, and returns the partial force on each particle. The
 block is flat on ASAP7 at 1.4 GHz with 16 SRAM macros.
 
-The block is signed off. Run 22, the whole sign-off of commit 9ad232b from an empty build folder, ended with `SIGNOFF
-PASS` (28 checks passed and 6 not applicable) with power and drop judged on the workload's streaming window and the
-project's own scripts passing beside it (runs/power.rst), and it wrote runs/signoff.csv. Release 1.1.1 is made from
-it and keeps release 1.1's layout; its release run is recorded in runs/release.rst. Release 1.1 is commit 7896271.
+The block is signed off, and release 1.1.1 is commit 3b393ac. From a clean checkout of it with an empty build folder,
+`make signoff SIGNOFF_ARGS=--release` ended with `SIGNOFF PASS` (29 checks passed, the record check among them, and 5
+not applicable) and the project's own scripts passing beside it, and `make handoff` built the hand-off views, which
+`make handoff-check` passed (runs/release.rst). Its figures equal those of run 22, the sign-off run of commit 9ad232b
+that wrote runs/signoff.csv (runs/power.rst). Release 1.1.1 keeps release 1.1's layout and judges power and drop on
+the workload's streaming window; its views are release 1.1's byte for byte but for the GDS's date fields and the
+sign-off figures.
 
 | Release | Commit | Contains | Power, streaming window | Power, whole-run average |
 |---|---|---|---|---|
 | 1.0 | 8e389e1 | the first signed-off layout (run 13) and its hand-off views | 213.7 mW, drop 3.51% on VDD, over the limit (run 21, patched copy) | 122.6 mW |
 | 1.1 | 7896271 | kept-slot gating of the lanes, table and register file accesses only for kept pairs, a clock tree sized by load, timing models with reset arcs and derated outputs (run 18) | 97.2 mW (run 20, same layout) | 67.7 mW |
-| 1.1.1 | runs/release.rst | power and drop judged on the workload's streaming window, the bench's two window figures, the power goal restated on the window, and release 1.1's layout unchanged (run 22) | 97.2 mW, drop 1.68% on VDD | 67.7 mW (run 18) |
+| 1.1.1 | 3b393ac | power and drop judged on the workload's streaming window, the bench's two window figures, the power goal restated on the window, and release 1.1's layout unchanged (run 22) | 97.2 mW, drop 1.68% on VDD | 67.7 mW (run 18) |
 
-Release 1.0 stays rebuildable from its own commit: `make layout-final` on a clean checkout of 8e389e1 gives run 13's
-final netlist and DEF byte for byte (runs/release.rst).
+Releases 1.0 and 1.1 stay rebuildable from their own commits: `make layout-final` on a clean checkout of 8e389e1
+gives run 13's DEF byte for byte, and on 7896271 run 18's final netlist and DEF (runs/release.rst).
 
 ![Routed layout of pfe: lane 0 macros along the south edge, lane 1 along the north edge, home buffers at the west](doc/images/pfe_routed.png)
 
-The picture is the routed design of run 18 (commit 5c2f667), drawn by scripts/layout_picture.tcl
+The picture is the routed design of run 18 (commit 5c2f667), the layout of releases 1.1 and 1.1.1, drawn by scripts/layout_picture.tcl
 (`make layout-picture-final`) and scaled to 900 pixels wide with ImageMagick's `convert -resize 900x`. The supply
 straps are hidden.
 
@@ -76,9 +79,10 @@ equivalence, the workload run on the routed netlist and its copies with a wrong 
 end, the hold buffer report, the
 SRAM hold figure, and the power unit table and its broken copy.
 
-Run times on this machine (15 cores, the router at 8 threads): run 18's `make signoff SIGNOFF_ARGS=--record` took
-33.3 minutes from an empty build folder, the release run 39.0 minutes with the views and their checks, the workload run
-on the routed netlist 127 s of its 4,800 s limit, and a CI rehearsal 16.7 minutes. A rebuild of release 1.0 on another
+Run times on this machine (15 cores, the router at 8 threads): run 22's `make signoff SIGNOFF_ARGS=--record` took
+31.7 minutes from an empty build folder, release 1.1.1's release run 42.4 minutes with the views and their checks
+(release 1.1's: 39.0), the workload run on the routed netlist 110 s of its 4,800 s limit, the layout alone (`make
+layout-final`) 3.5 minutes, and a CI rehearsal 16.0 minutes. A rebuild of release 1.0 on another
 machine took 93 minutes for `make signoff` and 1,185 s for the workload run.
 
 ## RTL freeze
@@ -171,6 +175,9 @@ model without the reset arc.
   register beside each copy (flow/README.rst).
 * The stage gates put consecutive lane stages on different gate copies, so hold buffers rose from 8,433 to 12,207
   (0.6 mW); the inverters at flop outputs and the SLVT cells were measured and left (runs/power.rst).
+* The power of an engine that waits between region pairs (42.8 mW) is derived from the whole-run and window energies
+  of one layout, not measured by a run of its own, and no run measured an engine held in reset or with its clock
+  stopped (runs/power.rst).
 * Timing and power of the SRAM macros rest on their typical view with a 10% derate and on the specification's 1.5 mW per
   macro. The SRAM input pins carry 20 ps of extra hold margin from the layout for that reason (runs/closure.rst).
 * Sign-off's DRC ran on 103 of the die's 512 windows, its own draw. The other windows were not run.
