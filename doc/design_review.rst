@@ -271,3 +271,92 @@ scan shift with gates closed, and the gate enables against both one-cycle loops,
      - text
      - Each is reworded.
      - none (document only)
+
+LAST flag review
+----------------
+
+The change for release 1.2 (the LAST flag of the force stream, made as an ECO on release 1.1.1's layout) was read by a
+reviewer with no part in it, who had only the requirements, the specification and interface with the change written
+in, and the ECO plan, before the patch was written. The reviewer worked one and two lanes with the smallest and odd set
+sizes, a self region, overrun of the home and neighbor sets, a region pair abandoned while the previous one drains,
+``force_ready`` low on the last record and on the one before it, the next region pair's first home record right behind
+the last record, and a core reset with the last record in each place it can be (the read stages, being pushed, deep in
+the FIFO, at its head, in ``back``, in ``front``, and in the cycle the port takes it). LAST landed on the wrong record,
+twice, or after a reset in none of them. The chain balance, the clock sources of the new flops, the register and cone
+counts and the output path were checked against the plan. The findings below were fixed in the documents before the
+patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A core reset with the last record in the FIFO, and no region pair after it: the force port shows only a gap in
+       ``force_valid``, and by the interface's rule the router learns that the region pair was cut only when a later
+       region pair's first home record arrives. A reset before any LAST since power-up left the rule without a start.
+     - interface
+     - The rule states where a region pair's records start (after power-up or after a LAST record), that a home
+       record ``i = 0`` whose previous record was not LAST closes a cut region pair, that the port shows this only
+       then, and that a router that must act sooner takes the core reset from the control hub or holds each region
+       pair's sums until its LAST.
+     - ``core_reset`` run of the patched bench (reset sweep over the cycles in which the last record waits, and the
+       next region pair after it)
+   * - L2
+     - The plan named no model or bench patch: the release 1.1.1 bench either fails every LAST record or checks none,
+       and a mutant that moves LAST to ``j = N − 2`` or holds it at 0 would survive.
+     - verification
+     - The plan names the RTL, model and bench patches in eco/, the model sets LAST on ``j = N − 1`` only, and the
+       patched bench compares every bit of every record.
+     - patched bench, every run; mutants and coverage on the patched copy
+   * - L3
+     - ``front[106]`` and ``back[106]`` were put on the gate copy of bit 105 without a count, so a copy that already
+       drove 32 flops would drive 33.
+     - layout
+     - The ECO stage counts the flops under the chosen copy and stops above 32. Both copies clock 28 flops with the
+       new flop.
+     - ``make eco`` (its log), sign-off's clock checks
+   * - L4
+     - The plan said that reset leaves the output stage's data. Its gates open on reset, so ``front`` loads the head,
+       and ``force_data[96]`` can be 1, or unknown after power-up, while ``force_valid`` is low. Release 1.1.1 held it
+       at 0.
+     - text
+     - The plan says the data registers load without effect, and the interface says that ``force_data`` is defined
+       only on a transfer.
+     - ``make reset`` on the patched copy (control outputs known after reset)
+   * - L5
+     - The interface's capacity table gave 512 neighbor records for one lane too. With one lane the set holds 256, so
+       LAST of an overrun set is on ``j = 255``.
+     - interface
+     - The table gives 256 records with one lane.
+     - ``lanes1`` run of the patched bench
+   * - L6
+     - The plan proved the ECO's netlist only against the patched synthesis, gave the ECO no targets of its own, and
+       did not say which of the project's scripts run on the ECO's database.
+     - verification
+     - The ECO's configuration runs equivalence with the patched synthesis and the comparison with the patched RTL,
+       bounds cells added, removed and moved, and the plan lists the scripts.
+     - sign-off with the ECO's configuration, ``make signoff``
+   * - L7
+     - "Hold is repaired on the new paths only" did not say what the new paths are: the scan hops of each new flop in
+       shift mode and ``back[106]`` to ``front[106]`` between two gate copies are short paths at FF.
+     - timing
+     - The plan lists the new paths, and hold at FF in both modes is judged on them.
+     - sign-off's slack check at FF in both modes
+   * - L8
+     - Where requests meet had no row for ``part_first`` right after the home set's ``part_last``. LAST is not
+       affected either way.
+     - interface
+     - The row covers ``part_first`` while a region pair is incomplete, inside a set or between its two sets, which
+       is what the loader does.
+     - ``framing`` run
+   * - L9
+     - Two wording errors: every set holds a multiple of ``LANES`` records, not ``LANES`` records per beat, and bit
+       106 has flops of its own, which take the same stages and load enables as the record's other bits.
+     - text
+     - Both are reworded.
+     - none (document only)

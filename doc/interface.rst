@@ -67,7 +67,9 @@ With one lane, both records of a beat go to lane 0.
 Set                Capacity         Beats
 =================  ===============  ==========================
 home               128 records      64
-neighbor           512 records      256 (128 with one lane)
+neighbor           512 records      256
+                   (256 with one    (128 with one lane)
+                   lane)
 =================  ===============  ==========================
 
 The loader takes a neighbor beat per cycle with two lanes. A home beat takes two cycles, since the home buffer stores one
@@ -86,7 +88,8 @@ Bits       Field
 31:0       fx, signed
 63:32      fy, signed
 95:64      fz, signed
-117:96     zero
+96         LAST: 1 on the last record of a region pair, 0 on every other record (release 1.2 on; 0 before)
+117:97     zero
 126:118    index: ``i`` for a home record, ``j`` for a neighbor record
 127        1 for a neighbor record, 0 for a home record
 =========  ===========================================================
@@ -95,6 +98,23 @@ For each region pair the engine sends one home record per loaded home particle i
 neighbor record per loaded neighbor in the order ``j = 0, 1, ..``. Records of invalid particles are sent like any other,
 with the sums of their dropped pairs (zero). Each component is the partial force in the output's fixed-point unit. The
 reduction router adds the partial forces of the 48 engines.
+
+The last record of a region pair is its last neighbor record, ``j = N − 1`` for ``N`` loaded neighbors, and only it has
+LAST set. Home records always have LAST at 0. The record count of a region pair follows the loaded set sizes, which the
+framing and capacity rules can cut (see Where requests meet), so LAST is how the reduction router tells where one
+region pair's records end. A region pair that the loader abandons sends no records. The flag was added in release 1.2.
+In releases 1.0 to 1.1.1 bit 96 is always 0.
+
+A core reset loses the records that wait in the output FIFO and stage. If the last record of a region pair had not
+been taken by the port, that region pair ends without a LAST record, and the next record after the reset is the home
+record ``i = 0`` of the next region pair that is loaded. A region pair's records start with the first record after
+power-up or after a LAST record. A home record with ``i = 0`` whose previous record was not LAST closes the records
+before it as a region pair that was cut short. The force port shows this only when the next region pair's first record
+arrives, and a reset looks like any gap in ``force_valid``. A reduction router that must drop a cut region pair sooner,
+or must not add its forces before they are complete, has to learn of the engine's core reset from the control hub, or
+hold each region pair's sums until its LAST record.
+
+``force_data`` is defined only on a transfer. Between records, bit 96 among them, it may hold any value.
 
 Registers
 ---------
@@ -172,15 +192,16 @@ APB reset during an access                      The access is abandoned without 
                                                 which one happens is not defined.
 APB access in the first cycle after either      Served normally, once the core has seen the request low.
 reset ends
-``part_first`` in the middle of a set           Abandons the incomplete region pair. The beat starts a new home set
-                                                and is stored.
+``part_first`` while a region pair is           Abandons the incomplete region pair. The beat starts a new home set
+incomplete (inside a set or between its two     and is stored.
+sets)
 beat without ``part_first`` while a home set    Discarded and counted in DISCARD_COUNT. This is the state after a
 is due                                          core reset and after each complete region pair.
 beats past a set's capacity                     Accepted and dropped. The set keeps its first records up to the
                                                 capacity, and STATUS.OVERRUN is set.
 ``force_ready`` low during the drain            The drain waits. No record is lost, repeated or reordered.
-core reset while records wait in the output     The records are lost. ``force_valid`` falls.
-FIFO or stage
+core reset while records wait in the output     The records are lost. ``force_valid`` falls. A region pair whose LAST
+FIFO or stage                                   record was among them ends without one.
 counter increment in the cycle of a write       The write wins, and the counter reads 0.
 to that counter
 ==============================================  ====================================================================

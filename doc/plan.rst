@@ -303,11 +303,18 @@ Drain and swap
 After the last slot of a region pair has passed the write stage, the drain reads the neighbor entries in the order
 ``j = 0, 1, .. N − 1`` and sends one neighbor record per cycle into the output FIFO. When the last neighbor record is in
 the FIFO the region pair is complete, ``REGION_COUNT`` is incremented, and the next loaded region pair may start. The
-neighbor entries of an unused lane slot are never sent, since every set holds ``LANES`` records per beat.
+neighbor entries of an unused lane slot are never sent, since every set holds a multiple of ``LANES`` records.
 
 A neighbor record is written to the output FIFO 5 cycles after the drain reads its entry. The issue sequencer takes the
 next loaded region pair 2 cycles after the last neighbor record is written, and issues its first slot 4 cycles later,
 once the first home record has been fetched.
+
+The last neighbor record of a region pair, ``j = N − 1``, is also its last record, and carries the LAST flag
+(``force_data[96]``). The drain marks the entry read that the readout issues for ``j = N − 1``, the mark travels with
+the read through the four read stages and the neighbor stage, and it is written into the FIFO entry with the record.
+Home records are written with LAST at 0. Since every set holds at least one beat, every region pair ends on a neighbor
+record, and the flag is set exactly once per completed region pair. LAST first appears in release 1.2, and is 0 in
+earlier releases.
 
 Output port
 -----------
@@ -315,6 +322,12 @@ Output port
 The output FIFO feeds a two-entry output stage. The ``force_ready`` pin drives only the load enable of the output stage
 (load when the stage is empty or the port is ready). A registered copy of the stage's occupancy drives the FIFO pop, so
 the pin reaches only the output stage flops. The stage sends one record per cycle while ``force_ready`` is high.
+
+Each FIFO entry and each stage entry holds the LAST flag beside its record, and it leaves on ``force_data[96]`` with
+that record, through the same stages and with the same load enables as the record's other bits. A core reset empties the FIFO and the stage, so the
+records that wait there are lost, and with them the LAST flag of a region pair whose last record had not yet been taken
+by the port. After the reset the next record that the engine sends is the home record ``i = 0`` of the next region
+pair that is loaded.
 
 Throughput
 ----------
