@@ -1,9 +1,11 @@
 # sources
 # an archived run is handed off by naming its folder of final results, its sign-off folder, the register file abstract
 # that it was routed with, and its number. An empty HANDOFF_SIGNOFF hands off a layout that has no whole sign-off run,
-# and the manifest records that no sign-off figures are included.
-HANDOFF_SOURCE  ?= $(FLOW_RESULTS)
-HANDOFF_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/pfe
+# and the manifest records that no sign-off figures are included. The released design is release 1.2's, the ECO's
+# database, and the manifest names release 1.1.1's final database, which the ECO started from.
+HANDOFF_SOURCE  ?= $(FLOW_BUILD)/results/asap7/pfe/eco
+HANDOFF_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/pfe_eco
+HANDOFF_START   ?= $(FLOW_RESULTS)/6_final.odb
 HANDOFF_REGFILE ?= $(FLOW_REGFILE)
 HANDOFF_RUN     ?=
 
@@ -82,7 +84,7 @@ $(HANDOFF_DIR)/manifest.json: $(HANDOFF_FILES) $(wildcard $(FLOW_ROOT)/runs/*) $
 	rm -rf $(HANDOFF_DIR)/runs && cp -r $(FLOW_ROOT)/runs $(HANDOFF_DIR)/runs
 	$(if $(HANDOFF_SIGNOFF),,rm -f $(HANDOFF_DIR)/signoff_figures.json)
 	python3 $(FLOW_ROOT)/flow/handoff_manifest.py manifest --folder $(HANDOFF_DIR) --source $(HANDOFF_SOURCE) \
-	  --signoff '$(HANDOFF_SIGNOFF)' --run '$(HANDOFF_RUN)' --work $(HANDOFF_WORK)
+	  --signoff '$(HANDOFF_SIGNOFF)' --run '$(HANDOFF_RUN)' --work $(HANDOFF_WORK) --start '$(HANDOFF_START)'
 
 # flat port timing of the final layout on the router, the check's reference at every run, one corner a session
 HANDOFF_SPEF := $(HANDOFF_SOURCE)/6_final.spef
@@ -125,7 +127,7 @@ define handoff_broken
 	rm -rf $(HANDOFF_WORK)/broken_$(1) && cp -al $(HANDOFF_DIR) $(HANDOFF_WORK)/broken_$(1)
 	python3 $(FLOW_ROOT)/scripts/handoff_damage.py --folder $(HANDOFF_WORK)/broken_$(1) --kind $(1)
 	python3 $(FLOW_ROOT)/flow/handoff_manifest.py manifest --folder $(HANDOFF_WORK)/broken_$(1) \
-	  --source $(HANDOFF_SOURCE) --signoff '$(HANDOFF_SIGNOFF)' --run '$(HANDOFF_RUN)' --work $(HANDOFF_WORK)
+	  --source $(HANDOFF_SOURCE) --signoff '$(HANDOFF_SIGNOFF)' --run '$(HANDOFF_RUN)' --work $(HANDOFF_WORK) --start '$(HANDOFF_START)'
 	$(HANDOFF_CHECK) --folder $(HANDOFF_WORK)/broken_$(1) --work $(HANDOFF_WORK)/broken_$(1).check \
 	  > $(HANDOFF_WORK)/broken_$(1).log 2>&1; echo "exit $$?" >> $(HANDOFF_WORK)/broken_$(1).log
 	@grep '^FAIL' $(HANDOFF_WORK)/broken_$(1).log || true

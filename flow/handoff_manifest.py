@@ -107,6 +107,13 @@ def manifest(arguments):
               "signoff": str(pathlib.Path(arguments.signoff).resolve()) if arguments.signoff else None,
               "signoff_figures": {"included": True} if arguments.signoff else {"included": False, "reason": NO_SIGNOFF},
               "files": files}
+    # a layout made by an ECO names the database that it started from
+    if arguments.start:
+        start = pathlib.Path(arguments.start).resolve()
+        if not start.is_file():
+            sys.exit(f"no start database at {start}")
+        record["start"] = {"database": str(start), "sha256": sha256(start), "bytes": start.stat().st_size,
+                           "note": "the database that the ECO started from, release 1.1.1's final layout"}
     # a copy of the folder may share the file with the original, so it is replaced rather than rewritten
     (folder / "manifest.json").unlink(missing_ok=True)
     (folder / "manifest.json").write_text(json.dumps(record, indent=1) + "\n")
@@ -125,6 +132,7 @@ command.add_argument("--folder", required=True)
 command.add_argument("--source", required=True)
 command.add_argument("--signoff", required=True)
 command.add_argument("--run", default="")
+command.add_argument("--start", default="", help="the database that an ECO started from")
 command.add_argument("--work", required=True, help="folder of the models' records")
 command.set_defaults(action=manifest)
 arguments = parser.parse_args()
