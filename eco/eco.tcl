@@ -54,6 +54,17 @@ proc eco_port_buffer {port driver master} {
 source [file join [file dirname [info script]] .. flow groute.tcl]
 global_route -start_incremental
 
+# a new flop keeps its register's name as the database writes it, with the brackets escaped, which the netlist
+# commands would take off
+proc eco_flop {name master} {
+  set block [ord::get_db_block]
+  odb::dbInst_create $block [[ord::get_db] findMaster $master] $name
+}
+
+proc eco_flop_pin {name pin net} {
+  [[eco_inst $name] findITerm $pin] connect [[ord::get_db_block] findNet $net]
+}
+
 set eco_prefix eco_
 set eco_removed {}
 set eco_port_buffers {}
@@ -72,7 +83,7 @@ foreach entry $eco_port_buffers {
 # record's neighbor bit, so that its clock comes from that register's own gate copy or leaf net
 set anchors [dict create]
 foreach name $eco_registers {
-  if {![regsub {\[106\](\$_[A-Z_]+)$} $name {[105]\1} anchor]} {
+  if {![regsub {\\\[106\\\](\$_[A-Z_]+)$} $name {\\[105\\]\1} anchor]} {
     utl::error FLW 805 "ECO: $name is not bit 106 of a record."
   }
   dict set anchors $name [eco_inst $anchor]
