@@ -123,9 +123,9 @@ ECO_RUN_VARS   = STAMPS=$(ECO_STAMPS) 'RTL_FILES=$(ECO_RTL_FILES)' 'BENCH_FILES=
 
 ECO_SCRIPTS := eco-model eco-sim eco-reset eco-nacc eco-nacc-broken eco-scan eco-scan-broken eco-final-clock eco-loops eco-slvt \
   eco-layout-check eco-final-equiv eco-workload eco-workload-broken eco-workload-window-broken
-ECO_AFTER_SIGNOFF := eco-macro-hold eco-power-units eco-power-units-broken
+ECO_AFTER_SIGNOFF := eco-macro-hold eco-power-units eco-power-units-broken eco-slack-moves
 
-.PHONY: $(ECO_SCRIPTS) $(ECO_AFTER_SIGNOFF) eco-signoff
+.PHONY: $(ECO_SCRIPTS) $(ECO_AFTER_SIGNOFF)
 
 eco-reset eco-nacc eco-nacc-broken: $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory $(@:eco-%=%) $(ECO_RUN_VARS)
@@ -152,3 +152,11 @@ eco-layout-check: $(ECO_GDS)
 
 # the hand-off views come from the ECO's database
 $(ECO_RESULTS)/6_final.odb $(ECO_SPEF) $(ECO_NETLIST) $(ECO_DEF) $(ECO_CHAINS): $(ECO_GDS)
+
+# endpoint slacks that moved by more than 5 ps from release 1.1.1's sign-off run to the ECO's, outside the new logic
+ECO_OWN_ENDPOINTS := 'u_drain.fifo_mem[' 'u_drain.front[106]' 'u_drain.back[106]' 'force_data[96]'
+
+eco-slack-moves:
+	python3 eco/slack_moves.py --start $(BUILD)/signoff/pfe/timing --eco $(BUILD)/signoff/pfe_eco/timing \
+	  --new $(ECO_OWN_ENDPOINTS) > $(ECO_DIR)/slack_moves.txt
+	grep -E '^(endpoints|worst|group)' $(ECO_DIR)/slack_moves.txt
