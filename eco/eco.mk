@@ -9,13 +9,16 @@ ECO_SRC      := $(ECO_DIR)/src
 ECO_STAMPS   := $(ECO_DIR)/stamps
 ECO_PATCHES  := eco/rtl.patch $(sort $(filter-out eco/rtl.patch,$(wildcard eco/*.patch)))
 ECO_SIGNOFF  := signoff/pfe_eco.toml
-ECO_COPIED   := design.json $(RTL_FILES) $(BENCH_FILES) $(CASE_FILES) model/pfe_model.py model/tables.py \
+# the lists come from design.json itself, since the rules below run the project's rules with the copy's lists
+ECO_BASE_RTL   := $(call design," ".join(d["files"]))
+ECO_BASE_BENCH := $(call design," ".join(d["bench"]["files"]))
+ECO_COPIED   := design.json $(ECO_BASE_RTL) $(ECO_BASE_BENCH) model/pfe_model.py model/tables.py \
   model/gen_cases.py tb/reset_tb.sv tb/scan_shift_tb.sv tests/lanes1/pfe_one_lane.sv tests/model/test_model.py \
   $(wildcard tests/nbr_accum/*.sv) constraints/pfe_func.sdc constraints/pfe_shift.sdc
 
 # the copy's file lists, as the copy's design.json gives them
-ECO_RTL_FILES   := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+ECO_RTL_FILES   := $(addprefix $(ECO_SRC)/,$(ECO_BASE_RTL))
+ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,$(ECO_BASE_BENCH))
 
 .PHONY: eco-src eco-sim eco-model eco-check eco-bench eco-synth
 
@@ -32,7 +35,6 @@ $(ECO_SRC)/design.json: $(ECO_STAMPS)/src.sum
 	  patch -d $(ECO_SRC) -p1 -F 0 --no-backup-if-mismatch < $$patch > $(ECO_DIR)/patch.out 2>&1 \
 	    || { cat $(ECO_DIR)/patch.out; echo "$$patch does not apply"; exit 1; }; \
 	  ! grep -H 'Hunk' $(ECO_DIR)/patch.out || { echo "$$patch does not apply cleanly"; exit 1; }; done
-	rm -rf $(ECO_SRC)/tests/cases
 	cd $(ECO_SRC) && python3 model/gen_cases.py > $(abspath $(ECO_DIR))/gen_cases.log
 	python3 eco/copy_design.py design.json $(ECO_SRC) --output $@.new
 	mv $@.new $@

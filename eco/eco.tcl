@@ -69,7 +69,6 @@ set eco_prefix eco_
 set eco_removed {}
 set eco_port_buffers {}
 set changed_nets {}
-set start_insts [llength [$block getInsts]]
 
 # the patched copy's logic
 source $::env(ECO_CONE)
@@ -244,12 +243,6 @@ foreach name [concat $eco_registers $eco_cells [lmap entry $eco_port_buffers {li
 foreach name $eco_registers {
   lassign [[dict get $anchors $name] getLocation] x y
   [eco_inst $name] setLocation $x $y
-}
-
-proc pin_place {iterm} {
-  set inst [$iterm getInst]
-  lassign [$inst getLocation] x y
-  return [list $x $y [$inst getPlacementStatus]]
 }
 
 foreach entry $eco_port_buffers {
