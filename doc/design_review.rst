@@ -304,15 +304,17 @@ patch.
        record ``i = 0`` whose previous record was not LAST closes a cut region pair, that the port shows this only
        then, and that a router that must act sooner takes the core reset from the control hub or holds each region
        pair's sums until its LAST.
-     - ``core_reset`` run of the patched bench (reset sweep over the cycles in which the last record waits, and the
-       next region pair after it)
+     - ``core_reset`` run of the patched bench: 22 core resets swept over the cycles in which the last record of a
+       short region pair waits in the FIFO or stage or leaves it, each with no record before the next region pair
+       and that region pair whole with one LAST
    * - L2
      - The plan named no model or bench patch: the release 1.1.1 bench either fails every LAST record or checks none,
        and a mutant that moves LAST to ``j = N − 2`` or holds it at 0 would survive.
      - verification
      - The plan names the RTL, model and bench patches in eco/, the model sets LAST on ``j = N − 1`` only, and the
        patched bench compares every bit of every record.
-     - patched bench, every run; mutants and coverage on the patched copy
+     - patched bench, every run. No drawn mutant fell in the LAST logic, so eight LAST faults were made by hand,
+       and each failed at least one run (runs/eco.rst)
    * - L3
      - ``front[106]`` and ``back[106]`` were put on the gate copy of bit 105 without a count, so a copy that already
        drove 32 flops would drive 33.
@@ -327,13 +329,14 @@ patch.
      - text
      - The plan says the data registers load without effect, and the interface says that ``force_data`` is defined
        only on a transfer.
-     - ``make reset`` on the patched copy (control outputs known after reset)
+     - ``make eco-reset`` (the four-state reset simulation on the patched copy, with the record's kind, index and zero
+       field known whenever ``force_valid`` is high)
    * - L5
      - The interface's capacity table gave 512 neighbor records for one lane too. With one lane the set holds 256, so
        LAST of an overrun set is on ``j = 255``.
      - interface
      - The table gives 256 records with one lane.
-     - ``lanes1`` run of the patched bench
+     - ``lanes1`` run of the patched bench in the simulator, with a one-lane overrun (LAST on ``j = 255``)
    * - L6
      - The plan proved the ECO's netlist only against the patched synthesis, gave the ECO no targets of its own, and
        did not say which of the project's scripts run on the ECO's database.
@@ -353,7 +356,7 @@ patch.
      - interface
      - The row covers ``part_first`` while a region pair is incomplete, inside a set or between its two sets, which
        is what the loader does.
-     - ``framing`` run
+     - ``framing`` run, whose case has a home set followed directly by a new ``part_first``
    * - L9
      - Two wording errors: every set holds a multiple of ``LANES`` records, not ``LANES`` records per beat, and bit
        106 has flops of its own, which take the same stages and load enables as the record's other bits.
