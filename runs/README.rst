@@ -32,6 +32,9 @@ Run   Commit   Stage reached        WNS    TNS    Hold   Overflow  DRC    Area u
 21    8e389e1  power, window        .      .      .      .         .      .           power: streaming window, 1.0
 22    9ad232b  sign-off             +22.1  0      +8.4   .         0      21,772      power: release 1.1.1 sign-off
 23    3b393ac  sign-off, release    +22.1  0      +8.4   .         0      21,772      release 1.1.1
+24    8b30154  ECO, sign-off parts  +22.1  0      +8.4   .         0      .           eco: trial, names unescaped
+25    cac22c1  ECO, sign-off parts  .      .      .      .         .      .           eco: names escaped
+26    ed96d0f  sign-off, both       +22.1  0      +8.4   .         0      21,790      eco: record run
 ====  =======  ===================  =====  =====  =====  ========  =====  ==========  ===============================
 
 The records are ``first_synthesis.rst`` (runs 1 and 2), ``first_placement.rst`` (runs 3 to 5),
@@ -48,8 +51,14 @@ setup and hold are the worst over both modes and every corner, and whose area is
 fill and taps. Run 13 is the layout of commit 07e7fa4, rebuilt from an empty build folder by ``make signoff`` at
 commit 32e3199, which changed nothing that the layout reads.
 
-``signoff.csv`` holds the main figures of run 22's whole sign-off (commit 9ad232b), written by ``make signoff
-SIGNOFF_ARGS=--record`` from an empty build folder; its power figure is on the streaming window. It is written by ``signoff run --record`` and not edited, and
-later whole runs are compared with it. The files of runs 11, 13 and 18 are in the history of the repository.
+``eco.rst`` holds runs 24 to 26, release 1.2's ECO: run 24 the trial ECO with sign-off's frozen, slack, clocks and
+electrical checks and then the layout checks, run 25 the frozen, parasitics and goals checks after the fix, and run 26
+the record run of both configurations. The hold figures of runs 24 and 26 are at FF.
+
+``signoff.csv`` holds the main figures of both configurations: the rows named ``pfe`` from run 22's whole sign-off
+(commit 9ad232b), and those named ``pfe_eco`` from run 26's (commit ed96d0f), each written by ``make signoff
+SIGNOFF_ARGS=--record`` from an empty build folder, with power on the streaming window. Run 26 wrote the ``pfe``
+rows again with the same values. The file is written by ``signoff run --record`` and not edited, and later whole runs
+are compared with it. The files of runs 11, 13 and 18 are in the history of the repository.
 
 Runs 4 and 5 are the CI target (``make test``) on a clean clone of the commit named.

@@ -110,8 +110,9 @@ die area as a goal, and signoff/pfe.toml the core area and the power.
 | tests/ | the model's checks, the bench cases, the patches that the reset simulation must fail on, and the neighbor accumulator's own bench |
 | constraints/ | one SDC per mode, func and shift |
 | flow/, scripts/ | the layout flow's settings and hooks, the hand-off views' scripts, the project's own checks (floorplan, clock, loops, SLVT share, scan, hold buffers, SRAM hold, workload figures, hand-off views) and the pin map generator |
+| eco/ | release 1.2's change as patches to the RTL, the model and the bench, and the ECO stage that brings it into release 1.1.1's database (eco/README.rst) |
 | tools/ | the synthesis script, the make include and the equivalence jobs, with the tools' versions and steps |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| signoff/ | the sign-off configurations of release 1.1.1 (pfe.toml) and of the ECO (pfe_eco.toml), the locked limits of each and the pending list |
 | runs/ | the table of runs, a record of each run that decided something, and the sign-off figures |
 
 ## Building and testing
@@ -127,13 +128,17 @@ with mutants and coverage in the sign-off command, synthesis with its equivalenc
 with the floorplan check, the early sign-off run on the placed design, the clock tree and global route with the clock
 report, detailed routing (which fails on a router marker or negative slack that signoff/pending does not list), the
 final netlist's equivalence, the scan shift simulation and its broken copy, the loop report, the clock report on the
-final layout, the SLVT share, and the hand-off views of that layout with their check (`make handoff-ci`). It ends with a
-count of passed and failed steps.
+final layout, the SLVT share, then for release 1.2 the patched copy's model checks and bench runs in the simulator, the
+ECO configuration's lock and design checks, the patched bench with mutants and coverage in the sign-off command, the
+ECO stage on the routed database, the ECO netlist's equivalence with the patched copy's synthesis and of that with the
+patched RTL, and the scan shift simulation of the ECO's chains, and last the hand-off views of the ECO's layout with
+their check (`make handoff-ci`). It ends with a count of passed and failed steps.
 Results go to `build/`.
 
-`make signoff` rebuilds the layout to GDS, runs the project's scripts and then the whole sign-off, about 35 minutes
-on this machine. `make handoff` then writes the hand-off views of the final layout, with the sign-off figures, and
-`make handoff-check` reads them back.
+`make signoff` rebuilds release 1.1.1's layout to GDS, runs the project's scripts and the whole sign-off on it with
+signoff/pfe.toml, then builds the ECO on that database (`make eco`), runs the project's scripts on the patched copy and
+the ECO's layout, and the whole sign-off of the ECO with signoff/pfe_eco.toml. `make handoff` then writes the hand-off
+views of the ECO's layout, the released design, with its sign-off figures, and `make handoff-check` reads them back.
 
 After a whole sign-off run, `make power-units` splits its workload power by unit and by clock gate into
 `build/power/units.txt` and `gates.txt`, and `make drop-share` gives the share of the workload's pair slots that the
@@ -141,8 +146,9 @@ drop rules drop, from the model.
 
 ## Hand-off views
 
-`make handoff` writes these into `build/handoff/`, with `manifest.json`, which names the commit, the run, and every
-file with its sha256 and source (flow/README.rst, Hand-off views). The notes for the array integrator are
+`make handoff` writes these into `build/handoff/` from the ECO's database, with `manifest.json`, which names the
+commit, the run, release 1.1.1's final database that the ECO started from, and every file with its sha256 and source
+(flow/README.rst, Hand-off views). From release 1.2 the timing models carry a clock-to-output arc at `force_data[96]`. The notes for the array integrator are
 doc/integration.rst.
 
 | View | File |
@@ -164,6 +170,12 @@ as the manifest records. `make handoff-check-broken` shows the check failing on 
 model without the reset arc.
 
 ## Open items
+
+* No mutant of sign-off's draw falls in the LAST logic. Eight LAST faults made by hand each failed at least one run
+  (runs/eco.rst), but they are not part of the build.
+* The FIFO entries have no clock gate in synthesis, so their new bits take the core tree's leaf nets, not a write
+  gate. `force_data[96]` may be 1, or unknown after power-up, between records, which the interface now allows.
+* The ECO's new cells sit in the base layers, since release 1.1.1 carries no spare cells (runs/eco.rst, Spares).
 
 * No run catches the request-state term of the read data load of `u_apb.apb_prdata` stuck at 1, which the mutant
   draw does not include. At the specified clocks it shows nowhere at the ports (tb/README.rst).
