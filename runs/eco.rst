@@ -51,8 +51,8 @@ nets_rerouted      243    194 in the trial route, plus 25%
 Stage
 -----
 
-The stage reads release 1.1.1's ``6_final.odb`` and runs these steps in one router session (eco/eco.tcl), 44 s on 8
-threads, followed by the flow's final report and GDS.
+The stage reads release 1.1.1's ``6_final.odb`` and runs these steps in one router session (eco/eco.tcl), followed
+by the flow's final report and GDS. ``make eco`` took 44 s on 8 threads, the synthesis of the patched copy 17 s.
 
 1. The incremental global route starts, with release 1.1.1's layer settings.
 2. The cone's gates and nets are made, each cone input joined to its boundary register's output net.
@@ -80,7 +80,13 @@ Runs
   passed on it. The other layout checks (structure, crossings, equivalence, comparison with the patched RTL,
   placement, macros, grid, routing, DRC, LVS, corners) had passed on run 24's layout and were not repeated until the
   record run.
-* Run 26: the record run, below.
+* Run 26 (commit ed96d0f): ``make signoff SIGNOFF_ARGS=--record`` on a clean clone from an empty build folder, 81.4
+  minutes on 15 cores (the router at 8 threads). Release 1.1.1's layout was rebuilt first, and its ``6_final.def``
+  equals run 22's byte for byte. ``signoff run signoff/pfe.toml`` gave SIGNOFF PASS (28 passed) with the figures of
+  run 22, so release 1.1.1 still signs off as before. The ECO stage then ran, and ``signoff run
+  signoff/pfe_eco.toml`` gave SIGNOFF PASS (29 passed; antenna, rebuilt, levels, faults and record not applicable,
+  the last since the file had no ``pfe_eco`` rows yet), with every project script passing on both ("sign-off and
+  scripts: 0 failed").
 
 Patched copy
 ------------
@@ -114,26 +120,43 @@ Against release 1.1.1's ``6_final.def`` the ports, pins, pin order and outline a
 finds one change, the tie cell's removal, and the clock tree check 18, the new flops, and both are listed under
 ``except`` with the reason. Fill cells are not counted.
 
-Timing
-------
+Timing, clocks and power
+------------------------
 
-Sign-off's figures of release 1.1.1 (run 22) and of the ECO (run 24, the same cells and nets under other names), in ps.
+Run 26's two sign-off runs, release 1.1.1's database and the ECO's, in ps unless named.
 
-====================  =============  =====
-Figure                Release 1.1.1  ECO
-====================  =============  =====
-setup, func, SS       +22.1          +22.1
-setup, func, TT       +114.1         +114.1
-setup, func, FF       +160.3         +159.3
-setup, shift, SS      +308.2         +308.2
-hold, SS              +25.7          +25.7
-hold, TT              +16.4          +16.4
-hold, FF              +8.4           +8.4
-clock skew            17.1           17.1
-clock slew            33.2           33.2
-====================  =============  =====
+==============================  ===============  ===============
+Figure                          Release 1.1.1    ECO
+==============================  ===============  ===============
+setup, func, SS                 +22.1            +22.1
+setup, func, TT                 +114.1           +114.2
+setup, func, FF                 +160.3           +159.5
+setup, shift, SS                +308.2           +309.1
+hold, SS                        +25.7            +25.7
+hold, TT                        +16.4            +16.4
+hold, FF                        +8.4             +8.4
+port skew                       6.6              6.5
+clock skew (sign-off)           17.1             17.1
+clock slew                      33.2             33.2
+clock window, ``clk`` at SS     300.6 to 367.2   300.6 to 367.2
+SRAM pin hold, SS and FF        +71.7, +24.9     +71.7, +24.9
+cells placed                    136,419          136,558
+cell area, um2                  21,771.6         21,790.2
+registers                       28,466           28,484
+wire length, um                 882,171          884,038
+power on the window, mW         97.24            97.28
+clock power, mW                 13.88            13.89
+static drop, VDD and VSS        1.68%, 1.39%     1.68%, 1.39%
+==============================  ===============  ===============
 
-``make eco-slack-moves`` compares every endpoint of both runs (719,796 by mode, corner and check). Outside the new
+The clock report (``make eco-final-clock``) passes on all 28,506 sinks. The new flops' late arrivals at SS are 354.2
+to 360.5 ps, inside the window and beside their anchors'. The loops keep +41.9 ps (home accumulate) and +78.9 ps
+(neighbor read-modify-write) at SS. The SLVT share is 11.0% of the placed cells, the floorplan check passes with core
+chains of 1,891 to 1,910 flops (1.0% of the mean), and the scan shift simulation passes on all 16 chains, with chain
+14 at 1,910. The workload run on the ECO's netlist measured 32,768 and 33,337 cycles, as predicted, in 94 s.
+
+``make eco-slack-moves`` compares every endpoint of both runs (719,796 by mode, corner and check; 8,446 moved by more
+than 5 ps, 1,350 of them outside the new logic, most in shift mode, where they have microseconds of slack). Outside the new
 logic, the output stage's data inputs moved most: ``front`` and ``back`` lost up to 52.5 ps at SS, and kept at least
 49.5 ps. Their source is the head multiplexer behind ``read_ptr``, whose four output nets now also drive the copied
 head multiplexer and were routed again. The read and write pointers' own hold paths gained 6 to 37 ps for the same
@@ -141,6 +164,13 @@ reason, and ``force_data[127]``, a neighbor of the new port buffer, moved by up 
 ``front[33]``, the successor of ``front[106]`` in chain 14, has the new shift hop from ``front[106]`` at +8.4 ps of
 hold at FF, the design's worst, equal to release 1.1.1's. No other endpoint moved by more than 5 ps, apart from a few
 with more than 500 ps of slack.
+
+Run times
+---------
+
+On this machine (15 cores, the router at 8 threads): ``make eco`` 44 s, the ECO configuration's whole sign-off about
+30 minutes of run 26's 81.4, the workload run on the ECO's netlist 94 s, and a CI rehearsal of commit 6a98c69 (``.ci/run``
+on a clean clone with an empty HOME) 28.8 minutes with 28 steps passed and none failed, while run 26 ran beside it.
 
 Spares for a metal-only change
 ------------------------------
