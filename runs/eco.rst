@@ -155,15 +155,19 @@ to 360.5 ps, inside the window and beside their anchors'. The loops keep +41.9 p
 chains of 1,891 to 1,910 flops (1.0% of the mean), and the scan shift simulation passes on all 16 chains, with chain
 14 at 1,910. The workload run on the ECO's netlist measured 32,768 and 33,337 cycles, as predicted, in 94 s.
 
-``make eco-slack-moves`` compares every endpoint of both runs (719,796 by mode, corner and check; 8,446 moved by more
-than 5 ps, 1,350 of them outside the new logic, most in shift mode, where they have microseconds of slack). Outside the new
-logic, the output stage's data inputs moved most: ``front`` and ``back`` lost up to 52.5 ps at SS, and kept at least
-49.5 ps. Their source is the head multiplexer behind ``read_ptr``, whose four output nets now also drive the copied
-head multiplexer and were routed again. The read and write pointers' own hold paths gained 6 to 37 ps for the same
-reason, and ``force_data[127]``, a neighbor of the new port buffer, moved by up to 13 ps with at least 63 ps left.
-``front[33]``, the successor of ``front[106]`` in chain 14, has the new shift hop from ``front[106]`` at +8.4 ps of
-hold at FF, the design's worst, equal to release 1.1.1's. No other endpoint moved by more than 5 ps, apart from a few
-with more than 500 ps of slack.
+``make eco-slack-moves`` compares every endpoint of both runs (719,796 by mode, corner and check). 8,446 moved by more
+than 5 ps, 1,350 of them outside the new logic, and most of those are the same endpoints in shift mode, where setup
+has microseconds to spare. The worst setup (+22.1 ps) and hold (+8.4 ps at FF) are the same in both runs. Outside
+the new logic, in func mode:
+
+* Setup at the output stage's data inputs fell most: ``front`` by 30 to 53 ps and ``back`` by 17 to 52 ps at SS,
+  leaving at least 49.5 ps and 96.2 ps. Their source is the head multiplexer behind ``read_ptr``, whose four output
+  nets now also drive the copied head multiplexer and were routed again. At FF and TT the same endpoints lost up to 26
+  and 35 ps, with over 230 ps left.
+* Hold rose, by 5 to 37 ps, at ``read_ptr``, ``write_ptr``, ``done``, ``front_valid``, a ``back`` bit and a
+  ``tag_index`` bit, the registers whose nets the ECO loaded or took up again, and none is below 20.4 ps after it.
+* ``force_data[127]``, beside the new port buffer, moved by 7 to 8 ps and keeps 110 ps of hold and 134 ps of setup at
+  SS. ``front_valid``, a ``tag_index`` bit and one lane register lost 5 to 23 ps of setup, with over 500 ps left.
 
 Run times
 ---------
