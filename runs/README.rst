@@ -35,12 +35,13 @@ Run   Commit   Stage reached        WNS    TNS    Hold   Overflow  DRC    Area u
 24    8b30154  ECO, sign-off parts  +22.1  0      +8.4   .         0      .           eco: trial, names unescaped
 25    cac22c1  ECO, sign-off parts  .      .      .      .         .      .           eco: names escaped
 26    ed96d0f  sign-off, both       +22.1  0      +8.4   .         0      21,790      eco: record run
+27    f4ebe08  sign-off, release    +22.1  0      +8.4   .         0      21,790      release 1.2
 ====  =======  ===================  =====  =====  =====  ========  =====  ==========  ===============================
 
 The records are ``first_synthesis.rst`` (runs 1 and 2), ``first_placement.rst`` (runs 3 to 5),
 ``clock_tree_global_route.rst`` (run 6, whose hold figure is the worse of SS and FF), ``first_detailed_route.rst``
-(run 7), ``first_full_pass.rst`` (runs 8 to 11), ``closure.rst`` (runs 12 and 13), ``release.rst`` (runs 14, 19 and 23, the release
-runs of releases 1.0, 1.1 and 1.1.1, each from a clean checkout) and ``power.rst`` (runs 15 to 17, the power recovery of
+(run 7), ``first_full_pass.rst`` (runs 8 to 11), ``closure.rst`` (runs 12 and 13), ``release.rst`` (runs 14, 19, 23 and 27, the release
+runs of releases 1.0, 1.1, 1.1.1 and 1.2, each from a clean checkout) and ``power.rst`` (runs 15 to 17, the power recovery of
 release 1.1, judged by sign-off's power check alone, and run 18, its whole sign-off on the frozen outline; runs 20 to
 22, power and drop on the workload's streaming window). Runs 20 and 21 are sign-off's power and drop checks alone on
 the window, run 20 on release 1.1's layout and run 21 on release 1.0's, rebuilt from a copy of commit 8e389e1 patched

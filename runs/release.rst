@@ -1,6 +1,38 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit f4ebe08. It adds the LAST flag of the force stream as an ECO on release 1.1.1's routed database
+(eco.rst). A clean checkout of it, with an empty build folder, ran once on this machine (15 cores, the router at 8
+threads)::
+
+    make signoff SIGNOFF_ARGS=--release && make handoff && make handoff-check && make handoff-check-broken
+
+signoff/pending was empty. The run took 84.7 minutes in all: 78.2 for ``make signoff``, which rebuilt and signed off
+release 1.1.1's layout, built the ECO on it and signed that off, 51 s for the views, 95 s for their check and 243 s for
+the damaged copies. Release 1.1.1's 6_final.def equals run 22's byte for byte, and the ECO's 6_final.def equals run
+26's byte for byte.
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pfe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    sign-off and scripts: 0 failed
+    hand-off check: 0 failed
+    lef-pin: the check fails as it should
+    lib-setup: the check fails as it should
+    lib-reset: the check fails as it should
+
+The record checks compared both runs' figures with ``signoff.csv``, whose ``pfe`` rows come from run 22 and ``pfe_eco``
+rows from run 26. The views come from the ECO's database. The manifest names commit f4ebe08 (clean work tree) and
+release 1.1.1's final database as the ECO's start, with its sha256, and the timing models carry the clock-to-output
+arc at ``force_data[96]``. The check read 23 files, timed 712 port checks within 3 ps of the router's flat run and
+within 16 ps of the ECO's sign-off, and found the sign-off figures as in the ECO's report.
+
 Release 1.1.1
 -------------
 
@@ -35,7 +67,8 @@ power, streaming window   (97.238 mW,      97.238 mW        97.238 mW
                           run 20)
 power, whole-run average  67.703 mW        (67.703 mW,      .
                                            run 18)
-drop VDD, window          (1.681%, run 20) 1.681%           1.681%
+drop VDD, window          (1.681%,         1.681%           1.681%
+                          run 20)
 stream_start_ns           .                112,462          112,462
 stream_end_ns             .                207,949          207,949
 cell area                 21,772 um2       21,772 um2       21,772 um2

@@ -11,7 +11,7 @@ database, with release 1.1.1's RTL, scripts and layout left as they were. From a
 build folder, `make signoff SIGNOFF_ARGS=--release` rebuilt release 1.1.1's layout and signed it off with
 signoff/pfe.toml, built the ECO on it and signed that off with signoff/pfe_eco.toml, both ending with `SIGNOFF PASS`
 and the project's own scripts passing beside them, and `make handoff` built the hand-off views of the ECO's layout,
-which `make handoff-check` passed (runs/release.rst). The figures below come from run 26, the record run of commit
+which `make handoff-check` passed, and each damaged copy failed the check as it must (runs/release.rst, run 27). The figures below come from run 26, the record run of commit
 ed96d0f (runs/eco.rst).
 
 | Release | Commit | Contains | Power, streaming window | Power, whole-run average |
@@ -96,8 +96,9 @@ netlist's equivalence, the workload run and its two broken copies, the SRAM hold
 broken copy, and the list of moved endpoint slacks (runs/eco.rst). The reset simulation's broken copies and the hold
 buffer report ran on release 1.1.1 alone, since the ECO changes neither.
 
-Run times on this machine (15 cores, the router at 8 threads): run 26's `make signoff SIGNOFF_ARGS=--record`, both
-configurations, took 81.4 minutes from an empty build folder, `make eco` 44 s, a CI rehearsal with the ECO's steps
+Run times on this machine (15 cores, the router at 8 threads): release 1.2's release run took 84.7 minutes with the
+views and their checks, run 26's `make signoff SIGNOFF_ARGS=--record`, both configurations, 81.4 minutes from an empty
+build folder, `make eco` 44 s, a CI rehearsal with the ECO's steps
 28.8 minutes beside run 26, run 22's `make signoff SIGNOFF_ARGS=--record` (release 1.1.1 alone) 31.7 minutes, release 1.1.1's release run 42.4 minutes with the views and their checks
 (release 1.1's: 39.0), the workload run on the routed netlist 110 s of its 4,800 s limit, and the layout alone (`make
 layout-final`) 3.5 minutes. A rebuild of release 1.0 on another
