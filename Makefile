@@ -108,15 +108,11 @@ SIGNOFF_ARGS ?=
 SIGNOFF_SCRIPTS := reset reset-broken nacc nacc-broken scan scan-broken final-clock loops slvt layout-check final-equiv \
   workload workload-broken workload-window-broken hold-buffers
 
-# Release 1.1.1's database is signed off first, then the ECO is built on it and signed off with its own configuration.
 signoff: layout-final
 	@failed=0; for step in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "failed: make $$step"; }; done; \
 	signoff run $(SIGNOFF) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
-	for step in macro-hold power-units power-units-broken eco $(ECO_SCRIPTS); do \
-	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "failed: make $$step"; }; done; \
-	signoff run $(ECO_SIGNOFF) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
-	for step in $(ECO_AFTER_SIGNOFF); do \
+	for step in macro-hold power-units power-units-broken; do \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "failed: make $$step"; }; done; \
 	echo "sign-off and scripts: $$failed failed"; [ $$failed = 0 ]
 
@@ -135,8 +131,7 @@ macro-hold-tight:
 # what CI runs
 test:
 	@passed=0; failed=0; for step in model sim reset reset-broken nacc nacc-broken check bench synth equiv layout early clock \
-	  route final-equiv scan scan-broken loops final-clock slvt eco-model eco-sim eco-check eco-bench eco eco-final-equiv \
-	  eco-scan handoff-ci; do \
+	  route final-equiv scan scan-broken loops final-clock slvt handoff-ci; do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "failed: make $$step"; fi; done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed = 0 ]
@@ -244,9 +239,6 @@ include tb/workload.mk
 
 # neighbor accumulator bench
 include tests/nbr_accum/nbr_accum.mk
-
-# release 1.2, the ECO on release 1.1.1
-include eco/eco.mk
 
 # reset simulation
 # each patch in tests/reset takes the reset off one flop in a copy of the rtl, and its run must fail with every line

@@ -113,7 +113,7 @@ def manifest(arguments):
         if not start.is_file():
             sys.exit(f"no start database at {start}")
         record["start"] = {"database": str(start), "sha256": sha256(start), "bytes": start.stat().st_size,
-                           "note": "the database that the ECO started from, release 1.1.1's final layout"}
+                           "note": "the database that the ECO started from"}
     # a copy of the folder may share the file with the original, so it is replaced rather than rewritten
     (folder / "manifest.json").unlink(missing_ok=True)
     (folder / "manifest.json").write_text(json.dumps(record, indent=1) + "\n")

@@ -375,6 +375,11 @@ def framing():
     home, neighbors = good(7, 2, 516)
     case.beats += region_pair(home, neighbors)
     case.beats += region_pair(*good(8))
+
+    # part_first where the last neighbor beat is due, while the region pair ahead still runs
+    home, neighbors = good(9, 6, 10)
+    case.beats += set_beats(home, first=True) + set_beats(neighbors)[:-1]
+    case.beats += region_pair(*good(10))
     return case
 
 
@@ -406,9 +411,28 @@ def core_reset():
 
 
 def lanes1():
-    case = Case("lanes1", "One-lane build with one region pair of 32 home and 256 neighbor records.", lanes=1)
+    case = Case("lanes1", "One-lane build with region pairs of 32 home and 256 neighbor records, of 2 home and 260 "
+                "neighbor records, 4 past the one-lane capacity, and of 6 home and 6 neighbor records.", lanes=1)
     crystal = Crystal(seed=9, probe_rate=0.02)
     case.beats = region_pair(*crystal.region([0.3, 0.2, 0.1], 32, 256, reach=5))
+    case.beats += region_pair(*crystal.region([4 * SPACING + 0.3, 0.2, 0.1], 2, 260, reach=5))
+    case.beats += region_pair(*crystal.region([8 * SPACING + 0.3, 0.2, 0.1], 6, 6, reach=2))
+    return case
+
+
+def last_reset():
+    case = Case("last_reset", "A region pair whose last record meets core resets swept over the output FIFO and "
+                "stage, and the region pair that follows each reset.")
+    crystal = Crystal(seed=12, probe_rate=0.05)
+    first = crystal.region([0.3, 0.2, 0.1], 4, 8, reach=2)
+    second = crystal.region([4 * SPACING + 0.3, 0.2, 0.1], 6, 10, reach=2)
+    case.beats = region_pair(*first) + region_pair(*second)
+
+    # the bench holds every record of the first region pair in the output FIFO and stage, 16 and 2 entries, and
+    # tells them apart by their forces
+    count = len(first[0]) + len(first[1])
+    assert count <= 16 + 2
+    assert all(model.unpack_force(record)[:3] != (0, 0, 0) for record in case.evaluate().records[:count])
     return case
 
 
@@ -833,7 +857,7 @@ def check_extremes(case, layout, pairs, overflow_probes):
 
 
 BUILDERS = (workload, tables_case, backpressure, short_sets, self_region, drops, framing, core_reset, lanes1,
-            extremes, stall_saturation)
+            extremes, stall_saturation, last_reset)
 
 
 def main():

@@ -133,9 +133,10 @@ def unpack_record(record):
     )
 
 
-def pack_force(fx, fy, fz, index, neighbor):
+def pack_force(fx, fy, fz, index, neighbor, last=False):
     mask = 0xFFFFFFFF
-    return int(neighbor) << 127 | (index & 0x1FF) << 118 | (fz & mask) << 64 | (fy & mask) << 32 | fx & mask
+    return (int(neighbor) << 127 | (index & 0x1FF) << 118 | int(last) << 96 | (fz & mask) << 64 | (fy & mask) << 32
+            | fx & mask)
 
 
 def unpack_force(record):
@@ -148,6 +149,7 @@ def unpack_force(record):
         signed(record >> 64 & 0xFFFFFFFF),
         record >> 118 & 0x1FF,
         record >> 127 & 1,
+        record >> 96 & 1,
     )
 
 
@@ -339,7 +341,7 @@ def run_region_pair(home_records, neighbor_records, self_region, lanes, tables, 
                 home_sum[axis] += force[axis]
         records.append(pack_force(*(sat32(value) for value in home_sum), i, False))
     for j, total in enumerate(neighbor_sums):
-        records.append(pack_force(*total, j, True))
+        records.append(pack_force(*total, j, True, j == len(neighbor_sums) - 1))
     slots = len(neighbor_records) // lanes
     return records, clamps, issue_stalls(len(home_records), slots), kept
 

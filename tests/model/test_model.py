@@ -343,6 +343,35 @@ def test_framing_rules():
         assert len(engine.records) == 2 + capacity
 
 
+# LAST on the last neighbor record of every region pair that runs
+
+def last_flags(records):
+    return [n for n, record in enumerate(records) if model.unpack_force(record)[5]]
+
+
+def check_last(records):
+    for n, record in enumerate(records):
+        neighbor, last = model.unpack_force(record)[4:]
+        ends = n + 1 == len(records) or not records[n + 1] >> 127
+        assert last == (neighbor and ends), n
+        assert record >> 97 & (1 << 21) - 1 == 0, n
+
+
+def test_last_flag():
+    for lanes, capacity in ((2, 512), (1, 256)):
+        engine = configured(lanes)
+        home, neighbors = region(4, 8)
+        _, many = region(0, capacity + 4)
+        stream(engine, gen_cases.region_pair(home, neighbors))
+        stream(engine, gen_cases.set_beats(home, first=True) + gen_cases.set_beats(neighbors)[:-1])
+        stream(engine, gen_cases.region_pair(home[:2], many))
+        stream(engine, gen_cases.region_pair(home, home, self_flag=True))
+        ends = [11, 13 + capacity, 21 + capacity]
+        assert last_flags(engine.records) == ends
+        assert [model.unpack_force(engine.records[n])[3:5] for n in ends] == [(7, 1), (capacity - 1, 1), (3, 1)]
+        check_last(engine.records)
+
+
 def test_core_reset():
     engine = configured()
     home, neighbors = region(4, 8)
@@ -378,6 +407,7 @@ def test_cases_are_current():
         for build in gen_cases.BUILDERS:
             case = build()
             case.write(scratch)
+            check_last(case.engine.records)
             for path in sorted(Path(scratch, case.name).iterdir()):
                 committed = ROOT / "tests" / "cases" / case.name / path.name
                 assert committed.read_bytes() == path.read_bytes(), committed
