@@ -109,3 +109,36 @@ max = 46907
 [[goal]]
 figure = "power_mw"
 max = 192
+
+# LAST faults, planted by every whole sign-off run
+[[fault]]
+patch = "tests/faults/last_second_last.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/last_early_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/last_stuck_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/last_on_home.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/last_bit97.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/last_lost_front.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/last_lost_back.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/last_stale_back.patch"
+fails = "bench"
