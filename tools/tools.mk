@@ -60,14 +60,16 @@ $(EQUIV_DIR)/result.txt: $(STAMPS)/equiv.sum
 FLOW_MAKE ?= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(OPENROAD_EXE)
 
 # equivalence of the final netlist with the synthesized one, which the job above proves equal to the rtl. Registers
-# pair by name, the scan flops are held in capture and the scan outputs come off both sides.
+# pair by name, the scan flops are held in capture and the scan outputs come off both sides. The spare cells, which
+# synthesis does not have, come out of the layout's copy first, with the scan inputs that they drove tied low.
 EQUIV_FINAL_DIR := $(realpath $(BUILD))/eqcheck_final
 $(EQUIV_FINAL_DIR)/result.txt: $(STAMPS)/equiv_final.sum
-	rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
+	rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in $(EQUIV_FINAL_DIR)/spares
 	sed -e '/^module pfe(/,/);/{s/, *scan_out\b//;s/\bscan_out, *//}' -e 's/^\( *\)output \(\[15:0\] \)\?scan_out;/\1wire \2scan_out;/' \
 	  $(SYNTH_DIR)/pfe.v > $(EQUIV_FINAL_DIR)/in/synth.v
-	perl -0pe 's/,\s*scan_out\s*\);/);/; s/^(\s*)output (\[15:0\] )?scan_out;/$$1wire $$2scan_out;/m' $(FINAL_NETLIST) \
-	  > $(EQUIV_FINAL_DIR)/in/pfe.v
+	python3 scripts/strip_spares.py $(FINAL_NETLIST) --output $(EQUIV_FINAL_DIR)/spares/pfe.v
+	perl -0pe 's/,\s*scan_out\s*\);/);/; s/^(\s*)output (\[15:0\] )?scan_out;/$$1wire $$2scan_out;/m' \
+	  $(EQUIV_FINAL_DIR)/spares/pfe.v > $(EQUIV_FINAL_DIR)/in/pfe.v
 	sed -e 's|@LIBS@|$(SYNTH_LIBS:%=%,)|' -e 's|, *\]|]|' tools/equiv_final_job.yaml > $(EQUIV_FINAL_DIR)/in/job.yaml
 	cd $(EQUIV_FINAL_DIR) && $(EQCHECK) --config in/job.yaml > eqcheck.log 2>&1; echo "exit $$?" > result.new
 	tail -5 $(EQUIV_FINAL_DIR)/eqcheck.log
