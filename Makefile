@@ -105,8 +105,8 @@ check:
 # the whole sign-off on a layout rebuilt from the sources, with the project's own scripts beside it. SIGNOFF_ARGS=--record
 # writes the run's figures into runs/signoff.csv, which later runs are compared with.
 SIGNOFF_ARGS ?=
-SIGNOFF_SCRIPTS := reset reset-broken nacc nacc-broken scan scan-broken final-clock loops slvt layout-check final-equiv \
-  workload workload-broken workload-window-broken hold-buffers
+SIGNOFF_SCRIPTS := reset reset-broken nacc nacc-broken scan scan-broken final-clock loops slvt layout-check \
+  layout-check-spares-broken final-equiv spares-strip-broken workload workload-broken workload-window-broken hold-buffers
 
 signoff: layout-final
 	@failed=0; for step in $(SIGNOFF_SCRIPTS); do \
@@ -168,10 +168,18 @@ FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 $(FINAL_NETLIST): $(FLOW_FINAL_GDS)
 
 $(STAMPS)/equiv_final.sum: $(FINAL_NETLIST) always
-	$(call input_sum,$(FINAL_NETLIST) $(SYNTH_DIR)/pfe.v tools/tools.mk tools/equiv_final_job.yaml,$(TOOL_VERSIONS))
+	$(call input_sum,$(FINAL_NETLIST) $(SYNTH_DIR)/pfe.v tools/tools.mk tools/equiv_final_job.yaml \
+	  scripts/strip_spares.py,$(TOOL_VERSIONS))
 
 final-equiv: equiv $(EQUIV_FINAL_DIR)/result.txt
 	@cat $(EQUIV_FINAL_DIR)/result.txt; grep -qx 'exit 0' $(EQUIV_FINAL_DIR)/result.txt
+
+# the spares' copy has to refuse a netlist in which a spare drives a register's data input
+.PHONY: spares-strip-broken
+spares-strip-broken: $(FINAL_NETLIST)
+	mkdir -p $(BUILD)/spares
+	perl -0pe 's/(SDFHx\d_ASAP7_75t_L \\g_lane[^;]*?\.D\()[^)]*\)/$$1spare_c0_r0_a_enable)/' $< > $(BUILD)/spares/broken.v
+	! python3 scripts/strip_spares.py $(BUILD)/spares/broken.v --output $(BUILD)/spares/broken_stripped.v
 
 # project scripts on the final layout
 loops: layout-loops

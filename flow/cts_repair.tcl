@@ -41,18 +41,26 @@ proc flop_arrivals {} {
   set arrivals {}
   set earlies {}
   set lates {}
+  set ::early_min 1e9
+  set ::late_max -1e9
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-      set times [clock_times [get_pins "[$inst getName]/CLK"] slow]
+      set pin "[$inst getName]/CLK"
+      set times [clock_times [get_pins $pin] slow]
       if {$times ne ""} {
-        lappend arrivals [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
-        lappend earlies [lindex $times 0]
-        lappend lates [lindex $times 1]
+        lassign $times early late
+        lappend arrivals [expr {($early + $late) / 2.0}]
+        if {$early < $::early_min} {
+          set ::early_min $early
+          set ::early_pin $pin
+        }
+        if {$late > $::late_max} {
+          set ::late_max $late
+          set ::late_pin $pin
+        }
       }
     }
   }
-  set ::early_min [tcl::mathfunc::min {*}$earlies]
-  set ::late_max [tcl::mathfunc::max {*}$lates]
   utl::report [format "Clock tree: %d flops of clk from %.1f to %.1f ps at SS, mean %.1f, latest late %.1f" \
     [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
     [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $::late_max]
@@ -91,52 +99,71 @@ read_sdc $::env(FUNC_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-# the tree alone comes in below the insertion window, so a chain of buffers at the port delays it as a whole. The
-# chain stops at the last buffer that keeps the latest late arrival under the target, which leaves room below the
-# window's end for routing and extraction.
-set target $::env(CLOCK_LATE_TARGET)
+# the tree alone comes in below the insertion window, so a chain of buffers at the port delays it as a whole. A
+# buffer steps the tree by 15 to 30 ps, more than the window leaves at its two ends, so chains of none to three
+# buffers are tried, the last of each in every size of CLOCK_CHAIN_CELLS and the others CLOCK_DELAY_CELL, and the
+# one that leaves most room to both targets stays. The chain moves every flop alike, so each try is judged on the
+# tree's earliest and latest flops alone.
+set early_target $::env(CLOCK_EARLY_TARGET)
+set late_target $::env(CLOCK_LATE_TARGET)
 set root [[$block findBTerm clk] getNet]
 set arrival [mean [flop_arrivals]]
-set stage 25.0
-set delays {}
-while {$::late_max + $stage < $target && [llength $delays] < 12} {
-  set buffer [insert_buffer -net [$root getName] -buffer_cell $::env(CLOCK_DELAY_CELL) -buffer_name clk_delay \
-    -net_name clk_delay]
-  lappend delays $buffer
-  detailed_placement
+set early_pin $::early_pin
+set late_pin $::late_pin
+
+proc chain_room {early_pin late_pin early_target late_target} {
   estimate_parasitics -placement
-  set previous $::late_max
-  set arrival [mean [flop_arrivals]]
-  set stage [expr {$::late_max - $previous}]
+  set early [lindex [clock_times [get_pins $early_pin] slow] 0]
+  set late [lindex [clock_times [get_pins $late_pin] slow] 1]
+  return [list [expr {min($early - $early_target, $late_target - $late)}] $early $late]
 }
-# a chain buffer can step by more than the room left at both ends of the window. Where the earliest flop still lies
-# below the start target, the last buffer of the chain is swapped for weaker ones in turn, each a few ps slower, and
-# the first that lifts the earliest flop to the target with the latest late arrival still under its target stays.
-set early_target $::env(CLOCK_EARLY_TARGET)
-if {$::early_min < $early_target && [llength $delays] > 0} {
-  set last [lindex $delays end]
-  set kept_master [$last getMaster]
-  foreach cell $::env(CLOCK_TRIM_CELLS) {
-    set previous_early $::early_min
-    set previous_late $::late_max
-    $last swapMaster [[ord::get_db] findMaster $cell]
-    estimate_parasitics -placement
-    set arrival [mean [flop_arrivals]]
-    utl::report [format "Clock tree: last chain buffer as %s, earliest flop %.1f ps, latest late %.1f ps" $cell \
-      $::early_min $::late_max]
-    if {$::late_max >= $target} {
-      $last swapMaster $kept_master
-      estimate_parasitics -placement
-      set arrival [mean [flop_arrivals]]
-      break
-    }
-    set kept_master [$last getMaster]
-    if {$::early_min >= $early_target} {
-      break
+
+set delays {}
+lassign [chain_room $early_pin $late_pin $early_target $late_target] best_room early late
+set best [list 0 ""]
+utl::report [format "Clock tree: no chain, earliest flop %.1f ps, latest late %.1f ps" $early $late]
+set cells $::env(CLOCK_CHAIN_CELLS)
+for {set length 1} {$length <= 3 && $late < $late_target} {incr length} {
+  set buffer [insert_buffer -net [$root getName] -buffer_cell [lindex $cells 0] -buffer_name clk_delay \
+    -net_name clk_delay]
+  set delays [linsert $delays 0 $buffer]
+  detailed_placement
+  foreach cell $cells {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    lassign [chain_room $early_pin $late_pin $early_target $late_target] room early late
+    utl::report [format "Clock tree: chain of %d ending in %s, earliest flop %.1f ps, latest late %.1f ps" \
+      $length $cell $early $late]
+    if {$room > $best_room} {
+      set best_room $room
+      set best [list $length $cell]
     }
   }
-  utl::report [format "Clock tree: last chain buffer kept as %s" [$kept_master getName]]
+  $buffer swapMaster [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
 }
+
+# back to the best chain: surplus buffers at the port come out, and the port's net drives the next one again
+lassign $best length cell
+while {[llength $delays] > $length} {
+  set head [$block findInst [[lindex $delays 0] getName]]
+  set delays [lrange $delays 1 end]
+  set head_output [[$head findITerm Y] getNet]
+  foreach iterm [$head_output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $root
+    }
+  }
+  odb::dbInst_destroy $head
+  odb::dbNet_destroy $head_output
+}
+if {$length > 0} {
+  [lindex $delays 0] swapMaster [[ord::get_db] findMaster $cell]
+}
+detailed_placement
+estimate_parasitics -placement
+set arrival [mean [flop_arrivals]]
+utl::report [format "Clock tree: chain of %d buffers at the port%s, room %.1f ps to the targets" $length \
+  [expr {$length > 0 ? ", the one at the port a $cell" : ""}] $best_room]
 
 # legalizing around the repair buffers later would push these away from the port and slow the whole tree.
 foreach buffer $delays {
@@ -197,9 +224,60 @@ foreach buffer $macro_buffers {
 }
 set_dont_touch $macro_buffers
 
+# the tree's nets above the flops that launch into a macro's inputs, with the number of those flops below each
+proc launch_ancestors {gate_name} {
+  set block [ord::get_db_block]
+  set macros {}
+  foreach pin [dict get $::macro_pins $gate_name] {
+    lappend macros [file dirname $pin]
+  }
+  set inputs {}
+  foreach macro [lsort -unique $macros] {
+    foreach iterm [[$block findInst $macro] getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^(clk|wclk|rclk)$} [[$iterm getMTerm] getName]]
+          && [$iterm getNet] ne "NULL"} {
+        lappend inputs [get_pins [pin_name $iterm]]
+      }
+    }
+  }
+  set counts [dict create]
+  set flops 0
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[get_property $start is_port] || [get_property $start direction] ne "input"} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_property $start instance]]]
+    if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr flops
+    set net [[$inst findITerm CLK] getNet]
+    for {set step 0} {$net ne "NULL" && $step < 64} {incr step} {
+      dict incr counts [$net getName]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set input [$driver findITerm CLK]
+      if {$input eq "NULL"} {
+        set input [$driver findITerm A]
+      }
+      set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+  }
+  return [list $flops $counts]
+}
+
 # each SRAM gate hangs on the register tree through a buffer of its own beside a tap, so that the long wire to the
-# gate loads no branch of flops. Wire and load move the arrival too much for a model, so up to eight taps are
-# tried and timed, and the one that brings the macro closest to the flops' mean is kept.
+# gate loads no branch of flops. Hold into the macro is judged with the derates below the last tree cell that the
+# macro shares with the flops that launch into it, so the taps are those above most of those flops. Wire and load
+# move the arrival too much for a model, so up to eight taps are tried and timed, and the one that brings the macro
+# closest to the flops' mean is kept.
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {100 * $dbu}]
 set gate_delay 90.0
@@ -208,12 +286,24 @@ foreach entry $::macro_gates {
   lassign $entry name
   set clock_input [[$block findInst $name] findITerm CLK]
   lassign [iterm_center $clock_input] x y
+  lassign [launch_ancestors $name] launch_flops ancestors
   set candidates {}
   foreach tap $taps {
     lassign $tap net tap_x tap_y arrival
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-    if {$distance * $dbu <= $reach} {
+    set below [expr {[dict exists $ancestors [$net getName]] ? [dict get $ancestors [$net getName]] : 0}]
+    if {$distance * $dbu <= $reach && 2 * $below > $launch_flops} {
       lappend candidates [list $tap [expr {$arrival + 0.2 * $distance}]]
+    }
+  }
+  utl::report "Clock tree: $name, [llength $candidates] taps above most of the $launch_flops flops that launch into it"
+  if {[llength $candidates] == 0} {
+    foreach tap $taps {
+      lassign $tap net tap_x tap_y arrival
+      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+      if {$distance * $dbu <= $reach} {
+        lappend candidates [list $tap [expr {$arrival + 0.2 * $distance}]]
+      }
     }
   }
   if {[llength $candidates] == 0} {

@@ -33,7 +33,7 @@ FLOW_IMPORT_INPUTS    := $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_ROOT)/flow/import.tc
 FLOW_FLOORPLAN_INPUTS := $(FLOW_RESULTS)/1_synth.odb $(FLOW_COMMON) \
   $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl scan.tcl pins.tcl pdn.tcl)
 FLOW_PLACE_INPUTS     := $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_COMMON) \
-  $(addprefix $(FLOW_ROOT)/flow/,scan.tcl repair.tcl)
+  $(addprefix $(FLOW_ROOT)/flow/,scan.tcl spares.tcl repair.tcl)
 FLOW_REPORT_INPUTS    := $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/report.tcl $(FLOW_COMMON)
 FLOW_PICTURE_INPUTS   := $(FLOW_PLACED) $(FLOW_ROOT)/scripts/layout_picture.tcl
 FLOW_CTS_INPUTS       := $(FLOW_RESULTS)/3_place.odb $(FLOW_SDC) $(FLOW_COMMON) \
@@ -46,15 +46,18 @@ FLOW_ROUTED_INPUTS    := $(FLOW_RESULTS)/5_route.odb $(FLOW_COMMON) \
 FLOW_FINAL_INPUTS     := $(FLOW_RESULTS)/5_route.odb $(FLOW_COMMON)
 
 CLOCK_GATE_FANOUT ?= 32
+CLOCK_GATE_TILE   ?= 24
 
 # settings of the clock tree and global route reach only those stages, so that the placement's sums stay put.
 # the SRAM gates come off the tree before it is built and go back on after it, and timing is repaired at both
 # corners on the built tree with the port budgets read again.
 FLOW_CTS_SETTINGS := PRE_CTS_TCL=$(FLOW_ROOT)/flow/cts.tcl POST_CTS_TCL=$(FLOW_ROOT)/flow/cts_repair.tcl \
-  SKIP_CTS_REPAIR_TIMING=1 FUNC_SDC_FILE=$(FLOW_SDC) HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=10 CLOCK_LATE_TARGET=375 CLOCK_EARLY_TARGET=305 'CLOCK_TRIM_CELLS=BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L' MACRO_HOLD_UNCERTAINTY=30 \
+  SKIP_CTS_REPAIR_TIMING=1 FUNC_SDC_FILE=$(FLOW_SDC) HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=10 CLOCK_LATE_TARGET=367 CLOCK_EARLY_TARGET=297 \
+  'CLOCK_CHAIN_CELLS=$(foreach size,12 8 6f 5 4 3 2,BUFx$(size)_ASAP7_75t_L)' MACRO_HOLD_UNCERTAINTY=30 \
   TIMING_REPORT=4_cts_timing.rpt CLOCK_DELAY_CELL=BUFx4_ASAP7_75t_L MACRO_CLOCK_CELL=BUFx12_ASAP7_75t_L \
   MACRO_TAP_CELL=BUFx4_ASAP7_75t_L \
-  'CTS_ARGS=-buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 20' CLOCK_GATE_FANOUT=$(CLOCK_GATE_FANOUT)
+  'CTS_ARGS=-buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 15' CLOCK_GATE_FANOUT=$(CLOCK_GATE_FANOUT) \
+  CLOCK_GATE_TILE=$(CLOCK_GATE_TILE)
 FLOW_GROUTE_SETTINGS := PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/groute.tcl HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=10 \
   POST_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/timing_report.tcl TIMING_REPORT=5_1_grt_timing.rpt
 
@@ -89,6 +92,7 @@ define flow_sum
 endef
 
 .PHONY: layout layout-floorplan layout-place layout-report layout-picture layout-check layout-check-rotated \
+  layout-check-spares-broken \
   layout-clean flow-force layout-cts layout-groute layout-clock layout-clock-groute layout-clock-tight \
   layout-route layout-route-report layout-final layout-picture-final layout-clock-final layout-loops layout-loops-tight
 
@@ -189,6 +193,16 @@ layout-check-rotated: $(FLOW_PLACED)
 	sed -E '/u_species\.u_macro fakeram7_64x256/s/\) N /) E /' $(FLOW_PLACED) > $(FLOW_BUILD)/pfe_rotated.def
 	! env DEF_FILE=$(FLOW_BUILD)/pfe_rotated.def SYNTH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OPEN) \
 	  $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+# the check has to fail on a copy of the placement in which one spare group has lost its names
+SPARE_BROKEN_GROUP ?= c3_r2_a
+layout-check-spares-broken: $(FLOW_PLACED)
+	sed 's/spare_$(SPARE_BROKEN_GROUP)_/moved_$(SPARE_BROKEN_GROUP)_/g' $(FLOW_PLACED) > $(FLOW_BUILD)/pfe_spares_broken.def
+	env DEF_FILE=$(FLOW_BUILD)/pfe_spares_broken.def SYNTH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OPEN) \
+	  $(FLOW_ROOT)/scripts/check_floorplan.tcl > $(FLOW_BUILD)/pfe_spares_broken.log 2>&1; echo "exit $$?" >> $(FLOW_BUILD)/pfe_spares_broken.log
+	@grep -E '^(PASS|FAIL) spares' $(FLOW_BUILD)/pfe_spares_broken.log || true
+	@grep -qE '^FAIL spares .*grid cell $(subst _a,,$(SPARE_BROKEN_GROUP)) holds no spare group' $(FLOW_BUILD)/pfe_spares_broken.log \
+	  && ! grep -qx 'exit 0' $(FLOW_BUILD)/pfe_spares_broken.log || { echo 'the check does not fail on the broken copy'; exit 1; }
 
 # the clock report on the built tree, and on a copy of the limits tightened so far that it has to fail
 layout-clock: $(FLOW_RESULTS)/4_cts.odb

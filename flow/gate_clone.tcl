@@ -1,9 +1,14 @@
 # clock gates cloned at the leaves: each gate with more than CLOCK_GATE_FANOUT flops is split into copies that share
-# its clock, enable and test enable, one for each group of nearby flops. The groups come from halving the flops' box
-# across its longer side until each holds at most the limit, and each copy starts at its group's center.
+# its clock, enable and test enable. The flops are grouped by tiles of CLOCK_GATE_TILE um that every gate shares, and
+# within a tile by halving the group's box across its longer side until each holds at most the limit, so that the
+# copies of consecutive stages do not fall on either side of a cut of each gate's own. Each copy starts at its group's
+# center.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set gate_limit $::env(CLOCK_GATE_FANOUT)
+set tile [expr {round($::env(CLOCK_GATE_TILE) * $dbu)}]
+set tile_x [[$block getCoreArea] xMin]
+set tile_y [[$block getCoreArea] yMin]
 
 proc split_sinks {sinks limit} {
   if {[llength $sinks] <= $limit} {
@@ -34,6 +39,7 @@ foreach inst [$block getInsts] {
 }
 
 set cloned 0
+set tile_copies [dict create]
 set copies 0
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -57,8 +63,21 @@ foreach gate $gates {
   set enable_net [[$gate findITerm ENA] getNet]
   set test_net [[$gate findITerm SE] getNet]
   set master [$gate getMaster]
+  # tiles common to every gate, so that the copies of consecutive stages come out side by side
+  set tiles [dict create]
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    dict lappend tiles [list [expr {($x - $tile_x) / $tile}] [expr {($y - $tile_y) / $tile}]] $sink
+  }
+  set tile_groups {}
+  dict for {key members} $tiles {
+    foreach group [split_sinks $members $gate_limit] {
+      lappend tile_groups [list $key $group]
+    }
+  }
   set number 0
-  foreach group [split_sinks $sinks $gate_limit] {
+  foreach entry $tile_groups {
+    lassign $entry key group
     set name "[$gate getName]_leaf$number"
     set copy [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block "[$gated_net getName]_leaf$number"]
@@ -75,8 +94,7 @@ foreach gate $gates {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $copy setPlacementStatus PLACED
+    dict lappend tile_copies $key [list $copy [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
     incr number
   }
 
@@ -86,5 +104,12 @@ foreach gate $gates {
   incr cloned
   incr copies $number
 }
-utl::report "Clock gates: $cloned split into $copies leaf copies of at most $gate_limit flops"
+dict for {key members} $tile_copies {
+  foreach member $members {
+    lassign $member copy x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+  }
+}
+utl::report "Clock gates: $cloned split into $copies leaf copies of at most $gate_limit flops in [dict size $tile_copies] tiles"
 detailed_placement

@@ -51,6 +51,10 @@ if {[llength $flops] == 0 || ![[lindex $flops 0] isPlaced]
   return
 }
 
+# spare cells, whose flops take their places on the chains like every other flop
+source [file join [file dirname [info script]] spares.tcl]
+lappend flops {*}$::spare_flops
+
 # clock domain of each flop, traced through buffers, inverters and clock gates to a port
 proc clock_port {net} {
   set steps 0

@@ -1,7 +1,9 @@
 # scan chains stitched again on the built tree: each chain keeps its flops, and so its length, but takes them leaf
-# net by leaf net, so that a shift path mostly joins two flops on one clock net and needs no hold buffer. The leaf
-# nets follow one another in the order of the placement's stitch, a synchronizer's first stage stays right before
-# the flop that it feeds, and the last flop of each chain stays where it was.
+# net by leaf net, so that a shift path mostly joins two flops on one clock net and needs no hold buffer. Between two
+# leaf nets, the timing's derates weigh only the clock path below the last cell that both share, so the leaf nets
+# follow the tree: those under one parent stand together, and among them the latest at FF comes first, so that a
+# link is captured no later than it is launched. A synchronizer's first stage stays right before the flop that it
+# feeds, and the last flop of each chain stays where it was.
 set block [ord::get_db_block]
 
 # scan loads of a net, through buffers and inverters, which the repair may have put on a shared output
@@ -92,6 +94,39 @@ proc remove_unloaded_buffers {block} {
   return $removed
 }
 
+# the cells that drive a clock net's driver, from the root down, as one name
+proc tree_parent {net} {
+  set path {}
+  set first 1
+  for {set step 0} {$step < 64} {incr step} {
+    if {[llength [$net getBTerms]] > 0} {
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {!$first} {
+      set path [linsert $path 0 [$driver getName]]
+    }
+    set first 0
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return [join $path /]
+}
+
 set crossings_before 0
 set crossings_after 0
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
@@ -117,19 +152,25 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set last_unit [lindex $units end]
   set units [lrange $units 0 end-1]
 
-  # leaf nets in the order of their mean place on the old chain
+  # leaf nets by their parent's place in the tree, and under one parent from the latest arrival to the earliest
   set groups [dict create]
   foreach unit $units {
     dict lappend groups [[[lindex $unit 1] findITerm CLK] getNet] $unit
   }
   set ranked {}
   dict for {net members} $groups {
-    set places [lmap unit $members {lindex $unit 0}]
-    lappend ranked [list [expr {double([tcl::mathop::+ {*}$places]) / [llength $places]}] $members]
+    set arrival 0.0
+    if {$chain != 15} {
+      set arrival [clock_arrival [get_pins "[[lindex $members 0 1] getName]/CLK"] fast]
+      if {$arrival eq ""} {
+        utl::error FLW 747 "Scan: no clock arrival at [[lindex $members 0 1] getName] on chain $chain."
+      }
+    }
+    lappend ranked [list [tree_parent $net] $arrival $members]
   }
   set order {}
-  foreach entry [lsort -real -index 0 $ranked] {
-    foreach unit [lindex $entry 1] {
+  foreach entry [lsort -index 0 [lsort -real -decreasing -index 1 $ranked]] {
+    foreach unit [lindex $entry 2] {
       lappend order {*}[lrange $unit 1 end]
     }
   }

@@ -484,5 +484,101 @@ judge scan_balance [expr {$spread <= 5.0}] \
   [format "core chains of %d to %d flops (%.1f%% of the mean), chain 15 of %d" \
   $shortest $longest $spread [lindex $lengths 15]]
 
+# spare groups: the content and grid that flow/spares.tcl sets, each group complete, tied by its own tie cells, its
+# flops clocked by its own gate, and every grid cell holding at least one group
+set source [open [file join [file dirname [info script]] .. flow spares.tcl]]
+set text [read $source]
+close $source
+set problems {}
+if {![regexp {set spare_content \{(.*?)\n\}} $text -> content_text]
+    || ![regexp {set ::spare_columns (\d+)} $text -> columns] || ![regexp {set ::spare_rows (\d+)} $text -> rows]} {
+  lappend problems "no group content or grid in flow/spares.tcl"
+  set content_text ""
+  set columns 0
+  set rows 0
+}
+set content [dict create]
+foreach line [split $content_text \n] {
+  if {[regexp {\{(\S+) (\d+) (\w+)\}} $line -> master count kind]} {
+    dict set content $kind [list $master $count]
+  }
+}
+set groups [dict create]
+set spare_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match TAPCELL* [$master getName]] && ![string match FILL* [$master getName]]} {
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {![regexp {^spare_(c\d+_r\d+_[a-z])_([a-z0-9]+)_(\d+)$} [$inst getName] -> label kind number]} {
+    continue
+  }
+  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  dict lappend groups $label [list $kind $inst]
+}
+set covered [dict create]
+set spare_cells 0
+dict for {label members} $groups {
+  set counts [dict create]
+  set gate ""
+  foreach member $members {
+    lassign $member kind inst
+    dict incr counts $kind
+    incr spare_cells
+    if {![dict exists $content $kind] || [[$inst getMaster] getName] ne [lindex [dict get $content $kind] 0]} {
+      lappend problems "[$inst getName] is a [[$inst getMaster] getName]"
+    }
+    if {$kind eq "gate"} {
+      set gate $inst
+    }
+  }
+  dict for {kind entry} $content {
+    set have [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+    if {$have != [lindex $entry 1]} {
+      lappend problems "group $label holds $have $kind of [lindex $entry 1]"
+    }
+  }
+  foreach member $members {
+    lassign $member kind inst
+    if {$kind eq "flop" && ($gate eq "" || [[$inst findITerm CLK] getNet] ne [[$gate findITerm GCLK] getNet])} {
+      lappend problems "[$inst getName] is not clocked by its group's gate"
+    }
+    if {$kind eq "gate" && [domain_of $inst] ne "clk"} {
+      lappend problems "[$inst getName] is not on clk"
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [lsearch {CLK SE SI ENA} [[$iterm getMTerm] getName]] >= 0} {
+        continue
+      }
+      set driver [expr {[$iterm getNet] eq "NULL" ? "NULL" : [driver_of [$iterm getNet]]}]
+      if {$driver eq "NULL" || ![string match "spare_${label}_tie*" [[$driver getInst] getName]]} {
+        lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is not tied by its group"
+      }
+    }
+  }
+  lassign [[lindex $members 0 1] getLocation] x y
+  set column [expr {int(([um $x] - $core_x0) / ($core_width / max($columns, 1)))}]
+  set row [expr {int(([um $y] - $core_y0) / ($core_height / max($rows, 1)))}]
+  if {$label ne "" && ![string match "c${column}_r${row}_*" $label]} {
+    lappend problems "group $label lies in grid cell c${column}_r${row}"
+  }
+  dict set covered "c${column}_r${row}" 1
+}
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    if {![dict exists $covered "c${column}_r${row}"]} {
+      lappend problems "grid cell c${column}_r${row} holds no spare group"
+    }
+  }
+}
+set per_group [join [lmap {kind entry} $content {format "%d %s" [lindex $entry 1] $kind}] ", "]
+judge spares [expr {[llength $problems] == 0 && [dict size $groups] > 0}] [expr {[llength $problems] ?
+  [join [lrange $problems 0 9] ", "] :
+  [format "%d groups on a %d x %d grid, each %s; %d cells, %.1f um2 (%.2f%% of the placed cells' area); the synthesized netlist with the spares fills %.1f%% of the core" \
+    [dict size $groups] $columns $rows $per_group $spare_cells $spare_area [expr {100.0 * $spare_area / $cell_area}] \
+    [expr {100.0 * ($synth_area + $spare_area) / $core_area}]]}]
+
 puts [expr {$failures ? "floorplan check: $failures items failed" : "floorplan check: all items passed"}]
 exit [expr {$failures > 0}]

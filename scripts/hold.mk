@@ -26,3 +26,9 @@ hold-buffers-broken: $(HOLD_DB) $(HOLD_SPEF) $(HOLD_CHAINS)
 	mkdir -p $(BUILD)/hold
 	sed '$$d' $(HOLD_CHAINS) > $(BUILD)/hold/scan_chains_short.rpt
 	! $(call HOLD_REPORT,$(BUILD)/hold/scan_chains_short.rpt)
+
+# power of the clock network of the same layout at TT, from the timer's default activity, to compare layouts
+.PHONY: clock-power
+clock-power: $(HOLD_DB) $(HOLD_SPEF)
+	env DB_FILE=$(HOLD_DB) SPEF_FILE=$(HOLD_SPEF) TYPICAL_LIBS='$(call flow_corner_libs,TT)' SDC_FILE=$(FLOW_SDC) \
+	  $(OPENROAD_EXE) -threads $(HOLD_THREADS) -exit $(FLOW_ROOT)/scripts/clock_power.tcl
