@@ -363,3 +363,108 @@ patch.
      - text
      - Both are reworded.
      - none (document only)
+
+Release 1.3 review
+------------------
+
+Release 1.3 takes LAST into the sources, adds spare cells to the layout and recovers hold buffers that clock skew
+calls for. The plan of the release was read first by a reader with no part in it, against the requirements and the
+block as released (H1 to H5). The spare cells and the clock change of the plan (Clock gating, Spare cells) were then
+read before the layout changed by a second reviewer with no part in them, who had only the requirements and the plan
+(R1 to R8). Each row names the run of the release's records that covers it (runs/release_1_3.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Spare flops with every input tied and open outputs, placed after the chains are stitched, fail the floorplan
+       check (flops off the chains, SE off ``scan_en``), stop the hold buffer report at a tie on SI, break the final
+       equivalence check's one-to-one pairing, and a flop with a tied clock is an unclocked register.
+     - sign-off, CI
+     - Spare flops are created before the stitch, SE on ``scan_en``, clocked by their group's gate on the tree,
+       which their own QN closes; gates and ties are kept from removal; the final equivalence check takes the spares
+       out of the layout's copy.
+     - floorplan check (CI), scan shift simulation, sign-off's clocks and constrained checks, ``make final-equiv``
+       and ``make spares-strip-broken``, record run
+   * - H2
+     - 8,433 hold buffers in all cannot be reached through the lanes alone: run 13 held 2,546 for the units and 1,272
+       for scan, and release 1.1.1 had 1,803 scan buffers, 1,791 on links between leaf nets.
+     - goal
+     - Goals by class (units 2,546, scan 1,272, no class above release 1.1.1), and the scan links' direction named
+       as their cause.
+     - ``make hold-buffers`` on runs 28, 29, 31, 33 and 35 onward, by class
+   * - H3
+     - With the hold count and the power bound as release bars, a block that meets every limit would be released as
+       not signed off, and 97.3 mW leaves 0.02 mW over run 26 for the spares.
+     - release
+     - Both are goals, stated with their figures; the spares' own power is derived; spare flops stand still in
+       function mode.
+     - record run, README goals
+   * - H4
+     - Folding LAST moves the drain's later lines by two, so the reset bench's broken copy applies at an offset,
+       which ``make reset-broken`` refuses; a lock copy landing alone fails every ECO step of CI.
+     - CI
+     - The drain's reset patch is taken onto the folded drain, and the lock copy lands with the ECO steps' removal.
+     - ``make reset-broken`` in CI (3 of 3 broken copies fail as expected)
+   * - H5
+     - The plan's first step read the hold buffers of the ECO's layout, which ``make hold-buffers`` does not read.
+     - process
+     - The baseline is release 1.1.1's layout, rebuilt from release 1.2's commit.
+     - run 28
+   * - R1
+     - The port chain was chosen for a latest late arrival of 368 ps on placement parasitics, and routing adds up to
+       13 ps, which leaves no room under 380 ps; the tree's spread of early and late arrivals is about as wide as the
+       targets' span.
+     - sign-off
+     - Targets of 297 and 367 ps, with most room to both; the skew bound of the tree from 20 to 15 ps to widen the
+       room; the clock report judges the routed tree.
+     - ``make final-clock`` on runs 33, 35 and 36; runs 29 and 31 failed it under the old chain
+   * - R2
+     - Under one parent the chain runs from the latest leaf net to the earliest, so the link into the next parent's
+       first leaf net runs from an early leaf to a late one, the worst direction.
+     - goal
+     - Not fixed in this release: the scan class met its goal with these links (runs 29 to 36), and a lockup latch
+       on them would add cells to every chain. Stated as a weakness.
+     - ``make hold-buffers``, scan links between leaf nets
+   * - R3
+     - A fixed grid of 24 um tiles splits a quarter to a third of consecutive-stage pairs across a tile edge, and
+       gates of 32 flops or fewer and ungated flops take no part in the tiles.
+     - goal
+     - Not fixed: in run 33 the copies of the pairs that still needed buffers stood within 1.4 um of each other
+       (median), on branches that part two to five levels below the root, so the tree builder, not the tiles, set
+       the rest. Stated with the goal's best figure.
+     - runs 31 and 33, copies' distance and common depth of the buffered lane pairs
+   * - R4
+     - A metal-only change that puts spare flops into existing paths sees branch skew at FF, and a group had one
+       buffer and no delay cell for hold.
+     - goal
+     - Two BUFx2 in every group for hold delay.
+     - floorplan check, group content
+   * - R5
+     - No three-input gates, although release 1.2's change took about 50 two- and three-input gates.
+     - goal
+     - A NAND3x1 and a NOR3x1 in every group.
+     - floorplan check, group content
+   * - R6
+     - The final equivalence recipe refuses any layout in which a spare drives anything but a spare or a scan input,
+       so a change that puts spares to use would be refused.
+     - process
+     - A change that uses spares renames them, and they are then compared like any other cell. The plan says so.
+     - ``make spares-strip-broken`` shows the refusal
+   * - R7
+     - One TIELO drove 35 inputs in each group, which the repair reported as a constant output with too many pins.
+     - sign-off
+     - A TIELO for every eight tied inputs, six in a group, kept from removal.
+     - floorplan check (each input tied by its group), sign-off's electrical check
+   * - R8
+     - The spare gates' enable is not ORed with the reset, against the plan's rule for every gate enable, and the
+       plan did not say whether spare gates are cloned.
+     - wording
+     - The spare gates are named as the exception, and with two flops they are never cloned.
+     - none (document only)

@@ -540,7 +540,95 @@ are ORed with the core reset like every other gate.
 
 The layout flow clones each gate with more than 32 flops at the leaves before the clock tree is built, each copy
 driving at most 32 nearby flops, so that gated and ungated sinks sit at the same depth of the tree and the skew limit
-holds. The copies share their gate's enable register.
+holds. The copies share their gate's enable register. The flops of every gate are first grouped by square tiles of
+24 um that all gates share, and only then split into groups of at most 32 within a tile.
+
+Hold timing at FF carries the 5% early and late derates on both clock paths, and only the part above the last cell
+that the launch and capture paths share is credited back. Two flops on one leaf net differ by a few tenths of a ps.
+Two flops behind copies that hang on different branches of the tree differ by about 15 ps, which is 10% of the clock
+path below the branch point, and almost every register path of the lanes meets hold at zero skew but not at 15 ps.
+Consecutive stages of a lane sit behind copies that lie a few um apart (half of the pairs within 4.5 um, nine in
+ten within 12 um), and where each gate's flops were split on its own, the copies of two stages fell on either side
+of different cuts. With tiles that all gates share, the flops of two stages in one tile are split within the same
+box, and the tree builder, which groups its sinks by place, hangs more of their copies on one branch. The tree
+builder does not keep copies that stand together on one branch: copies placed side by side at their tile's centre
+still hung on branches that part two to five levels below the root, and the longer wires to their flops added
+about 600 buffers below the copies, so each copy stays at the centre of its own flops. The SRAM gates hang on taps
+of the tree above most of the flops that launch into their macro, for the same reason.
+
+The scan chains are stitched again on the built tree, leaf net by leaf net. A shift link between two leaf nets is
+judged by the same rule, so leaf nets under one parent cell of the tree follow one another on a chain, and among
+them the chain runs from the latest arrival at FF to the earliest, so that a link is captured no later than it is
+launched.
+
+The tree alone reaches the flops below the insertion window, so a chain of buffers at the clock port delays it as a
+whole. A buffer steps the tree by 15 to 30 ps, and the window leaves only about 15 ps beyond the tree's own spread of
+early and late arrivals, so chains of none to three buffers are tried with the last one in each size from BUFx12 to
+BUFx2, and the one that leaves most room to an earliest early arrival of 297 ps and a latest late arrival of 367 ps,
+on placement parasitics, stays. Routing and extraction have moved the earliest early arrival by -1 to +5 ps and the
+latest late one by +1 to +13 ps, so these targets keep the routed tree within 295 and 380 ps. The tree is built with a
+skew bound of 15 ps.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells so that a change of the size that LAST needed in release 1.2 can be made in metal
+alone. That change took 18 scan flops, about 50 two- and three-input gates, about 25 complex gates, a few inverters
+and a port buffer, all beside the drain. The spares stand in groups, each with the content below and its own tie
+cells, so that a group serves a small change on its own and a larger one draws on its neighbours.
+
+=====================  =====  =========================================================
+Cell                   Count  Use
+=====================  =====  =========================================================
+``SDFHx1``             2      scan flop, on the chains
+``ICGx1``              1      clock gate of the group's flops, a spare gate once rewired
+``NAND2x1``            2      two- and three-input gates
+``NOR2x1``             2
+``AND2x2``             1
+``OR2x2``              1
+``NAND3x1``            1
+``NOR3x1``             1
+``AO21x1``             1      complex gates
+``AO22x1``             1
+``OA22x2``             1
+``AOI22x1``            1
+``OAI22x1``            1
+``INVx2``              2      inverters
+``BUFx4``              1      buffer, or a port driver
+``BUFx2``              2      hold delay on a new path, or a second buffer
+``TIEHIx1``            1      the group's ties, a TIELO for every eight tied inputs
+``TIELOx1``            6
+=====================  =====  =========================================================
+
+A group takes 28 cells and 3.16 um2. The groups stand on a grid of 8 columns by 4 rows over the core, one at the
+centre of each grid cell. A grid cell that holds a tenth of the drain's registers takes four groups, and one in the
+east column, beside the force port, or with a tenth of the registers of the issue logic, the register block or the
+register bridge takes two. On the placed design this gives 44 groups: 8 in the two grid cells of the drain, 4 more in
+the east column, 8 at the control logic and 24 elsewhere. The drain's two grid cells then hold 16 spare flops, 64
+two- and three-input gates, 40 complex gates, 16 inverters and 24 buffers, and the east column's other two cells 8
+flops more, which covers a change of release 1.2's size. In all, 1,232 cells, 88 of them flops, and 139 um2, about
+0.7% of the placed cells' area. The synthesized netlist fills 62.1% of the frozen core, and 62.4% with the spares.
+
+Each spare is named ``spare_cC_rR_S_TYPE_N`` after its grid cell, its slot in the cell, its type and its number, and
+the layout writes the groups and their places in ``spares.rpt``, so that a metal-only change finds them by type and
+place. They are placed by a flow script after the first global placement, on free sites nearest the group's point,
+and fixed there, so that placement, the clock tree and repair leave them in place. Gates, inverters, buffers and ties
+are kept from resizing and removal. Their inputs are tied low and their outputs are open.
+
+The spare flops are scan flops on the chains like every other flop, so that the chains, the floorplan check, the hold
+buffer report and the scan shift simulation see them. They are created before the chains are stitched, with SE on
+``scan_en``. A flop with a tied clock would be an unclocked register to timing, so each group's flops run on the
+group's clock gate, which hangs on the clock tree like any other gate and takes the insertion window and skew limit
+with it. The gate's test enable is on ``scan_en``, and its enable is the first spare flop's QN. That flop's D is tied
+high, so one edge after the gate opens, QN falls and closes the gate, and the spare flops then stand still in
+function mode. In shift mode the gate is open, and the flops shift with their chain. The second flop's D is tied
+low. The spare gates are the one exception to the rule that every gate enable is ORed with the synchronized reset,
+since their flops hold nothing, and with at most two flops they are never cloned. The spares' power is that of the gates' clock pins, their leakage and the short wires to the tree, and is
+derived in the run record. The final equivalence check pairs the registers of the synthesized netlist and the layout one to
+one, so the spare cells, which synthesis does not have, are taken out of the layout's copy first, with any buffer on
+their outputs, and the scan inputs that they drove are tied low, which ``scan_en`` at 0 leaves unread. The copy is
+refused if a spare drives anything but another spare or a scan input, so a change that puts spares to use renames
+them, and they are then compared like any other cell.
 
 Floorplan
 ---------
