@@ -36,11 +36,27 @@ Run   Commit   Stage reached        WNS    TNS    Hold   Overflow  DRC    Area u
 25    cac22c1  ECO, sign-off parts  .      .      .      .         .      .           eco: names escaped
 26    ed96d0f  sign-off, both       +22.1  0      +8.4   .         0      21,790      eco: record run
 27    f4ebe08  sign-off, release    +22.1  0      +8.4   .         0      21,790      release 1.2
+28    f4ebe08  ECO, rebuilt         .      .      .      .         .      .           release 1.3: baseline
+29    none     GDS                  .      .      .      .         .      .           release 1.3: spares, scan order
+30    none     global route         .      .      −44.4  .         .      .           release 1.3: copies re-hung
+31    none     GDS, power           .      .      .      .         .      .           release 1.3: shared tiles
+32    none     clock tree           .      .      .      .         .      .           release 1.3: tile buffers after
+33    none     GDS                  .      .      .      .         .      .           release 1.3: copies together
+34    none     clock tree           .      .      .      .         .      .           release 1.3: tile buffers before
+35    none     GDS                  .      .      .      .         .      .           release 1.3: review's spare set
+36    none     GDS                  .      .      .      .         .      .           release 1.3: SRAM taps
+37    none     GDS                  .      .      .      .         .      .           release 1.3: scan parents
+38    none     clock tree           .      .      .      .         .      .           release 1.3: clusters of 32
+39    none     clock tree           .      .      .      .         .      .           release 1.3: clusters of 24
+40    none     clock tree           .      .      .      .         .      .           release 1.3: ICGx4 copies
+41    none     GDS                  +9.7   0      +9.1   0         0      .           release 1.3: layout of 766ef5d
 ====  =======  ===================  =====  =====  =====  ========  =====  ==========  ===============================
 
 The records are ``first_synthesis.rst`` (runs 1 and 2), ``first_placement.rst`` (runs 3 to 5),
 ``clock_tree_global_route.rst`` (run 6, whose hold figure is the worse of SS and FF), ``first_detailed_route.rst``
-(run 7), ``first_full_pass.rst`` (runs 8 to 11), ``closure.rst`` (runs 12 and 13), ``release.rst`` (runs 14, 19, 23 and 27, the release
+(run 7), ``first_full_pass.rst`` (runs 8 to 11), ``closure.rst`` (runs 12 and 13), ``release_1_3.rst`` (runs 28 to
+41, release 1.3's baseline and its attempts on hold buffers, spares and power; slacks of run 41 are the flow's own after
+detailed route), ``release.rst`` (runs 14, 19, 23 and 27, the release
 runs of releases 1.0, 1.1, 1.1.1 and 1.2, each from a clean checkout) and ``power.rst`` (runs 15 to 17, the power recovery of
 release 1.1, judged by sign-off's power check alone, and run 18, its whole sign-off on the frozen outline; runs 20 to
 22, power and drop on the workload's streaming window). Runs 20 and 21 are sign-off's power and drop checks alone on
