@@ -2,6 +2,19 @@
 # macro sits behind its own clock gate, so that gate's clock input comes off the tree here, and the gate goes back
 # onto the register tree once it is built.
 set block [ord::get_db_block]
+
+# the clock port drives a single buffer beside it, so that the chip's driver sees one input and not the wire to the
+# tree's root, and the tree starts from a cell of the block. The port delay chain goes between the two later.
+set port [$block findBTerm clk]
+set port_box [$port getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffer [insert_buffer -net [[$port getNet] getName] -buffer_cell $::env(CLOCK_PORT_CELL) \
+  -buffer_name clk_port -net_name clk_port -location [list \
+  [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]]]
+detailed_placement
+$port_buffer setPlacementStatus FIRM
+set_dont_touch $port_buffer
+
 set ::macro_gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {

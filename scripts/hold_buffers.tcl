@@ -254,7 +254,7 @@ foreach inst [$block getInsts] {
     set master [[$cell getMaster] getName]
     if {[string match SDFH* $master]} {
       set source [$cell getName]
-    } elseif {[regexp {^(BUF|INV)} $master]} {
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
       if {[is_hold $cell]} {
         incr buffers
         set buffer_area [expr {$buffer_area + [dict get $area [$cell getName]]}]
