@@ -398,7 +398,7 @@ read before the layout changed by a second reviewer with no part in them, who ha
      - goal
      - Goals by class (units 2,546, scan 1,272, no class above release 1.1.1), and the scan links' direction named
        as their cause.
-     - ``make hold-buffers`` on runs 28, 29, 31, 33 and 35 onward, by class
+     - ``make hold-buffers`` on runs 28, 29, 31, 33, 35 to 37, 41 and 43, by class
    * - H3
      - With the hold count and the power bound as release bars, a block that meets every limit would be released as
        not signed off, and 97.3 mW leaves 0.02 mW over run 26 for the spares.
@@ -424,7 +424,8 @@ read before the layout changed by a second reviewer with no part in them, who ha
      - sign-off
      - Targets of 297 and 367 ps, with most room to both; the skew bound of the tree from 20 to 15 ps to widen the
        room; the clock report judges the routed tree.
-     - ``make final-clock`` on runs 33, 35 and 36; runs 29 and 31 failed it under the old chain
+     - ``make final-clock`` on runs 33, 35, 36, 41 and 43 and the record run; runs 29 and 31 failed it under the old
+       chain and run 35 under the first targets
    * - R2
      - Under one parent the chain runs from the latest leaf net to the earliest, so the link into the next parent's
        first leaf net runs from an early leaf to a late one, the worst direction.

@@ -561,8 +561,11 @@ judged by the same rule, so leaf nets under one parent cell of the tree follow o
 them the chain runs from the latest arrival at FF to the earliest, so that a link is captured no later than it is
 launched.
 
-The tree alone reaches the flops below the insertion window, so a chain of buffers at the clock port delays it as a
-whole. A buffer steps the tree by 15 to 30 ps, and the window leaves only about 15 ps beyond the tree's own spread of
+The clock port drives a single BUFx12 placed beside it before the tree is built, and the tree starts from that
+buffer. Without it, the chip's driver at the port (the specification's BUFx4) drives the wire to the tree's root,
+which put 30 ps of every arrival at SS into that driver and left the timing models 6 ps off the layout's own timing.
+The tree alone reaches the flops below the insertion window, so a chain of buffers between the port and that buffer
+delays it as a whole. A buffer steps the tree by 15 to 30 ps, and the window leaves only about 15 ps beyond the tree's own spread of
 early and late arrivals, so chains of none to three buffers are tried with the last one in each size from BUFx12 to
 BUFx2, and the one that leaves most room to an earliest early arrival of 297 ps and a latest late arrival of 367 ps,
 on placement parasitics, stays. Routing and extraction have moved the earliest early arrival by -1 to +5 ps and the
