@@ -33,6 +33,7 @@ UNITS = [
     ("", "registers and APB bridge", r"u_regs|u_apb|u_core_reset|u_apb_reset|u_lane\.(table_read_data|read_select"
      r"|read_pending)"),
     ("", "issue sequencer", r"u_issue"),
+    ("", "spare cells", r"spare_c\d+_r\d+_[a-z]_\w+"),
     ("", "clock tree", None),
 ]
 UNIT_RULES = [(unit, re.compile(rf"(?:{pattern})(?:[\[$.]|$)")) for _, unit, pattern in UNITS if pattern]
@@ -44,13 +45,14 @@ FIGURES = {"sequential": "sequential_power_mw", "clock": "clock_power_mw", "comb
            "macro": "macro_power_mw"}
 OUTPUT_PINS = {"Y", "QN", "GCLK", "CON", "SN", "H", "L", "rd_out", "rdata_out"}
 MACRO_CELL = re.compile(r"fakeram|fakeregfile")
+SPARE = re.compile(r"spare_c\d+_r\d+_[a-z]_")
 TOLERANCE_MW = 0.1
 
 RULE = ("A combinational cell goes to the unit of the registers, clock gates or macros that its output reaches through "
         "the fewest cells, split evenly between units at the same depth, else to the unit of the registers that drive "
         "it through the fewest cells, else to the unit of the output port that it drives. A clock gate and its copies "
         "go to the units of the flops and macros that each copy drives, by count, and the clock buffers to the clock "
-        "tree.")
+        "tree. The spare cells, gates, ties and flops, are a unit of their own.")
 
 
 def fail(reason):
@@ -247,7 +249,8 @@ def main():
     fanin = collections.defaultdict(list)
     fanout = collections.defaultdict(list)
     for name, (cell, pins) in cells.items():
-        if not any(pin in OUTPUT_PINS for pin, _ in pins):
+        # a spare gate, inverter or buffer leaves its output open, so the netlist lists no output pin for it
+        if not any(pin in OUTPUT_PINS for pin, _ in pins) and not SPARE.match(name):
             fail(f"cannot tell the outputs of {cell}")
         for pin, net in pins:
             if pin in OUTPUT_PINS:
@@ -331,6 +334,11 @@ def main():
     for name, what in kind.items():
         if what != "combinational":
             continue
+        # spare gates and their ties drive nothing but other spares, and are a unit of their own
+        if SPARE.match(name):
+            share[name] = {"spare cells": 1.0}
+            tiers["spare"] += 1
+            continue
         units = reached.get(name)
         tier = "downstream"
         if not units:
@@ -387,7 +395,8 @@ def main():
         "Leakage is included in each column, and a dash marks a column in which the unit has no instance. macro_mw is "
         "the fixed power per macro of the specification's limits, added to the macros' own.",
         f"Combinational cells attributed downstream {tiers['downstream']}, upstream {tiers['upstream']}, by port "
-        f"{tiers['by port']}, of which {tiers['split']} split between units ({tiers['split mW']:.3f} mW).",
+        f"{tiers['by port']}, of which {tiers['split']} split between units ({tiers['split mW']:.3f} mW); "
+        f"{tiers['spare']} spare gates and ties go to the spare cells.",
         "",
         f"{'unit':<{width}}{''.join(f'{column:>{column_width}}' for column in [*COLUMNS, 'total', 'leakage'])}",
     ]
