@@ -50,13 +50,16 @@ Run   Commit   Stage reached        WNS    TNS    Hold   Overflow  DRC    Area u
 39    none     clock tree           .      .      .      .         .      .           release 1.3: clusters of 24
 40    none     clock tree           .      .      .      .         .      .           release 1.3: ICGx4 copies
 41    none     GDS                  +9.7   0      +9.1   0         0      .           release 1.3: layout of 766ef5d
+42    2be0ab8  sign-off, stopped    .      .      .      .         .      .           release 1.3: run 41 signed off
+43    5b38e4d  GDS                  +20.4  0      +8.8   0         0      .           release 1.3: clock port buffer
+44    27b0058  sign-off             +26.5  0      +7.3   0         0      21,842      release 1.3: record run
 ====  =======  ===================  =====  =====  =====  ========  =====  ==========  ===============================
 
 The records are ``first_synthesis.rst`` (runs 1 and 2), ``first_placement.rst`` (runs 3 to 5),
 ``clock_tree_global_route.rst`` (run 6, whose hold figure is the worse of SS and FF), ``first_detailed_route.rst``
 (run 7), ``first_full_pass.rst`` (runs 8 to 11), ``closure.rst`` (runs 12 and 13), ``release_1_3.rst`` (runs 28 to
-41, release 1.3's baseline and its attempts on hold buffers, spares and power; slacks of run 41 are the flow's own after
-detailed route), ``release.rst`` (runs 14, 19, 23 and 27, the release
+44, release 1.3's baseline, its attempts on hold buffers, spares and power, and its record run; slacks of runs 41 and
+43 are the flow's own after detailed route, run 43's from the CI rehearsal of 27b0058, which rebuilt the same layout), ``release.rst`` (runs 14, 19, 23 and 27, the release
 runs of releases 1.0, 1.1, 1.1.1 and 1.2, each from a clean checkout) and ``power.rst`` (runs 15 to 17, the power recovery of
 release 1.1, judged by sign-off's power check alone, and run 18, its whole sign-off on the frozen outline; runs 20 to
 22, power and drop on the workload's streaming window). Runs 20 and 21 are sign-off's power and drop checks alone on
@@ -72,10 +75,11 @@ commit 32e3199, which changed nothing that the layout reads.
 electrical checks and then the layout checks, run 25 the frozen, parasitics and goals checks after the fix, and run 26
 the record run of both configurations. The hold figures of runs 24 and 26 are at FF.
 
-``signoff.csv`` holds the main figures of both configurations: the rows named ``pfe`` from run 22's whole sign-off
-(commit 9ad232b), and those named ``pfe_eco`` from run 26's (commit ed96d0f), each written by ``make signoff
-SIGNOFF_ARGS=--record`` from an empty build folder, with power on the streaming window. Run 26 wrote the ``pfe``
-rows again with the same values. The file is written by ``signoff run --record`` and not edited, and later whole runs
+``signoff.csv`` holds the main figures of sign-off: the rows named ``pfe`` from run 44's whole sign-off (commit
+27b0058, release 1.3), and those named ``pfe_eco`` from run 26's (commit ed96d0f, release 1.2's ECO), each written by
+``make signoff SIGNOFF_ARGS=--record`` from an empty build folder, with power on the streaming window. The ``pfe_eco``
+rows are release 1.2's history: that configuration left the tree with release 1.3. The ``pfe`` rows of release 1.1.1
+(run 22, commit 9ad232b) are in the history of the repository. The file is written by ``signoff run --record`` and not edited, and later whole runs
 are compared with it. The files of runs 11, 13 and 18 are in the history of the repository.
 
 Runs 4 and 5 are the CI target (``make test``) on a clean clone of the commit named.

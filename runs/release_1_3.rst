@@ -106,8 +106,8 @@ Tree buffers count the tree builder's cells (named ``clkbuf``).
 Goals
 -----
 
-The release's goals, on run 43, the released layout, which the record run rebuilt, and on run 41, the best that
-the attempts reached:
+The release's goals, on run 43, the released layout, which the record run (run 44) rebuilt with the same figures, and
+on run 41, the best that the attempts reached:
 
 ===================================  ============  ========  ========  =====================================================
 Goal                                 Bound         Run 43    Run 41    State
@@ -118,7 +118,8 @@ register paths in the units          2,546         3,592     2,867     missed: t
                                                                        branches that part high in the tree
 scan                                 1,272         752       648       met
 no class above release 1.1.1         each class    all below all below met (run 43's ports 1,184 against 1,310)
-streaming-window power               97.3 mW       record    .         the record run's figure, README
+streaming-window power               97.3 mW       99.2 mW   .         missed by the clock network (Record run); run 31,
+                                                                       with the shared tiles alone, gave 99.5 mW
 ===================================  ============  ========  ========  =====================================================
 
 The tree builder's result moves with every change of placement or of its sinks: runs 41 and 43 differ only by the
@@ -143,3 +144,68 @@ hold 1,898 or 1,899 flops each. ``make layout-check-spares-broken`` failed the c
 
 In run 31's power report the spares drew 0.025 mW together (spare gates' clock pins and leakage), the clock gates
 1.75 mW, the tree's buffers 14.5 mW and the hold buffers 1.0 mW.
+
+Record run
+----------
+
+Run 44 is ``make signoff SIGNOFF_ARGS=--record`` at commit 27b0058 from an empty build folder, on this machine (15
+cores, the router at 8 threads), in 83 minutes: synthesis and the layout 6 minutes, the workload run on the routed
+netlist 1,860 s, and sign-off 43 minutes with the eight LAST faults. The layout inputs are those of run 43 (commit
+5b38e4d), and the layout came out with run 43's figures: 8,538 hold buffers (scan 752, units 3,592, SRAM inputs 3,010,
+ports 1,184), the window at 298.3 ps early and 371.1 ps late, late skew 25.8 ps on the flops, loops +40.1 and +80.0 ps.
+Its ``6_final.def`` has sha256 109fb3ae...; run 43's sum was not kept, so the two are not compared byte for byte. The
+CI rehearsal of the same commit, beside it, rebuilt the same DEF byte for byte.
+
+::
+
+    PASS  faults       8 of 8 items passed, 202 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL pfe (not signed off): 28 passed; failed: equiv; not applicable: frozen, antenna, rebuilt, levels, record
+    ERROR equiv        5 of 6 items passed, 434 s
+            error registers: 13 of 28558 registers' next states are undecided: spare_c1_r2_a_flop_1, spare_c1_r2_b_flop_1, spare_c3_r2_a_flop_1, spare_c4_r0_a_flop_1, spare_c4_r1_a_flop_1 and 8 more
+    PASS hold slack at every macro input pin at least 15 ps
+    power_units: cannot tell the outputs of AND2x2_ASAP7_75t_L
+    sign-off and scripts: 2 failed
+
+Every other check of sign-off passed, and every project script beside it but one: ``make power-units`` stopped on the
+first spare gate, whose open output the netlist leaves out. The script now puts the spares in a unit of their own
+(commit 47d2ec8), and on run 44's power report it gives the table below.
+
+Sign-off's equivalence check proved the outputs, every register of synthesis, the clocks, resets and macro inputs, and
+75 of the 88 spare flops, and left the next state of 13 spare flops undecided. Run alone at a patience of 10 instead of
+3, it left the same 13. A spare flop has no partner in synthesis. Twelve of the 13 are a group's second flop whose scan
+input is its group's first flop's output, the gate enable, and the 13th takes its scan input from logic through two
+repair inverters; three groups whose chains run like the twelve were decided. Their next state is fixed by the cells: with
+``scan_en`` at 0 the flop takes its tied D when the group's gate is open. The project's final equivalence, which takes
+the spares out first and proves the rest equal to synthesis register by register, passed, and the spare strip refused
+the copy with a spare driving a real flop (``make spares-strip-broken``). signoff/pending lists the item with the
+reason 'tool:', and the release run goes without ``--release``.
+
+Power on the streaming window, by unit (``make power-units``), against release 1.1.1's layout (run 22, power.rst):
+
+=============================  ============  ============
+Unit                           1.1.1 window  1.3 window
+=============================  ============  ============
+pair front (stages 1 to 7)     15.67         15.66
+table interpolation            7.70          7.87
+lane slot tags                 2.75          2.77
+repulsion                      4.50          4.60
+force                          7.13          7.47
+home accumulator               1.60          1.61
+neighbor accumulators          15.16         14.93
+loader                         0.42          0.43
+drain                          3.68          3.81
+registers and APB bridge       0.90          0.90
+issue sequencer                0.81          0.81
+spare cells                    .             0.03
+clock tree                     12.91         14.31
+specification, 16 x 1.5 mW     24.00         24.00
+total                          97.24         99.19
+=============================  ============  ============
+
+The clock network draws 16.1 mW against 13.9 in run 22: the tree's buffers 14.3 mW against 12.9, and the clock gates
+1.8 mW against 1.0, spread over the units' clock columns. The gate copies that share 24 um tiles recovered 1,933 hold
+buffers on the units' register paths, but they are about twice as many as release 1.1.1's copies, and each takes a
+clock edge every cycle. The drain's 0.13 mW is LAST's bit in the FIFO and output stage. The spares draw 0.027 mW: the
+clock pins of the 44 spare gates, whose enables stay low, the leakage of 1,232 cells and the tie cells.
+

@@ -3,19 +3,19 @@ pfe,bench_pair_cycles,32768
 pfe,bench_region_cycles,33337
 pfe,bench_stream_end_ns,207949
 pfe,bench_stream_start_ns,112462
-pfe,cell_area_um2,21771.6
+pfe,cell_area_um2,21842
 pfe,core_area_um2,46906.1
 pfe,die_area_um2,48908.6
 pfe,excepted_endpoints,332
 pfe,exceptions,22
-pfe,hold_slack_ns,0.008442
+pfe,hold_slack_ns,0.007337
 pfe,max_delays_ns,0.714
 pfe,period_ns,0.714
-pfe,power_mw,97.2382
-pfe,setup_slack_ns,0.022058
-pfe,synth_cells,116857
-pfe,timed_endpoints,119968
-pfe,wire_length_um,882171
+pfe,power_mw,99.1851
+pfe,setup_slack_ns,0.026506
+pfe,synth_cells,116828
+pfe,timed_endpoints,121510
+pfe,wire_length_um,854709
 pfe_eco,bench_pair_cycles,32768
 pfe_eco,bench_region_cycles,33337
 pfe_eco,bench_stream_end_ns,207949

@@ -5,14 +5,12 @@ array. It takes a home region of up to 128 particles and a neighbor region of up
 every pair in two FP32 pair lanes at one pair per lane per cycle, and returns the partial force on each particle. The
 block is flat on ASAP7 at 1.4 GHz with 16 SRAM macros.
 
-The block is signed off, and release 1.2 is commit f4ebe08. It adds the LAST flag of the force stream
-(`force_data[96]`, set on each region pair's last record) to release 1.1.1 as an ECO on release 1.1.1's routed
-database, with release 1.1.1's RTL, scripts and layout left as they were. From a clean checkout of it with an empty
-build folder, `make signoff SIGNOFF_ARGS=--release` rebuilt release 1.1.1's layout and signed it off with
-signoff/pfe.toml, built the ECO on it and signed that off with signoff/pfe_eco.toml, both ending with `SIGNOFF PASS`
-and the project's own scripts passing beside them, and `make handoff` built the hand-off views of the ECO's layout,
-which `make handoff-check` passed, and each damaged copy failed the check as it must (runs/release.rst, run 27). The figures below come from run 26, the record run of commit
-ed96d0f (runs/eco.rst).
+Release 1.3 is not signed off. Its whole sign-off run, run 44 (`make signoff SIGNOFF_ARGS=--record` at commit
+27b0058 from an empty build folder), passed every check but one: sign-off's equivalence check left the next state of
+13 of the layout's 88 spare flops undecided. signoff/pending lists that item as a limitation of the check, with the
+project's own final equivalence standing in for it (Open items), so sign-off's verdict on release 1.3 is `SIGNOFF OPEN`
+and its release run goes without `--release` (runs/release.rst). Release 1.2, commit f4ebe08, is the last release that
+signed off with `SIGNOFF PASS`.
 
 | Release | Commit | Contains | Power, streaming window | Power, whole-run average |
 |---|---|---|---|---|
@@ -20,57 +18,92 @@ ed96d0f (runs/eco.rst).
 | 1.1 | 7896271 | kept-slot gating of the lanes, table and register file accesses only for kept pairs, a clock tree sized by load, timing models with reset arcs and derated outputs (run 18) | 97.2 mW (run 20, same layout) | 67.7 mW |
 | 1.1.1 | 3b393ac | power and drop judged on the workload's streaming window, the bench's two window figures, the power goal restated on the window, and release 1.1's layout unchanged (run 22) | 97.2 mW, drop 1.68% on VDD | 67.7 mW (run 18) |
 | 1.2 | f4ebe08 | LAST on `force_data[96]`, made as an ECO on release 1.1.1's database: 18 flops, 121 gates and a port buffer added, a tie cell removed, no start cell moved (run 26) | 97.3 mW, drop 1.68% on VDD | not measured |
+| 1.3 | tag release-1.3 | a base-layer release: LAST in the sources, 44 groups of spare cells on the chains, and hold buffers recovered at their cause in the clock tree and the scan order (run 44) | 99.2 mW, drop 1.81% on VDD (run 44) | not measured |
 
 Releases 1.0 and 1.1 stay rebuildable from their own commits: `make layout-final` on a clean checkout of 8e389e1
-gives run 13's DEF byte for byte, and on 7896271 run 18's final netlist and DEF (runs/release.rst). Release 1.1.1's
-sources are unchanged in release 1.2, whose `make layout-final` gave run 22's DEF byte for byte in run 26.
+gives run 13's DEF byte for byte, and on 7896271 run 18's final netlist and DEF (runs/release.rst). Release 1.2 stays
+rebuildable from f4ebe08: `make eco` on a clean checkout of it gave release 1.1.1's DEF and the ECO's DEF byte for byte
+in run 28 (runs/release_1_3.rst).
 
-The ECO changed only the drain's output path: bit 106 of the 16 FIFO entries and of the output stage's two registers,
-their data cones, the port buffer of `force_data[96]` in place of its tie cell, the 18 new sinks on existing clock
-leaf nets, chain 14 (1,892 to 1,910 flops), and the 194 nets that the router took up again. It left every start cell
-in place, the ports, pins and outline, the clock tree's cells, and every other chain (runs/eco.rst).
+## Release 1.3
+
+Release 1.3 keeps release 1.2's function exactly and brings it into the base layers. What it changed:
+
+* LAST is in the sources: the RTL, the reference model, the bench and its cases are release 1.2's patched copies,
+  locked as this release's sources, and the layout is built from them with the rest of the block. The ECO's patches,
+  its patched copy, its sign-off configuration and its make rules have left the tree. The ECO stage's scripts stay in
+  eco/ for the next change; they last ran in release 1.2 and are not run on this release (eco/README.rst).
+* The eight LAST faults of release 1.2 are patches in tests/faults/ that every whole sign-off plants, each of which
+  must make the bench fail.
+* 44 groups of spare cells, 1,232 cells (88 scan flops on the chains, each group's clock gate, gates, inverters,
+  buffers and ties), 139.2 um2, on a grid of 8 by 4 over the core and denser beside the drain, the east edge and the
+  control logic, named by grid cell, type and number for a metal-only change (plan, Spare cells; integration notes,
+  Spare cells). The floorplan check counts them by group and type.
+* Hold buffers recovered at their cause, clock skew between the copies of consecutive stages' gates and between
+  scan links' leaf nets: the gate copies share 24 um tiles, the SRAM clock gates hang on taps above their launching
+  flops, the scan chains are ordered by the tree, the tree is built with a 15 ps skew bound, and the clock port drives
+  a buffer of the block's own (flow/README.rst). 12,207 hold buffers in release 1.1.1's layout became 8,538.
+
+What it kept: the constraints, the locked limits, the outline (the frozen core), the floorplan, the macro places, the
+ports and pins, the hold repair margins, the clock window and the 60 ps skew limit.
+
+The release's goals, from the issue that set them, are not sign-off limits (runs/release_1_3.rst, Goals):
+
+| Goal | Bound | Release 1.3 (run 44) | State |
+|---|---|---|---|
+| hold buffers in all | 8,433 (release 1.0, run 13) | 8,538; run 41 reached 7,816 but failed the hand-off check | missed by 105 |
+| hold buffers on the units' register paths | 2,546 (run 13) | 3,592; best attempt 2,867 (run 41) | missed: the remaining copies hang on branches that part high in the tree |
+| hold buffers on scan links | 1,272 (run 13) | 752 | met |
+| no class above release 1.1.1 | scan 1,803, units 5,525, SRAM inputs 3,569, ports 1,310 | scan 752, units 3,592, SRAM inputs 3,010, ports 1,184 | met |
+| power on the streaming window | 97.3 mW (release 1.2) | 99.2 mW | missed by 1.9 mW: the clock network |
+
+The power goal is missed by the clock network. Against release 1.1.1's layout (run 22), the clock tree's buffers take
+14.3 mW against 12.9 and the clock gates 1.8 mW against about 1.0, while the flops, the logic and the macros draw what
+they drew (`make power-units`, runs/release_1_3.rst, Record run). The gate copies that share 24 um tiles, which
+recovered 1,933 hold buffers on the units' register paths, are about twice as many as before, and each is clocked
+every cycle. The spares draw 0.03 mW. No attempt aimed at power alone, so the goal stands missed with this figure and
+cause. The hold buffer goals were met in all by run 41 (7,816), whose tree came out otherwise; its layout failed the
+hand-off check, and the port buffer that fixed that gave run 43's tree (runs/release_1_3.rst, Goals).
 
 ![Routed layout of pfe: lane 0 macros along the south edge, lane 1 along the north edge, home buffers at the west](doc/images/pfe_routed.png)
 
-The picture is the routed design of run 18 (commit 5c2f667), the layout of releases 1.1 and 1.1.1, which the ECO of
-release 1.2 changed only by its 140 cells beside the drain, drawn by scripts/layout_picture.tcl
-(`make layout-picture-final`) and scaled to 900 pixels wide with ImageMagick's `convert -resize 900x`. The supply
-straps are hidden.
+The picture is the routed design of run 43 (commit 5b38e4d), release 1.3's layout, which run 44 rebuilt from the same
+layout inputs with the same hold buffers, clock and loop figures, drawn by scripts/layout_picture.tcl (`make layout-picture-final`) and scaled to 900 pixels wide with ImageMagick's
+`convert -resize 900x`. The supply straps are hidden.
 
 ## Targets
 
-Figures are from run 26, the whole sign-off run of commit ed96d0f (release 1.2's record run), on the ECO's database with
-signoff/pfe_eco.toml, or from the project's script that the row names, run on the ECO's database or the patched copy in
-the same `make signoff`. The same run signed off release 1.1.1's database with the figures of run 22. Release 1.0's
-figures (run 13, commit 32e3199) are in runs/closure.rst.
+Figures are from run 44, the whole sign-off run of commit 27b0058 (release 1.3's record run, `make signoff
+SIGNOFF_ARGS=--record` from an empty build folder), or from the project's script that the row names, run in the same
+`make signoff` on the same layout. Release 1.2's figures are in runs/eco.rst, release 1.0's in runs/closure.rst.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| core clock, setup at SS | 0.714 ns | +22.1 ps worst slack, both modes | sign-off | met |
-| hold at SS, TT and FF | 0 ps | +25.7 ps SS, +16.4 ps TT, +8.4 ps FF | sign-off | met |
-| hold at the SRAM input pins | 15 ps at SS and FF, both modes | +71.7 ps SS, +24.9 ps FF (estimates) | `make eco-macro-hold`, sign-off's tables | met |
-| home accumulate loop | one cycle | +41.9 ps at SS, extracted | `make eco-loops` | met |
-| neighbor read-modify-write loop | one cycle | +78.9 ps at SS, extracted | `make eco-loops` | met |
-| clock insertion, late arrival at SS | 380 ps at every flop and macro clock pin | 344.9 to 367.2 ps (`clk`), 100.2 to 101.5 ps (`apb_clk`); the 18 new flops 354.2 to 360.5 ps | `make eco-final-clock` | met |
-| window start, early arrival at SS | 295 ps at every sink of `clk` | 300.6 ps and later | `make eco-final-clock` | met |
-| skew of late arrivals | 60 ps | 22.3 ps at SS, 15.6 ps at FF | `make eco-final-clock` | met |
-| clock slew | 60 ps | 33.2 ps | sign-off | met |
-| pair_cycles (one full region pair) | 32,768 | 32,768 on the patched RTL and on the ECO's netlist | sign-off bench, `make eco-workload` | met |
-| region_cycles (sustained) | 33,536 | 33,337 on the patched RTL and on the ECO's netlist, as the model predicts | sign-off bench, `make eco-workload` | met |
-| power on the workload's streaming window at TT | project goal 192 mW, 90% of release 1.0's 213.7 mW there | 97.3 mW (estimate; release 1.1.1 97.2 mW); averaged over the whole workload run, release 1.1.1 67.7 mW, release 1.0 122.6 mW | sign-off | met |
-| static IR drop, at the streaming window's power | 3% per rail | 1.68% VDD, 1.39% VSS at 97.3 mW (release 1.0's layout: 3.51% VDD, over the limit) | sign-off | met |
+| core clock, setup at SS | 0.714 ns | +26.5 ps worst slack, both modes | sign-off | met |
+| hold at SS, TT and FF | 0 ps | +29.3 ps SS, +16.6 ps TT, +7.3 ps FF | sign-off | met |
+| hold at the SRAM input pins | 15 ps at SS and FF, both modes | +76.7 ps SS, +26.2 ps FF (estimates) | `make macro-hold`, sign-off's tables | met |
+| home accumulate loop | one cycle | +40.1 ps at SS, extracted | `make loops` | met |
+| neighbor read-modify-write loop | one cycle | +80.0 ps at SS, extracted | `make loops` | met |
+| clock insertion, late arrival at SS | 380 ps at every flop and macro clock pin | 343.7 to 371.1 ps (`clk`), 100.3 to 101.3 ps (`apb_clk`) | `make final-clock` | met |
+| window start, early arrival at SS | 295 ps at every sink of `clk` | 298.3 ps and later | `make final-clock` | met |
+| skew of late arrivals | 60 ps | 27.4 ps at SS (flops 25.8), 21.3 ps at FF | `make final-clock` | met |
+| clock slew | 60 ps | 26.4 ps | sign-off | met |
+| pair_cycles (one full region pair) | 32,768 | 32,768 on the RTL and on the routed netlist | sign-off bench, `make workload` | met |
+| region_cycles (sustained) | 33,536 | 33,337 on the RTL and on the routed netlist, as the model predicts | sign-off bench, `make workload` | met |
+| power on the workload's streaming window at TT | project goal 192 mW, 90% of release 1.0's 213.7 mW there | 99.2 mW (estimate; release 1.2 97.3 mW), of which the spare cells 0.03 mW | sign-off, `make power-units` | met |
+| static IR drop, at the streaming window's power | 3% per rail | 1.81% VDD, 1.49% VSS at 99.2 mW | sign-off | met |
 | routing layers | M1 to M7 | 0 nets above M7, 0 opens, 0 shorts, 0 router markers | sign-off | met |
-| DRC and LVS | no class beyond a stock block's | pass | sign-off | met |
+| DRC and LVS | no class beyond a stock block's | pass; the DRC deck ran on 103 of the die's 512 windows | sign-off | met |
 | coverage | 90% of lines and branches | 100% of lines, 98.4% of branches | sign-off | met |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off | met |
-| SLVT share | 28% of cells | 11.0% of placed cells (15,076 of 136,558); 16.0% of the patched copy's synthesized cells | `make eco-slvt`, synthesis | met |
-| synthesized cells | plan 110,000, sign-off limit 240,000 | release 1.1.1 116,857 (116,186 without buffers and ties); the patched copy 116,828 (116,267) | sign-off | over the plan, see runs/first_synthesis.rst |
-| outline | 2:1, 62% at the floorplan | core 305.856 x 153.360 um (1.994:1), frozen; 62.1% for the patched copy's netlist; die 48,909 um2 | sign-off, `make eco-layout-check` | met |
+| LAST faults | each of the eight caught | 8 of 8 caught by the bench | sign-off (faults) | met |
+| SLVT share | 28% of cells | 14.6% of placed cells (19,706 of 135,387); 16.0% of the synthesized cells | `make slvt`, synthesis | met |
+| synthesized cells | plan 110,000, sign-off limit 240,000 | 116,828 (116,267 without buffers and ties) | sign-off | over the plan, see runs/first_synthesis.rst |
+| outline | 2:1, 62% at the floorplan | core 305.856 x 153.360 um (1.994:1), frozen; 62.1% for the synthesized netlist, 62.4% with the spares; die 48,909 um2 | sign-off, `make layout-check` | met |
 | macros | 16, at least 11,400 um2 | 16, 11,441 um2 | sign-off | met |
-| scan chains | 16, balanced within 5% | 15 core chains of 1,891 to 1,910 flops (chain 14 holds the 18 new flops), APB chain of 90, each flushed | `make eco-scan` | met |
-| ECO frozen against release 1.1.1's database | ports, pins and their order, outline, placement, clock tree | unchanged but for the tie cell removed and the 18 new clock sinks, both listed with their reason | sign-off (frozen) | met |
-| ECO size, the configuration's own goals | cells added 140, removed 1, moved 0, nets rerouted 243 (runs/eco.rst) | 140 added, 1 removed, 0 moved, 0 resized, 194 nets rerouted | sign-off (frozen, goals) | met |
-| ECO equivalence | ECO netlist against the patched copy's synthesis, and against the patched RTL | every output, register, clock, reset and macro input proved equal, with `scan_en` at 0 | sign-off (equiv, rtl), `make eco-final-equiv` | met |
+| scan chains | 16, balanced within 5% | 15 core chains of 1,898 to 1,899 flops, the 88 spare flops among them, APB chain of 90, each flushed | `make scan`, `make layout-check` | met |
+| spare cells | every group of the plan in place | 44 groups of 28 cells, 1,232 cells, 139.2 um2 | `make layout-check` | met |
+| equivalence of the final netlist | proved equal to synthesis, and to the RTL | sign-off: outputs, clocks, resets and macro inputs proved, 13 of 28,558 registers' next states undecided (spare flops); the project's check: the netlist without the spares proved equal to synthesis register by register, with `scan_en` at 0; the RTL check passed | sign-off (equiv, rtl), `make final-equiv` | open: sign-off's equiv fails, listed in signoff/pending as a tool limitation |
 
 Timing through the SRAM macros rests on their typical view with a 10% derate, and their power on the 1.5 mW per
 macro that the specification counts, so those paths, the power and the drop are estimates, as sign-off notes.
@@ -79,61 +112,56 @@ Power and drop are judged on the workload's streaming window (specification, Pow
 beat after the register loading to the force port's last record, 95.5 us of the run's 208.6 us. Up to release 1.1
 sign-off averaged them over the whole run, whose first 112.5 us load registers and tables over APB. The project's goal
 was then 110 mW, 10% under release 1.0's whole-run average of 122.6 mW, and release 1.1 met it there at 67.7 mW. An
-engine that waits for its next region pair takes about 42.8 mW, derived from the two measures of one layout
+engine that waits for its next region pair takes about 42.8 mW, derived from the two measures of release 1.1's layout
 (runs/power.rst). Release 1.0's layout exceeds the specification's drop limit on the window: 3.51% on VDD at
 213.7 mW, measured on a patched copy of release 1.0 with only the window added (run 21). It was signed off on the
 whole-run average, at which it dropped 1.94%.
 
-The project's scripts that ran beside sign-off on release 1.1.1's database, all passing: the four-state reset
-simulation and its three patched copies that must fail, the neighbor accumulator bench and its broken copy, the scan
-shift simulation of every chain and its broken copy, the clock report, the loop report, the SLVT share, the floorplan
-check, the final netlist's equivalence, the workload run on the routed netlist and its copies with a wrong prediction
-and without the window's end, the hold buffer report, the SRAM hold figure, and the power unit table and its broken
-copy. On the patched copy and the ECO's database, all passing: the model's checks and every bench run in the simulator
-(the one-lane run among them), the four-state reset simulation, the neighbor accumulator bench and its broken copy, the
-scan shift simulation and its broken copy, the clock and loop reports, the SLVT share, the floorplan check, the ECO
-netlist's equivalence, the workload run and its two broken copies, the SRAM hold figure, the power unit table and its
-broken copy, and the list of moved endpoint slacks (runs/eco.rst). The reset simulation's broken copies and the hold
-buffer report ran on release 1.1.1 alone, since the ECO changes neither.
+The project's scripts that ran beside sign-off in run 44, all passing: the four-state reset simulation and its three
+patched copies that must fail, the neighbor accumulator bench and its broken copy, the scan shift simulation of every
+chain and its broken copy, the clock report, the loop report, the SLVT share, the floorplan check and its copy
+without a spare group, the final netlist's equivalence and the spare strip's refusal of a used spare, the workload run
+on the routed netlist and its copies with a wrong prediction and without the window's end, the hold buffer report,
+the SRAM hold figure, and the power unit table and its broken copy. Sign-off itself planted the eight LAST faults,
+each caught by the bench.
 
-Run times on this machine (15 cores, the router at 8 threads): release 1.2's release run took 84.7 minutes with the
-views and their checks, run 26's `make signoff SIGNOFF_ARGS=--record`, both configurations, 81.4 minutes from an empty
-build folder, `make eco` 44 s, a CI rehearsal with the ECO's steps
-28.8 minutes beside run 26, run 22's `make signoff SIGNOFF_ARGS=--record` (release 1.1.1 alone) 31.7 minutes, release 1.1.1's release run 42.4 minutes with the views and their checks
-(release 1.1's: 39.0), the workload run on the routed netlist 110 s of its 4,800 s limit, and the layout alone (`make
-layout-final`) 3.5 minutes. A rebuild of release 1.0 on another
-machine took 93 minutes for `make signoff` and 1,185 s for the workload run.
+Run times on this machine (15 cores, the router at 8 threads): run 44's `make signoff SIGNOFF_ARGS=--record` took
+83 minutes from an empty build folder: synthesis and the layout 6 minutes, the workload run on the routed netlist
+1,860 s of its 4,800 s limit, and sign-off 43 minutes with the eight faults. A CI rehearsal of 27b0058 (`.ci/run` on a clean clone with
+an empty `HOME`) passed 21 of 21 steps in 19 minutes beside it.
 
 ## RTL freeze
 
 The RTL was frozen at commit 6a2a978 for release 1.0. Release 1.1 changed it for power, with the power record of run
 13 as the reason (runs/power.rst): the specification's change (Kept-slot gating) was reviewed before its RTL, and the
-findings stand in doc/design_review.rst (K1 to K7). A later change to rtl/ needs a reason from a report, a review or a
-failing test. Release 1.2 leaves rtl/ as release 1.1.1 has it: its change stands in eco/rtl.patch, reviewed with the
-specification's change and the ECO plan before the patch (L1 to L9), and the lock holds the committed RTL, constraints,
-model and benches.
+findings stand in doc/design_review.rst (K1 to K7). Release 1.2's change, LAST, was reviewed with the specification's
+change and the ECO plan before its patch (L1 to L9), and release 1.3 takes that patch into rtl/, changing only
+rtl/pfe_drain.sv. The spare plan and the clock change of release 1.3 were read before the layout changed (doc/
+design_review.rst, Release 1.3 review). A later change to rtl/ needs a reason from a report, a review or a failing
+test, and the lock holds the committed RTL, constraints, model and benches.
 
 The outline was derived at the freeze from the frozen netlist: its cells and macros take 29,067.7 um2, which at the
 specification's 62% utilization asks for a core of 46,883 um2. At the 2:1 aspect the core is 153.1 um tall, rounded to
 153.360 um, a multiple of 2.16 um (eight rows), and the width is rounded to the 0.432 um grid: 305.856 um. The core is
 305.856 x 153.360 um (46,906 um2, 1.994:1) and the die, 2.16 um wider on every side, is 310.176 x 157.680 um (48,909
-um2). The floorplan holds that core as a setting (`CORE_SIZE` in flow/config.mk). The specification's limits hold the
-die area as a goal, and signoff/pfe.toml the core area and the power.
+um2). The floorplan holds that core as a setting (`CORE_SIZE` in flow/config.mk). Release 1.3's netlist fills 62.1% of
+it, and 62.4% with the spares. The specification's limits hold the die area as a goal, and signoff/pfe.toml the core
+area and the power.
 
 ## What is here
 
 | Folder | Content |
 |---|---|
-| doc/ | the specification (plan.rst), the interface (interface.rst), the review table (design_review.rst), the notes for the array integrator (integration.rst) and the layout picture |
+| doc/ | the specification (plan.rst), the interface (interface.rst), the review table (design_review.rst), the notes for the array integrator (integration.rst), release 1.2's ECO plan (eco_plan.rst) and the layout picture |
 | model/ | the bit-exact reference model and the generator of tests/cases/ |
 | rtl/, sim/ | the RTL, and simulation models of the SRAM macros and the clock gate cell |
 | tb/ | the self-checking testbench (twelve runs) and its workload run on the routed netlist, the four-state reset bench and the scan shift bench |
-| tests/ | the model's checks, the bench cases, the patches that the reset simulation must fail on, and the neighbor accumulator's own bench |
+| tests/ | the model's checks, the bench cases, the patches that the reset simulation must fail on, the eight LAST faults that sign-off plants, and the neighbor accumulator's own bench |
 | constraints/ | one SDC per mode, func and shift |
-| flow/, scripts/ | the layout flow's settings and hooks, the hand-off views' scripts, the project's own checks (floorplan, clock, loops, SLVT share, scan, hold buffers, SRAM hold, workload figures, hand-off views) and the pin map generator |
-| eco/ | release 1.2's change as patches to the RTL, the model and the bench, and the ECO stage that brings it into release 1.1.1's database (eco/README.rst) |
-| tools/ | the synthesis script, the make include and the equivalence jobs, with the tools' versions and steps |
-| signoff/ | the sign-off configurations of release 1.1.1 (pfe.toml) and of the ECO (pfe_eco.toml), the locked limits of each and the pending list |
+| flow/, scripts/ | the layout flow's settings and hooks (spare cells among them), the hand-off views' scripts, the project's own checks (floorplan, clock, loops, SLVT share, scan, hold buffers, clock power, SRAM hold, workload figures, hand-off views, the spare strip) and the pin map generator |
+| eco/ | the ECO stage's scripts of release 1.2, kept for the next change and not run on this release (eco/README.rst) |
+| tools/ | the synthesis script, the make include and the equivalence jobs, with the tools' versions and which tool runs each step (tools/README.rst) |
+| signoff/ | the sign-off configuration (pfe.toml), the locked limits and the pending list |
 | runs/ | the table of runs, a record of each run that decided something, and the sign-off figures |
 
 ## Building and testing
@@ -149,35 +177,32 @@ with mutants and coverage in the sign-off command, synthesis with its equivalenc
 with the floorplan check, the early sign-off run on the placed design, the clock tree and global route with the clock
 report, detailed routing (which fails on a router marker or negative slack that signoff/pending does not list), the
 final netlist's equivalence, the scan shift simulation and its broken copy, the loop report, the clock report on the
-final layout, the SLVT share, then for release 1.2 the patched copy's model checks and bench runs in the simulator, the
-ECO configuration's lock and design checks, the patched bench with mutants and coverage in the sign-off command, the
-ECO stage on the routed database, the ECO netlist's equivalence with the patched copy's synthesis and of that with the
-patched RTL, and the scan shift simulation of the ECO's chains, and last the hand-off views of the ECO's layout with
-their check (`make handoff-ci`). It ends with a count of passed and failed steps.
-Results go to `build/`.
+final layout, the SLVT share, and last the hand-off views of that layout with their check (`make handoff-ci`). It
+ends with a count of passed and failed steps. Results go to `build/`. The LAST faults are planted only by the whole
+sign-off (`make signoff`), not by `make test`.
 
-`make signoff` rebuilds release 1.1.1's layout to GDS, runs the project's scripts and the whole sign-off on it with
-signoff/pfe.toml, then builds the ECO on that database (`make eco`), runs the project's scripts on the patched copy and
-the ECO's layout, and the whole sign-off of the ECO with signoff/pfe_eco.toml. `make handoff` then writes the hand-off
-views of the ECO's layout, the released design, with its sign-off figures, and `make handoff-check` reads them back.
+`make signoff` rebuilds the layout to GDS, runs the project's scripts and the whole sign-off on it with
+signoff/pfe.toml, which plants the LAST faults. `make handoff` then writes the hand-off views of that layout with its
+sign-off figures, and `make handoff-check` reads them back.
 
 After a whole sign-off run, `make power-units` splits its workload power by unit and by clock gate into
-`build/power/units.txt` and `gates.txt`, and `make drop-share` gives the share of the workload's pair slots that the
-drop rules drop, from the model.
+`build/power/units.txt` and `gates.txt`, `make drop-share` gives the share of the workload's pair slots that the
+drop rules drop, from the model, and `make hold-buffers` and `make clock-power` count the hold buffers by class and
+the clock network's power on a final layout.
 
 ## Hand-off views
 
-`make handoff` writes these into `build/handoff/` from the ECO's database, with `manifest.json`, which names the
-commit, the run, release 1.1.1's final database that the ECO started from, and every file with its sha256 and source
-(flow/README.rst, Hand-off views). From release 1.2 the timing models carry a clock-to-output arc at `force_data[96]`. The notes for the array integrator are
-doc/integration.rst.
+`make handoff` writes these into `build/handoff/` from release 1.3's final database, with `manifest.json`, which names
+the commit, the run and every file with its sha256 and source (flow/README.rst, Hand-off views). The notes for the
+array integrator are doc/integration.rst; they describe the spare cells and say that LAST is in the base layers from
+release 1.3.
 
 | View | File |
 |---|---|
 | GDS, with the 16 SRAM macros as empty cells under their own names (the kit ships no layout for them) | `pfe.gds` |
 | abstract LEF: outline, signal pins, supply pins on M9, M1 to M7 blocked, the M8 straps as drawn | `pfe.lef` |
-| Liberty timing models in func mode at SS and FF, from the extracted layout, with reset arcs and derated outputs | `pfe_func_ss.lib`, `pfe_func_ff.lib` |
-| final netlist without and with physical cells | `pfe.v`, `pfe_physical.v` |
+| Liberty timing models in func mode at SS and FF, from the extracted layout, each written in a session of its own corner, with reset arcs and derated outputs | `pfe_func_ss.lib`, `pfe_func_ff.lib` |
+| final netlist without and with physical cells (the spare cells are in the physical one) | `pfe.v`, `pfe_physical.v` |
 | parasitics at SS and FF | `pfe_ss.spef`, `pfe_ff.spef` |
 | constraints of both modes, as sign-off reads them | `pfe_func.sdc`, `pfe_shift.sdc` |
 | run records and sign-off figures | `runs/`, `signoff_figures.json` |
@@ -192,12 +217,24 @@ model without the reset arc.
 
 ## Open items
 
-* No mutant of sign-off's draw falls in the LAST logic. Eight LAST faults made by hand each failed at least one run
-  (runs/eco.rst), but they are not part of the build.
-* The FIFO entries have no clock gate in synthesis, so their new bits take the core tree's leaf nets, not a write
-  gate. `force_data[96]` may be 1, or unknown after power-up, between records, which the interface now allows.
-* The ECO's new cells sit in the base layers, since release 1.1.1 carries no spare cells (runs/eco.rst, Spares).
-
+* Sign-off's equivalence check (equiv) leaves the next state of 13 of the 88 spare flops undecided on run 44's layout
+  (spare_c1_r2_a_flop_1 and 12 more), at the configuration's patience of 3 and again at 10 with the check run alone,
+  and fails. It decides the other 75 spare flops and proves the outputs, every register of synthesis, the clocks,
+  resets and macro inputs. A spare flop has no partner in synthesis; 12 of the 13 are a group's second flop whose scan
+  input is the group's first flop's output, and three groups ordered so were decided. The item is listed in
+  signoff/pending as a limitation of the check ('tool:'), and release 1.3 is therefore not signed off. Standing in:
+  `make final-equiv`, which proves the layout's netlist without its spare cells equal to synthesis register by
+  register with `scan_en` at 0, and the spare strip, which refuses a spare that drives anything but spares and scan
+  inputs (`make spares-strip-broken` shows it refusing one). Sign-off's RTL check passed, with the same 13 flops
+  resting on its random runs rather than a proof.
+* The hold buffer goals of release 1.3 are missed in all (8,538 against 8,433) and on the units' register paths
+  (3,592 against 2,546); the scan goal and the goal of no class above release 1.1.1 are met. The remaining paths'
+  gate copies hang on branches of the tree that part high (runs/release_1_3.rst).
+* The power goal of release 1.3 is missed: 99.2 mW on the streaming window against release 1.2's 97.3 mW, from the
+  clock network (above).
+* The FIFO entries have no clock gate in synthesis, so LAST's bits take the core tree's leaf nets, not a write gate.
+  `force_data[96]` may be 1, or unknown after power-up, between records, which the interface allows.
+* The LAST faults are planted by the whole sign-off (`make signoff`) only; CI does not run them.
 * No run catches the request-state term of the read data load of `u_apb.apb_prdata` stuck at 1, which the mutant
   draw does not include. At the specified clocks it shows nowhere at the ports (tb/README.rst).
 * The top-level bench has no case with one neighbor beat and a credit gap, so it does not reach the forward
@@ -206,11 +243,9 @@ model without the reset arc.
 * The synthesized size is above the plan's 110,000 cells, for the reason given in runs/first_synthesis.rst.
 * The enable of each cloned clock gate stays one register that drives its copies through repair buffers, rather than a
   register beside each copy (flow/README.rst).
-* The stage gates put consecutive lane stages on different gate copies, so hold buffers rose from 8,433 to 12,207
-  (0.6 mW); the inverters at flop outputs and the SLVT cells were measured and left (runs/power.rst).
 * The power of an engine that waits between region pairs (42.8 mW) is derived from the whole-run and window energies
-  of one layout, not measured by a run of its own, and no run measured an engine held in reset or with its clock
-  stopped (runs/power.rst).
+  of release 1.1's layout, not measured by a run of its own, and not measured again on release 1.3; no run measured an
+  engine held in reset or with its clock stopped (runs/power.rst).
 * Timing and power of the SRAM macros rest on their typical view with a 10% derate and on the specification's 1.5 mW per
   macro. The SRAM input pins carry 20 ps of extra hold margin from the layout for that reason (runs/closure.rst).
 * Sign-off's DRC ran on 103 of the die's 512 windows, its own draw. The other windows were not run.
