@@ -117,13 +117,14 @@ engine that waits for its next region pair takes about 42.8 mW, derived from the
 213.7 mW, measured on a patched copy of release 1.0 with only the window added (run 21). It was signed off on the
 whole-run average, at which it dropped 1.94%.
 
-The project's scripts that ran beside sign-off in run 44, all passing: the four-state reset simulation and its three
+The project's scripts that ran beside sign-off in run 44, all passing but one: the four-state reset simulation and its three
 patched copies that must fail, the neighbor accumulator bench and its broken copy, the scan shift simulation of every
 chain and its broken copy, the clock report, the loop report, the SLVT share, the floorplan check and its copy
 without a spare group, the final netlist's equivalence and the spare strip's refusal of a used spare, the workload run
 on the routed netlist and its copies with a wrong prediction and without the window's end, the hold buffer report,
-the SRAM hold figure, and the power unit table and its broken copy. Sign-off itself planted the eight LAST faults,
-each caught by the bench.
+the SRAM hold figure, and the power unit table's broken copy. The power unit table itself stopped on the first spare
+gate, whose open output the netlist leaves out; with the spares as a unit of their own (commit 47d2ec8) it passed on
+run 44's power report. Sign-off itself planted the eight LAST faults, each caught by the bench.
 
 Run times on this machine (15 cores, the router at 8 threads): run 44's `make signoff SIGNOFF_ARGS=--record` took
 83 minutes from an empty build folder: synthesis and the layout 6 minutes, the workload run on the routed netlist
@@ -202,7 +203,7 @@ release 1.3.
 | GDS, with the 16 SRAM macros as empty cells under their own names (the kit ships no layout for them) | `pfe.gds` |
 | abstract LEF: outline, signal pins, supply pins on M9, M1 to M7 blocked, the M8 straps as drawn | `pfe.lef` |
 | Liberty timing models in func mode at SS and FF, from the extracted layout, each written in a session of its own corner, with reset arcs and derated outputs | `pfe_func_ss.lib`, `pfe_func_ff.lib` |
-| final netlist without and with physical cells (the spare cells are in the physical one) | `pfe.v`, `pfe_physical.v` |
+| final netlist without and with physical cells | `pfe.v`, `pfe_physical.v` |
 | parasitics at SS and FF | `pfe_ss.spef`, `pfe_ff.spef` |
 | constraints of both modes, as sign-off reads them | `pfe_func.sdc`, `pfe_shift.sdc` |
 | run records and sign-off figures | `runs/`, `signoff_figures.json` |
