@@ -391,7 +391,8 @@ read before the layout changed by a second reviewer with no part in them, who ha
        which their own QN closes; gates and ties are kept from removal; the final equivalence check takes the spares
        out of the layout's copy.
      - floorplan check (CI), scan shift simulation, sign-off's clocks and constrained checks, ``make final-equiv``
-       and ``make spares-strip-broken``, record run
+       and ``make spares-strip-broken``, record run (run 44). In run 44 sign-off's own equivalence check left the
+       next state of 13 spare flops undecided; it is listed as pending with a 'tool:' reason (README, Open items)
    * - H2
      - 8,433 hold buffers in all cannot be reached through the lanes alone: run 13 held 2,546 for the units and 1,272
        for scan, and release 1.1.1 had 1,803 scan buffers, 1,791 on links between leaf nets.
