@@ -171,8 +171,9 @@ Every other check of sign-off passed, and every project script beside it but one
 first spare gate, whose open output the netlist leaves out. The script now puts the spares in a unit of their own
 (commit 47d2ec8), and on run 44's power report it gives the table below.
 
-Sign-off's equivalence check proved the outputs, every register of synthesis, the clocks, resets and macro inputs, and
-75 of the 88 spare flops, and left the next state of 13 spare flops undecided. Run alone at a patience of 10 instead of
+Sign-off's equivalence check proved the outputs, the clocks, resets and macro inputs, and the next state of 28,545 of
+the 28,558 registers that it counts, every register of synthesis among them, and left the next state of 13 spare flops
+undecided. Run alone at a patience of 10 instead of
 3, it left the same 13. A spare flop has no partner in synthesis. Twelve of the 13 are a group's second flop whose scan
 input is its group's first flop's output, the gate enable, and the 13th takes its scan input from logic through two
 repair inverters; three groups whose chains run like the twelve were decided. Their next state is fixed by the cells: with

@@ -220,14 +220,14 @@ model without the reset arc.
 
 * Sign-off's equivalence check (equiv) leaves the next state of 13 of the 88 spare flops undecided on run 44's layout
   (spare_c1_r2_a_flop_1 and 12 more), at the configuration's patience of 3 and again at 10 with the check run alone,
-  and fails. It decides the other 75 spare flops and proves the outputs, every register of synthesis, the clocks,
+  and fails. The 13 are all the registers that it leaves undecided; it proves the outputs, every register of synthesis, the clocks,
   resets and macro inputs. A spare flop has no partner in synthesis; 12 of the 13 are a group's second flop whose scan
   input is the group's first flop's output, and three groups ordered so were decided. The item is listed in
   signoff/pending as a limitation of the check ('tool:'), and release 1.3 is therefore not signed off. Standing in:
   `make final-equiv`, which proves the layout's netlist without its spare cells equal to synthesis register by
   register with `scan_en` at 0, and the spare strip, which refuses a spare that drives anything but spares and scan
-  inputs (`make spares-strip-broken` shows it refusing one). Sign-off's RTL check passed, with the same 13 flops
-  resting on its random runs rather than a proof.
+  inputs (`make spares-strip-broken` shows it refusing one). Sign-off's RTL check passed, with 13 compare points, spare
+  flops, resting on its random runs rather than a proof.
 * The hold buffer goals of release 1.3 are missed in all (8,538 against 8,433) and on the units' register paths
   (3,592 against 2,546); the scan goal and the goal of no class above release 1.1.1 are met. The remaining paths'
   gate copies hang on branches of the tree that part high (runs/release_1_3.rst).
