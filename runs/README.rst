@@ -53,14 +53,15 @@ Run   Commit   Stage reached        WNS    TNS    Hold   Overflow  DRC    Area u
 42    2be0ab8  sign-off, stopped    .      .      .      .         .      .           release 1.3: run 41 signed off
 43    5b38e4d  GDS                  +20.4  0      +8.8   0         0      .           release 1.3: clock port buffer
 44    27b0058  sign-off             +26.5  0      +7.3   0         0      21,842      release 1.3: record run
+45    c0a46bb  sign-off, views      +26.5  0      +7.3   0         0      21,842      release 1.3: release run
 ====  =======  ===================  =====  =====  =====  ========  =====  ==========  ===============================
 
 The records are ``first_synthesis.rst`` (runs 1 and 2), ``first_placement.rst`` (runs 3 to 5),
 ``clock_tree_global_route.rst`` (run 6, whose hold figure is the worse of SS and FF), ``first_detailed_route.rst``
 (run 7), ``first_full_pass.rst`` (runs 8 to 11), ``closure.rst`` (runs 12 and 13), ``release_1_3.rst`` (runs 28 to
 44, release 1.3's baseline, its attempts on hold buffers, spares and power, and its record run; slacks of runs 41 and
-43 are the flow's own after detailed route, run 43's from the CI rehearsal of 27b0058, which rebuilt the same layout), ``release.rst`` (runs 14, 19, 23 and 27, the release
-runs of releases 1.0, 1.1, 1.1.1 and 1.2, each from a clean checkout) and ``power.rst`` (runs 15 to 17, the power recovery of
+43 are the flow's own after detailed route, run 43's from the CI rehearsal of 27b0058, which rebuilt the same layout), ``release.rst`` (runs 14, 19, 23, 27 and 45, the release
+runs of releases 1.0, 1.1, 1.1.1, 1.2 and 1.3, each from a clean checkout) and ``power.rst`` (runs 15 to 17, the power recovery of
 release 1.1, judged by sign-off's power check alone, and run 18, its whole sign-off on the frozen outline; runs 20 to
 22, power and drop on the workload's streaming window). Runs 20 and 21 are sign-off's power and drop checks alone on
 the window, run 20 on release 1.1's layout and run 21 on release 1.0's, rebuilt from a copy of commit 8e389e1 patched

@@ -1,6 +1,81 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit c0a46bb (tag ``release-1.3``). It takes LAST into the sources, carries 44 groups of spare cells
+and recovers hold buffers at their cause (release_1_3.rst). signoff/pending lists one item, sign-off's equivalence
+check with a 'tool:' reason, so the run went without ``--release``. Run 45 is a clean checkout of c0a46bb with an
+empty build folder, on this machine (15 cores, the router at 8 threads, the run held to 7 of the cores)::
+
+    make signoff && make handoff HANDOFF_RUN=45 && make handoff-check HANDOFF_RUN=45 && make handoff-check-broken HANDOFF_RUN=45
+
+The chain took 97.7 minutes up to the hand-off check, which failed one item and so stopped it before the damaged
+copies; ``make handoff-check-broken HANDOFF_RUN=45`` then ran on its own in the same checkout in 11.3 minutes.
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    ERROR equiv        5 of 6 items passed
+            error registers: 13 of 28558 registers' next states are undecided: spare_c1_r2_a_flop_1, ... [open: tool: ...]
+    PASS  faults       8 of 8 items passed, 447 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN pfe (not signed off): 29 passed; open: equiv; not applicable: frozen, antenna, rebuilt, levels
+    PASS hold slack at every macro input pin at least 15 ps
+    sign-off and scripts: 0 failed
+    PASS  timing ss                712 port checks within 3 ps of the router's flat run, largest +1.7 ps at scan_in[4] hold
+    PASS  timing ff                712 port checks within 3 ps of the router's flat run, largest +1.2 ps at scan_in[4] hold
+    FAIL  sign-off timing ss       712 port checks within 16 ps of sign-off, largest -22.3 ps at force_data[22] setup, 216 outside
+    PASS  sign-off timing ff       712 port checks within 16 ps of sign-off, largest -10.3 ps at scan_out[3] hold
+    hand-off check: 1 failed (sign-off timing ss)
+    lef-pin: the check fails as it should
+    lib-setup: the check fails as it should
+    lib-reset: the check fails as it should
+
+The layout's ``6_final.def`` equals run 44's byte for byte (sha256 109fb3ae...). The record check compared the run's
+figures with ``signoff.csv``, written by run 44: of the report's 100 figures only the RTL simulation's wall time moved
+(36.9 s against 45.3 s). Every project script beside sign-off passed, the power unit table with the spares as a unit
+of their own among them.
+
+The manifest names commit c0a46bb with a clean work tree and run 45. The views come from release 1.3's final
+database, spare cells included, and the first 12 digits of their sha256 are:
+
+========================  ============
+File                      sha256
+========================  ============
+``pfe.gds``               1ad322510d9d
+``pfe.lef``               b3813986350b
+``pfe.v``                 a1254779f5c3
+``pfe_physical.v``        f845a855e36e
+``pfe_func_ss.lib``       2794803fc781
+``pfe_func_ff.lib``       9a2dd9285c48
+``pfe_ss.spef``           23c5d7d3a0a7
+``pfe_ff.spef``           20d99671d0c0
+``pfe_func.sdc``          320bceccbfd1
+``pfe_shift.sdc``         3b31e30ae8df
+``signoff_figures.json``  bf35c4f0409c
+========================  ============
+
+The hand-off check passed every item but one. The models agree with the router's flat run within 1.7 ps at all 712
+port checks at both corners, and with sign-off at FF within 10.3 ps. Against sign-off at SS, 216 checks lie outside
+the 16 ps: all are outputs (197 at ``force_data``, 17 at ``scan_out``, 2 at ``force_valid``), from -16.9 to -22.3 ps,
+the model's slack below sign-off's at each, in setup and in hold. At those outputs the router's flat slack lies about
+48 ps below sign-off's (81.2 against 129.4 ps at ``force_data[22]`` setup), which the check's shift by the reference
+register's midway latency and its credit for the shared clock path do not take up. Sign-off's constraints name another
+reference register near the mean arrival (``g_lane[1].u_lane.u_repulsion.g_fs_delay[21].held[15]``) than the router's
+run (``g_lane[1].u_lane.species_words[72]``); the router's flat run with sign-off's register in the written budgets
+gave 81.5 ps at ``force_data[22]`` setup, so the register is not the cause. The cause was not found in this release.
+The check is left as it is, and the item stands as a miss in the README.
+
+A first attempt at this run, on a clean checkout of 93ce47a (the same layout inputs and scripts), had no lock folder
+beside its checkout, so sign-off had no lock to compare (``N/A lock``); it ended the same way
+(``SIGNOFF OPEN``, the same hand-off check item failing), and run 45 was started again from c0a46bb with the lock in
+its place.
+
+The CI rehearsal of 93ce47a, ``.ci/run`` on a clean clone with an empty ``HOME``, ended with 21 passed, 0 failed, in
+18.0 minutes; the later commits up to c0a46bb change the pending row's wording and documents only.
+
 Release 1.2
 -----------
 

@@ -1,5 +1,5 @@
 Release 1.3: LAST in the sources, spare cells, hold buffers
-==========================================================
+===========================================================
 
 Release 1.3 is a base-layer release. It takes the LAST flag of release 1.2 into the sources, carries spare cells for
 the next metal-only change, and recovers hold buffers that clock skew called for. Its function is release 1.2's.

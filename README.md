@@ -5,12 +5,16 @@ array. It takes a home region of up to 128 particles and a neighbor region of up
 every pair in two FP32 pair lanes at one pair per lane per cycle, and returns the partial force on each particle. The
 block is flat on ASAP7 at 1.4 GHz with 16 SRAM macros.
 
-Release 1.3 is not signed off. Its whole sign-off run, run 44 (`make signoff SIGNOFF_ARGS=--record` at commit
-27b0058 from an empty build folder), passed every check but one: sign-off's equivalence check left the next state of
-13 of the layout's 88 spare flops undecided. signoff/pending lists that item as a limitation of the check, with the
-project's own final equivalence standing in for it (Open items), so sign-off's verdict on release 1.3 is `SIGNOFF OPEN`
-and its release run goes without `--release` (runs/release.rst). Release 1.2, commit f4ebe08, is the last release that
-signed off with `SIGNOFF PASS`.
+Release 1.3 is commit c0a46bb (tag release-1.3), and it is not signed off. Its record run, run 44 (`make signoff
+SIGNOFF_ARGS=--record` at commit 27b0058 from an empty build folder), and its release run, run 45 (`make signoff`,
+`make handoff`, `make handoff-check` and `make handoff-check-broken` on a clean checkout of c0a46bb with an empty build
+folder), passed every sign-off check but one: sign-off's equivalence check left the next state of 13 of the layout's
+88 spare flops undecided. signoff/pending lists that item as a limitation of the check, with the project's own final
+equivalence standing in for it (Open items), so sign-off's verdict on release 1.3 is `SIGNOFF OPEN`, and the release
+run went without `--release`. The hand-off views were built from release 1.3's database and checked: the check passed
+every item but the comparison with sign-off's port slacks at SS, which 216 output checks miss by up to 6.3 ps beyond
+its 16 ps (Open items), and each damaged copy failed it as it must (runs/release.rst, run 45). Release 1.2, commit
+f4ebe08, is the last release that signed off with `SIGNOFF PASS`.
 
 | Release | Commit | Contains | Power, streaming window | Power, whole-run average |
 |---|---|---|---|---|
@@ -18,7 +22,7 @@ signed off with `SIGNOFF PASS`.
 | 1.1 | 7896271 | kept-slot gating of the lanes, table and register file accesses only for kept pairs, a clock tree sized by load, timing models with reset arcs and derated outputs (run 18) | 97.2 mW (run 20, same layout) | 67.7 mW |
 | 1.1.1 | 3b393ac | power and drop judged on the workload's streaming window, the bench's two window figures, the power goal restated on the window, and release 1.1's layout unchanged (run 22) | 97.2 mW, drop 1.68% on VDD | 67.7 mW (run 18) |
 | 1.2 | f4ebe08 | LAST on `force_data[96]`, made as an ECO on release 1.1.1's database: 18 flops, 121 gates and a port buffer added, a tie cell removed, no start cell moved (run 26) | 97.3 mW, drop 1.68% on VDD | not measured |
-| 1.3 | tag release-1.3 | a base-layer release: LAST in the sources, 44 groups of spare cells on the chains, and hold buffers recovered at their cause in the clock tree and the scan order (run 44) | 99.2 mW, drop 1.81% on VDD (run 44) | not measured |
+| 1.3 | c0a46bb | a base-layer release: LAST in the sources, 44 groups of spare cells on the chains, and hold buffers recovered at their cause in the clock tree and the scan order (run 44) | 99.2 mW, drop 1.81% on VDD (run 44) | not measured |
 
 Releases 1.0 and 1.1 stay rebuildable from their own commits: `make layout-final` on a clean checkout of 8e389e1
 gives run 13's DEF byte for byte, and on 7896271 run 18's final netlist and DEF (runs/release.rst). Release 1.2 stays
@@ -129,7 +133,9 @@ run 44's power report. Sign-off itself planted the eight LAST faults, each caugh
 Run times on this machine (15 cores, the router at 8 threads): run 44's `make signoff SIGNOFF_ARGS=--record` took
 83 minutes from an empty build folder: synthesis and the layout 6 minutes, the workload run on the routed netlist
 1,860 s of its 4,800 s limit, and sign-off 43 minutes with the eight faults. A CI rehearsal of 27b0058 (`.ci/run` on a clean clone with
-an empty `HOME`) passed 21 of 21 steps in 19 minutes beside it.
+an empty `HOME`) passed 21 of 21 steps in 19 minutes beside it, and one of 93ce47a in 18.0 minutes. Run 45, the
+release run, took 97.7 minutes up to the hand-off check on 7 cores beside a first attempt, and its damaged copies 11.3
+minutes more.
 
 ## RTL freeze
 
@@ -203,7 +209,7 @@ release 1.3.
 | GDS, with the 16 SRAM macros as empty cells under their own names (the kit ships no layout for them) | `pfe.gds` |
 | abstract LEF: outline, signal pins, supply pins on M9, M1 to M7 blocked, the M8 straps as drawn | `pfe.lef` |
 | Liberty timing models in func mode at SS and FF, from the extracted layout, each written in a session of its own corner, with reset arcs and derated outputs | `pfe_func_ss.lib`, `pfe_func_ff.lib` |
-| final netlist without and with physical cells | `pfe.v`, `pfe_physical.v` |
+| final netlist without and with physical cells (fill, taps and decaps); the spare cells are in both | `pfe.v`, `pfe_physical.v` |
 | parasitics at SS and FF | `pfe_ss.spef`, `pfe_ff.spef` |
 | constraints of both modes, as sign-off reads them | `pfe_func.sdc`, `pfe_shift.sdc` |
 | run records and sign-off figures | `runs/`, `signoff_figures.json` |
@@ -211,6 +217,7 @@ release 1.3.
 `make handoff-check` links the abstract with the netlist, compares the pins of the abstract, the models and the
 netlists, and times the ports on each model against the functional budgets. The result must agree with the router's
 own flat run of the layout within 3 ps and, after a whole sign-off run, with sign-off's port slacks within 16 ps.
+Release 1.3's views pass the first and fail the second at 216 output checks at SS (Open items).
 The models carry a setup arc at `rst_n` and `apb_rst_n` from their maximum-delay bounds and the specification's 5%
 derate on every clock-to-output arc, which the hand-off script adds where the router's model writer leaves them out,
 as the manifest records. `make handoff-check-broken` shows the check failing on three damaged copies, one of them a
@@ -228,6 +235,14 @@ model without the reset arc.
   register with `scan_en` at 0, and the spare strip, which refuses a spare that drives anything but spares and scan
   inputs (`make spares-strip-broken` shows it refusing one). Sign-off's RTL check passed, with 13 compare points, spare
   flops, resting on its random runs rather than a proof.
+* The hand-off check fails one item on release 1.3's views: against sign-off's port slacks at SS, 216 of 712 port
+  checks lie outside its 16 ps, from -16.9 to -22.3 ps (`force_data[22]` setup), all of them outputs (197 at
+  `force_data`, 17 at `scan_out`, 2 at `force_valid`), and at each the model's slack is below sign-off's, so the
+  model is the more pessimistic in both setup and hold. The same models agree with the router's flat run of the layout
+  within 1.7 ps at all 712 checks, and with sign-off at FF within 10.3 ps. At those outputs the router's flat slack
+  itself lies about 48 ps below sign-off's (81.2 against 129.4 ps at `force_data[22]` setup); the cause was not found.
+  It is not the reference register: sign-off's constraints name another register near the mean arrival, and the flat
+  run with that register moved the slack by 0.3 ps. Release 1.2's views were within 14.7 ps (runs/release.rst).
 * The hold buffer goals of release 1.3 are missed in all (8,538 against 8,433) and on the units' register paths
   (3,592 against 2,546); the scan goal and the goal of no class above release 1.1.1 are met. The remaining paths'
   gate copies hang on branches of the tree that part high (runs/release_1_3.rst).
