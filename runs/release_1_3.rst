@@ -65,7 +65,7 @@ Run    Commit    Change, and what it gave
 36     none      SRAM gates hung on taps above most of their launching flops, chain targets 297 and 367 ps, skew bound
                  15 ps: SRAM inputs 3,442 (run 35) to 3,222, all 8,530
 37     none      parents ordered by arrival under each grandparent on the scan chains: no gain (scan 778); reverted
-38, 39 none      tree clusters of 32 sinks within 30 um and of 24 within 20 um: the tree alone 350 to 373 ps late,
+38-39  none      tree clusters of 32 sinks within 30 um and of 24 within 20 um: the tree alone 350 to 373 ps late,
                  and 4,898 buffers; not taken
 40     none      gate copies as ICGx4: the tree builder still built trees below them, 5,023 buffers; stopped
 41     none      copies back at their own groups' centres, with everything else of run 36: the layout of 766ef5d,
@@ -82,22 +82,22 @@ Run    Commit    Change, and what it gave
 
 Figures of the runs that reached the final layout, in the order of their changes:
 
-=====================  ========  ========  ========  ========  ========  ========  ========  ========  ========
-Figure                 28        29        31        33        35        36        37        41        43
-=====================  ========  ========  ========  ========  ========  ========  ========  ========  ========
-scan                   1,803     574       590       648       762       764       778       648       752
-units                  5,525     5,230     3,273     3,375     3,269     3,241     3,184     2,867     3,592
-lanes' mean skew ps    15.2/15.4 14.7/14.5 14.6/13.1 14.6/13.9 14.3/13.7 14.2/13.5 14.3/13.6 14.5/14.6 13.6/14.4
-SRAM inputs            3,569     3,130     3,654     3,499     3,442     3,222     3,280     2,999     3,010
-ports                  1,310     1,192     1,158     1,251     1,274     1,303     1,265     1,302     1,184
-all                    12,207    10,126    8,675     8,773     8,747     8,530     8,507     7,816     8,538
-clock power mW         25.4      .         26.4      25.9      32.0      32.0      31.8      25.2      25.6
-tree buffers           2,446     .         2,428     2,846     4,060     4,060     4,060     2,427     2,542
-window early, late ps  300.6/367 310.9/382 284.8/356 297.0/373 294.2/364 299.0/373 297.9/372 300.4/375 298.3/371
-late skew, flops ps    22.3      24.1      25.0      22.7      24.4      28.3      28.2      25.8      25.8
-home loop ps           +42.0     +46.2     +53.6     +55.6     +46.5     +45.6     +64.5     +44.9     +40.1
-neighbor loop ps       +78.9     +82.3     +99.6     +75.8     +73.4     +91.9     +78.3     +81.4     +80.0
-=====================  ========  ========  ========  ========  ========  ========  ========  ========  ========
+=====================  =========  =========  =========  =========  =========  =========  =========  =========  =========
+Figure                 28         29         31         33         35         36         37         41         43
+=====================  =========  =========  =========  =========  =========  =========  =========  =========  =========
+scan                   1,803      574        590        648        762        764        778        648        752
+units                  5,525      5,230      3,273      3,375      3,269      3,241      3,184      2,867      3,592
+lanes' mean skew ps    15.2/15.4  14.7/14.5  14.6/13.1  14.6/13.9  14.3/13.7  14.2/13.5  14.3/13.6  14.5/14.6  13.6/14.4
+SRAM inputs            3,569      3,130      3,654      3,499      3,442      3,222      3,280      2,999      3,010
+ports                  1,310      1,192      1,158      1,251      1,274      1,303      1,265      1,302      1,184
+all                    12,207     10,126     8,675      8,773      8,747      8,530      8,507      7,816      8,538
+clock power mW         25.4       .          26.4       25.9       32.0       32.0       31.8       25.2       25.6
+tree buffers           2,446      .          2,428      2,846      4,060      4,060      4,060      2,427      2,542
+window early, late ps  300.6/367  310.9/382  284.8/356  297.0/373  294.2/364  299.0/373  297.9/372  300.4/375  298.3/371
+late skew, flops ps    22.3       24.1       25.0       22.7       24.4       28.3       28.2       25.8       25.8
+home loop ps           +42.0      +46.2      +53.6      +55.6      +46.5      +45.6      +64.5      +44.9      +40.1
+neighbor loop ps       +78.9      +82.3      +99.6      +75.8      +73.4      +91.9      +78.3      +81.4      +80.0
+=====================  =========  =========  =========  =========  =========  =========  =========  =========  =========
 
 Clock power and tree buffers were not taken for run 29, whose layout was overwritten before the script existed. The
 lanes' mean skew is over the endpoints that still have hold buffers, so it stays near 15 ps while their number falls.
@@ -117,7 +117,7 @@ hold buffers in all                  8,433         8,538     7,816     missed on
 register paths in the units          2,546         3,592     2,867     missed: the remaining paths' copies hang on
                                                                        branches that part high in the tree
 scan                                 1,272         752       648       met
-no class above release 1.1.1         each class    all below all below met (run 43's ports 1,184 against 1,310)
+no class above release 1.1.1         each class    below     below     met (run 43's ports 1,184 against 1,310)
 streaming-window power               97.3 mW       99.2 mW   .         missed by the clock network (Record run); run 31,
                                                                        with the shared tiles alone, gave 99.5 mW
 ===================================  ============  ========  ========  =====================================================
