@@ -174,12 +174,14 @@ $(STAMPS)/equiv_final.sum: $(FINAL_NETLIST) always
 final-equiv: equiv $(EQUIV_FINAL_DIR)/result.txt
 	@cat $(EQUIV_FINAL_DIR)/result.txt; grep -qx 'exit 0' $(EQUIV_FINAL_DIR)/result.txt
 
-# the spares' copy has to refuse a netlist in which a spare drives a register's data input
+# the spares' copy has to refuse a netlist in which a spare's tie drives a register's data input
 .PHONY: spares-strip-broken
 spares-strip-broken: $(FINAL_NETLIST)
 	mkdir -p $(BUILD)/spares
-	perl -0pe 's/(SDFHx\d_ASAP7_75t_L \\g_lane[^;]*?\.D\()[^)]*\)/$$1spare_c0_r0_a_enable)/' $< > $(BUILD)/spares/broken.v
-	! python3 scripts/strip_spares.py $(BUILD)/spares/broken.v --output $(BUILD)/spares/broken_stripped.v
+	perl -0pe 's/(SDFHx\d_ASAP7_75t_L \\g_lane[^;]*?\.D\()[^)]*\)/$$1spare_c0_r0_a_high)/' $< > $(BUILD)/spares/broken.v
+	grep -q 'spare_c0_r0_a_high)' $(BUILD)/spares/broken.v || { echo 'no register was rewired in the broken copy'; exit 1; }
+	! python3 scripts/strip_spares.py $(BUILD)/spares/broken.v --output $(BUILD)/spares/broken_stripped.v > $(BUILD)/spares/broken.log 2>&1
+	grep 'spare outputs reach more than scan inputs' $(BUILD)/spares/broken.log
 
 # project scripts on the final layout
 loops: layout-loops

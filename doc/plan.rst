@@ -584,7 +584,7 @@ cells, so that a group serves a small change on its own and a larger one draws o
 Cell                   Count  Use
 =====================  =====  =========================================================
 ``SDFHx1``             2      scan flop, on the chains
-``ICGx1``              1      clock gate of the group's flops, a spare gate once rewired
+``ICGx1``              1      spare clock gate, inputs tied, output open
 ``NAND2x1``            2      two- and three-input gates
 ``NOR2x1``             2
 ``AND2x2``             1
@@ -616,18 +616,28 @@ Each spare is named ``spare_cC_rR_S_TYPE_N`` after its grid cell, its slot in th
 the layout writes the groups and their places in ``spares.rpt``, so that a metal-only change finds them by type and
 place. They are placed by a flow script after the first global placement, on free sites nearest the group's point,
 and fixed there, so that placement, the clock tree and repair leave them in place. Gates, inverters, buffers and ties
-are kept from resizing and removal. Their inputs are tied low and their outputs are open.
+are kept from resizing and removal. Their inputs are tied low and their outputs are open; the clock gate is such a
+spare too, with its clock, enable and test enable tied low.
 
 The spare flops are scan flops on the chains like every other flop, so that the chains, the floorplan check, the hold
 buffer report and the scan shift simulation see them. They are created before the chains are stitched, with SE on
-``scan_en``. A flop with a tied clock would be an unclocked register to timing, so each group's flops run on the
-group's clock gate, which hangs on the clock tree like any other gate and takes the insertion window and skew limit
-with it. The gate's test enable is on ``scan_en``, and its enable is the first spare flop's QN. That flop's D is tied
-high, so one edge after the gate opens, QN falls and closes the gate, and the spare flops then stand still in
-function mode. In shift mode the gate is open, and the flops shift with their chain. The second flop's D is tied
-low. The spare gates are the one exception to the rule that every gate enable is ORed with the synchronized reset,
-since their flops hold nothing, and with at most two flops they are never cloned. The spares' power is that of the gates' clock pins, their leakage and the short wires to the tree, and is
-derived in the run record. The final equivalence check pairs the registers of the synthesized netlist and the layout one to
+``scan_en``, and their clock pins on ``clk`` itself, the clock port's own net, before the clock tree is built, so that
+the tree builder takes them as ungated sinks and they take the insertion window and skew limit like every other flop.
+The first flop's D is tied high and the second's low. In function mode each spare flop therefore loads its tied
+constant at every edge of the ungated core clock, so that its next state is that constant whatever its state, and
+sign-off's equivalence check can decide it; in shift mode the flops shift with their chain. Two nearer choices fail.
+A group gate with its enable tied high passes no rising edge in the router's timer, so the clock report and hold
+repair would see the spare flops as unclocked while sign-off times their scan links in shift mode. A leaf net of the
+tree can lie behind a lane or stage gate, where a spare flop loads its constant only while that gate is open and
+otherwise keeps its own state, which no check can decide without a start state. Release 1.3 clocked the flops from
+the group's gate with the first flop's QN as its enable; sign-off's equivalence check left 13 of them undecided there.
+
+The spares' clock power follows from their pins. Each spare flop's clock pin (``SDFHx1``, about 0.49 fF at TT) takes a
+full swing each cycle at 1.4 GHz and 0.7 V, 0.34 uW, with a wire of about 1 fF to its leaf buffer, 0.69 uW, and the
+flop's internal energy at its clock pin, about 0.5 fJ an edge, 0.7 uW: about 1.7 uW a flop and 0.15 mW for the 88.
+The 44 gates' clock pins (2.27 fF at TT, 1.56 uW each) and their internal power (0.024 mW for all 44 in release 1.3's
+record run) leave the tree, 0.09 mW. The spares should therefore draw about 0.06 mW more clock power than in release
+1.3; the run record gives the figure measured. The final equivalence check pairs the registers of the synthesized netlist and the layout one to
 one, so the spare cells, which synthesis does not have, are taken out of the layout's copy first, with any buffer on
 their outputs, and the scan inputs that they drove are tied low, which ``scan_en`` at 0 leaves unread. The copy is
 refused if a spare drives anything but another spare or a scan input, so a change that puts spares to use renames

@@ -20,7 +20,12 @@ foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  set loads [[[$inst findITerm GCLK] getNet] getITerms]
+  # a spare gate leaves its output open
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set loads [$gated getITerms]
   set macros 0
   foreach iterm $loads {
     if {[[[$iterm getInst] getMaster] isBlock]} {

@@ -43,6 +43,9 @@ set tile_copies [dict create]
 set copies 0
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
   set sinks {}
   foreach iterm [$gated_net getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -1,5 +1,5 @@
-# Spare cells for metal-only changes, in groups on a grid over the core. Each group holds scan flops behind a clock
-# gate of its own, two- and three-input gates, complex gates, inverters, a buffer and its own tie cells. Sourced
+# Spare cells for metal-only changes, in groups on a grid over the core. Each group holds scan flops on the ungated
+# core clock, a clock gate, two- and three-input gates, complex gates, inverters, a buffer and its own tie cells. Sourced
 # from scan.tcl after the first global placement, ahead of the stitch, so that the spare flops take places on the
 # chains. Every spare is fixed on a legal site, so that placement and legalization leave the groups where they are.
 set block [ord::get_db_block]
@@ -198,8 +198,6 @@ foreach group $groups {
   set high [spare_net "spare_${label}_high"]
   set lows {}
   set tied 0
-  set gated [spare_net "spare_${label}_gclk"]
-  set enable [spare_net "spare_${label}_enable"]
   foreach item $spare_content {
     lassign $item master_name count kind
     set master [$db findMaster $master_name]
@@ -217,11 +215,13 @@ foreach group $groups {
       dict lappend ::spare_taken $row [list $site_x [expr {$site_x + [$master getWidth]}]]
       incr created
 
-      # flops shift with the chains and stand still in function mode: the first holds D at 1, so that its QN
-      # closes the group's clock gate one edge after it opens
+      # flops shift with the chains and, with scan_en at 0, load a tied constant at every edge of the ungated core
+      # clock (the first a 1, the others a 0), so that their next state in function mode is that constant whatever
+      # their state. They hang on clk itself before the tree is built, so that the tree builder takes them as ungated
+      # sinks. The clock gate is a plain spare with every input tied and its output open.
       switch $kind {
         flop {
-          [$inst findITerm CLK] connect $gated
+          [$inst findITerm CLK] connect $clock_net
           if {$number == 0} {
             [$inst findITerm D] connect $high
           } else {
@@ -229,16 +229,7 @@ foreach group $groups {
             incr tied
           }
           [$inst findITerm SE] connect $scan_enable
-          if {$number == 0} {
-            [$inst findITerm QN] connect $enable
-          }
           lappend ::spare_flops $inst
-        }
-        gate {
-          [$inst findITerm CLK] connect $clock_net
-          [$inst findITerm ENA] connect $enable
-          [$inst findITerm SE] connect $scan_enable
-          [$inst findITerm GCLK] connect $gated
         }
         tiehi {
           [$inst findITerm H] connect $high

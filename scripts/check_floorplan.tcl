@@ -485,7 +485,8 @@ judge scan_balance [expr {$spread <= 5.0}] \
   $shortest $longest $spread [lindex $lengths 15]]
 
 # spare groups: the content and grid that flow/spares.tcl sets, each group complete, tied by its own tie cells, its
-# flops clocked by its own gate, and every grid cell holding at least one group
+# flops on the clock port's own net (the ungated core clock, before the tree), its clock gate with every input tied and
+# its output open, and every grid cell holding at least one group
 set source [open [file join [file dirname [info script]] .. flow spares.tcl]]
 set text [read $source]
 close $source
@@ -520,18 +521,15 @@ foreach inst [$block getInsts] {
 }
 set covered [dict create]
 set spare_cells 0
+set spare_clock [[$block findBTerm clk] getNet]
 dict for {label members} $groups {
   set counts [dict create]
-  set gate ""
   foreach member $members {
     lassign $member kind inst
     dict incr counts $kind
     incr spare_cells
     if {![dict exists $content $kind] || [[$inst getMaster] getName] ne [lindex [dict get $content $kind] 0]} {
       lappend problems "[$inst getName] is a [[$inst getMaster] getName]"
-    }
-    if {$kind eq "gate"} {
-      set gate $inst
     }
   }
   dict for {kind entry} $content {
@@ -542,14 +540,17 @@ dict for {label members} $groups {
   }
   foreach member $members {
     lassign $member kind inst
-    if {$kind eq "flop" && ($gate eq "" || [[$inst findITerm CLK] getNet] ne [[$gate findITerm GCLK] getNet])} {
-      lappend problems "[$inst getName] is not clocked by its group's gate"
+    if {$kind eq "flop" && [[$inst findITerm CLK] getNet] ne $spare_clock} {
+      lappend problems "[$inst getName] is not on the clock port's net"
     }
-    if {$kind eq "gate" && [domain_of $inst] ne "clk"} {
-      lappend problems "[$inst getName] is not on clk"
+    if {$kind eq "gate"} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL" && [llength [$gated getITerms]] > 1} {
+        lappend problems "[$inst getName] drives a load"
+      }
     }
     foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [lsearch {CLK SE SI ENA} [[$iterm getMTerm] getName]] >= 0} {
+      if {![$iterm isInputSignal] || ($kind eq "flop" && [lsearch {CLK SE SI} [[$iterm getMTerm] getName]] >= 0)} {
         continue
       }
       set driver [expr {[$iterm getNet] eq "NULL" ? "NULL" : [driver_of [$iterm getNet]]}]
