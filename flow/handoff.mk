@@ -120,7 +120,7 @@ handoff-ci:
 # find it. Each copy must fail, with the checks named for its kind among the failures.
 HANDOFF_BROKEN := lef-pin lib-setup lib-reset
 handoff_expect_lef-pin   := lef pins,abstract and wrapper
-handoff_expect_lib-setup := timing ss
+handoff_expect_lib-setup := timing ss,sign-off timing ss
 handoff_expect_lib-reset := liberty ss arcs,timing ss
 
 define handoff_broken

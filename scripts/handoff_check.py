@@ -181,7 +181,7 @@ def model_slacks(arguments, folder, work, corner, driver, name, reference):
               str(pathlib.Path(__file__).with_name("handoff_timing.tcl"))], log,
              {"LIB_FILES": f"{driver} {folder / f'pfe_func_{corner}.lib'}", "WRAPPER_FILE": str(work / "pfe_wrap.v"),
               "WRAPPER_TOP": "pfe_wrap", "SDC_FILE": str(folder / "pfe_func.sdc"), "RESULT_FILE": str(result),
-              "REFERENCE": " ".join(f"{clock} {latency}" for clock, latency in reference.items())})
+              "REFERENCE": " ".join(f"{clock} {early} {late}" for clock, (early, late) in reference.items())})
     if not ok or not result.is_file():
         return None
     model = {}
@@ -226,9 +226,10 @@ def main():
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", default="4")
-    # the model's port slacks follow sign-off's within this many ps. The model's run stands in the midway latency of
-    # the reference register, with plain derates, for its early and late latencies in the flat run. On run 11 that
-    # left up to 15.3 ps, at an input's hold, and the tolerance was set just above it.
+    # the model's port slacks follow sign-off's within this many ps. The model's run stands in sign-off's midway
+    # latency of its reference register, widened by the spread of the router's own reference register, for that
+    # register's early and late latencies. On run 11 the earlier estimate, with plain derates, left up to 15.3 ps, at
+    # an input's hold, and the tolerance was set just above it.
     parser.add_argument("--tolerance", type=float, default=16.0, help="ps, against sign-off")
     # against the router's flat run, each model budget counts from the arrival that the flat path counted from, so only
     # the model's own error is left. That was at most 1.5 ps on run 13 and 1.8 ps on run 11, and the tolerance is twice
@@ -406,7 +407,7 @@ def main():
         unused = ""
 
     # timing of the ports on the models against the router's flat run
-    credits = {}
+    credits, spreads = {}, {}
     for corner, driver in zip(CORNERS, arguments.driver_lib):
         table = pathlib.Path(arguments.flat) / f"flat_{corner}.tsv"
         try:
@@ -417,6 +418,7 @@ def main():
         if sorted(reference) != ["apb_clk", "clk"]:
             judge(f"timing {corner}", False, f"{table} names no reference register for each clock")
             continue
+        spreads[corner] = {clock: (late - early) * 1000 for clock, (early, late) in reference.items()}
         model = model_slacks(arguments, folder, work, corner, driver, f"timing_{corner}", {})
         if model is None:
             judge(f"timing {corner}", False, f"the timing run failed, see {work / f'timing_{corner}.log'}")
@@ -442,20 +444,23 @@ def main():
         if sorted(reference) != ["apb_clk", "clk"]:
             judge(f"sign-off timing {corner}", False, f"{table} names no reference register for each clock")
             continue
-        if corner not in credits:
-            judge(f"sign-off timing {corner}", False, "no credits for the shared clock path without the router's flat run")
+        if corner not in spreads:
+            judge(f"sign-off timing {corner}", False, "no spread of the reference latency without the router's flat run")
             continue
-        model = model_slacks(arguments, folder, work, corner, driver, f"signoff_timing_{corner}", reference)
+        # sign-off counts every port budget from its reference register's arrival as a launch: the late one for setup
+        # and the early one for hold, at inputs and at outputs alike, and credits no clock path that the register
+        # shares with a launching flop. Its table gives the midway latency alone, and the router's flat run gives the
+        # spread between early and late of its own reference register on the same layout, which stands in for the
+        # spread of sign-off's.
+        sides = {clock: (mid - spreads[corner][clock] / 2, mid + spreads[corner][clock] / 2)
+                 for clock, mid in reference.items()}
+        model = model_slacks(arguments, folder, work, corner, driver, f"signoff_timing_{corner}", sides)
         if model is None:
             judge(f"sign-off timing {corner}", False, f"the timing run failed, see {work / f'signoff_timing_{corner}.log'}")
             continue
-        # the model cannot hold the credit for the clock path that the reference register shares with the launching
-        # flop, and sign-off's tables do not give it, so each output takes the router's
-        for key in model:
-            if bits.get(key[0]) == "output":
-                model[key] += credits[corner].get(key, 0.0)
         compare(f"sign-off timing {corner}", corner, model, flat, arguments.tolerance, "sign-off",
-                f"; references clk {reference['clk']:.1f} ps, apb_clk {reference['apb_clk']:.1f} ps")
+                "; references " + ", ".join(f"{clock} {early:.1f} to {late:.1f} ps"
+                                            for clock, (early, late) in sorted(sides.items(), reverse=True)))
 
     # constraints, run records and sign-off figures
     same = [name for name in ("pfe_func.sdc", "pfe_shift.sdc")

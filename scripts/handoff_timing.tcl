@@ -6,15 +6,15 @@ link_design $::env(WRAPPER_TOP)
 
 # budgets from the mean clock arrival
 # the constraints set each port budget against the register nearest the mean clock arrival, which the model does not
-# hold. Each budget is moved by the latency of that register in the flat sign-off run instead, which sign-off gives
-# midway between early and late: later for an input, earlier for an output. An input budget launches from that
-# register's clock, late for setup and early for hold, so it takes the derates. An output budget takes none, and the
-# caller adds the credit for the clock path that the reference register shares with the launching flop, which the
-# model cannot hold.
+# hold. Each budget is moved by that register's latency in the flat sign-off run instead, given by the caller as
+# "clock early late" in ps: later for an input, earlier for an output, by the late latency for setup (-max) and the
+# early one for hold (-min), as sign-off counts it.
 # without a reference latency, each budget counts from the clock's edge at the port, and the caller moves the slack
 # by the arrival that the flat run counted from.
-set reference $::env(REFERENCE)
-set derate [dict create min 1.0 max 1.0]
+set reference [dict create]
+foreach {clock early late} $::env(REFERENCE) {
+  dict set reference $clock [dict create min $early max $late]
+}
 
 proc at_mean_arrival {clock} {
   if {![dict exists $::reference $clock]} {
@@ -35,10 +35,7 @@ proc shifted {arguments side sign} {
     } elseif {$word in {-clock -reference_pin}} {
       set skip 1
     } elseif {[string is double -strict $word]} {
-      set latency [dict get $::reference $clock]
-      if {$sign > 0} {
-        set latency [expr {$latency * [dict get $::derate $side]}]
-      }
+      set latency [dict get $::reference $clock $side]
       return [lreplace $arguments $index $index [expr {$word + $sign * $latency}]]
     }
   }
@@ -98,9 +95,6 @@ foreach line [split $text \n] {
     if {[string first "\$$name" $words] >= 0} {
       set inner 1
     }
-  }
-  if {[regexp {^set_timing_derate\s+-(early|late)\s+(\S+)\s+-cell_delay$} $words -> side value]} {
-    dict set derate [expr {$side eq "late" ? "max" : "min"}] $value
   }
   if {$inner} {
     if {[regexp {^set\s+(\w+)\s} $words -> name]} {
