@@ -317,35 +317,60 @@ foreach entry $::macro_gates {
   set buffer ""
   set best ""
   set best_error 1e9
-  for {set try 0} {$try < 8 && $best_error > 3.0 && [llength $candidates] > 0} {incr try} {
-    set ranked [lsort -real -index 1 [lmap candidate $candidates {
-      list [lindex $candidate 0] [expr {abs([lindex $candidate 1] + $offset - $flop_mean)}] [lindex $candidate 1]
-    }]]
-    lassign [lindex $ranked 0] tap _ estimate
-    set candidates [lmap candidate [lrange $ranked 1 end] {list [lindex $candidate 0] [lindex $candidate 2]}]
-    lassign $tap net tap_x tap_y
-    if {$buffer eq ""} {
-      $clock_input connect $net
-      set buffer [insert_buffer -load_pins [get_pins "$name/CLK"] -buffer_cell $::env(MACRO_TAP_CELL) \
-        -buffer_name macro_tap -net_name macro_tap -location [list [expr {$tap_x / double($dbu)}] \
-        [expr {$tap_y / double($dbu)}]]]
-      lappend tap_buffers $buffer
-      set buffer_input [$buffer findITerm A]
-    } else {
-      $buffer_input disconnect
-      $buffer_input connect $net
-      $buffer setPlacementStatus PLACED
-      $buffer setLocation $tap_x $tap_y
+  # where every tap above most of the launching flops leaves the macro late by over 10 ps, a second round tries the
+  # other taps within reach, since no delay buffer can make a macro earlier.
+  for {set round 0} {$round < 2} {incr round} {
+    if {$round == 1} {
+      set early_tries 0
+      foreach entry $tried {
+        if {[lindex $entry 1] < 0} {
+          incr early_tries
+        }
+      }
+      if {$best_error <= 10.0 || $early_tries > 0} {
+        break
+      }
+      set tried_nets [lmap entry $tried {[lindex $entry 0 0] getName}]
+      set candidates {}
+      foreach tap $taps {
+        lassign $tap net tap_x tap_y arrival
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+        if {$distance * $dbu <= $reach && [$net getName] ni $tried_nets} {
+          lappend candidates [list $tap [expr {$arrival + 0.2 * $distance}]]
+        }
+      }
+      utl::report "Clock tree: $name, every tried tap late, [llength $candidates] more taps within reach"
     }
-    detailed_placement
-    estimate_parasitics -placement
-    set arrival [macro_arrival [dict get $::macro_pins $name]]
-    utl::report [format "Clock tree: try %s from %s, %.1f ps" $name [$net getName] $arrival]
-    set offset [expr {$arrival - $estimate}]
-    lappend tried [list $tap [expr {$arrival - $flop_mean}]]
-    if {abs($arrival - $flop_mean) < $best_error} {
-      set best_error [expr {abs($arrival - $flop_mean)}]
-      set best $tap
+    for {set try 0} {$try < 8 && $best_error > 3.0 && [llength $candidates] > 0} {incr try} {
+      set ranked [lsort -real -index 1 [lmap candidate $candidates {
+        list [lindex $candidate 0] [expr {abs([lindex $candidate 1] + $offset - $flop_mean)}] [lindex $candidate 1]
+      }]]
+      lassign [lindex $ranked 0] tap _ estimate
+      set candidates [lmap candidate [lrange $ranked 1 end] {list [lindex $candidate 0] [lindex $candidate 2]}]
+      lassign $tap net tap_x tap_y
+      if {$buffer eq ""} {
+        $clock_input connect $net
+        set buffer [insert_buffer -load_pins [get_pins "$name/CLK"] -buffer_cell $::env(MACRO_TAP_CELL) \
+          -buffer_name macro_tap -net_name macro_tap -location [list [expr {$tap_x / double($dbu)}] \
+          [expr {$tap_y / double($dbu)}]]]
+        lappend tap_buffers $buffer
+        set buffer_input [$buffer findITerm A]
+      } else {
+        $buffer_input disconnect
+        $buffer_input connect $net
+        $buffer setPlacementStatus PLACED
+        $buffer setLocation $tap_x $tap_y
+      }
+      detailed_placement
+      estimate_parasitics -placement
+      set arrival [macro_arrival [dict get $::macro_pins $name]]
+      utl::report [format "Clock tree: try %s from %s, %.1f ps" $name [$net getName] $arrival]
+      set offset [expr {$arrival - $estimate}]
+      lappend tried [list $tap [expr {$arrival - $flop_mean}]]
+      if {abs($arrival - $flop_mean) < $best_error} {
+        set best_error [expr {abs($arrival - $flop_mean)}]
+        set best $tap
+      }
     }
   }
 

@@ -3,26 +3,30 @@
 # within a tile by halving the group's box across its longer side until each holds at most the limit, so that the
 # copies of consecutive stages do not fall on either side of a cut of each gate's own. Each copy starts at its group's
 # center.
+# With CLOCK_GATE_COPY_CELL, each copy is that cell, and with CLOCK_GATE_COPY_TREE = 0 the tree builder leaves the
+# copies' nets alone, so that each copy drives its flops itself.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set gate_limit $::env(CLOCK_GATE_FANOUT)
 set tile [expr {round($::env(CLOCK_GATE_TILE) * $dbu)}]
+# with CLOCK_GATE_SPAN, a group whose box is wider and higher together than that many um is halved as well
+set ::span_limit [expr {[info exists ::env(CLOCK_GATE_SPAN)] ? round($::env(CLOCK_GATE_SPAN) * $dbu) : 1e18}]
 set tile_x [[$block getCoreArea] xMin]
 set tile_y [[$block getCoreArea] yMin]
 
 proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $limit && $width + $height <= $::span_limit)} {
+    return [list $sinks]
+  }
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
 
   # halves in whole multiples of the limit where possible, so that few groups come out short
-  set groups [expr {int(ceil(double([llength $sinks]) / $limit))}]
+  set groups [expr {max(2, int(ceil(double([llength $sinks]) / $limit)))}]
   set first [expr {int(ceil($groups / 2.0)) * int(ceil(double([llength $sinks]) / $groups))}]
   if {$first >= [llength $sinks]} {
     set first [expr {[llength $sinks] / 2}]
@@ -38,6 +42,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+set copy_cell [expr {[info exists ::env(CLOCK_GATE_COPY_CELL)] ? $::env(CLOCK_GATE_COPY_CELL) : ""}]
+set copy_tree [expr {![info exists ::env(CLOCK_GATE_COPY_TREE)] || $::env(CLOCK_GATE_COPY_TREE)}]
+set copy_nets {}
 set cloned 0
 set tile_copies [dict create]
 set copies 0
@@ -58,14 +65,15 @@ foreach gate $gates {
     lassign [[$iterm getInst] getLocation] x y
     lappend sinks [list $iterm $x $y]
   }
-  if {[llength $sinks] <= $gate_limit} {
+  # without trees below the copies, every gate of flops is split, so that no copy drives flops spread wider than a tile
+  if {[llength $sinks] == 0 || ([llength $sinks] <= $gate_limit && $copy_tree)} {
     continue
   }
 
   set clock_net [[$gate findITerm CLK] getNet]
   set enable_net [[$gate findITerm ENA] getNet]
   set test_net [[$gate findITerm SE] getNet]
-  set master [$gate getMaster]
+  set master [expr {$copy_cell ne "" ? [[ord::get_db] findMaster $copy_cell] : [$gate getMaster]}]
   # tiles common to every gate, so that the copies of consecutive stages come out side by side
   set tiles [dict create]
   foreach sink $sinks {
@@ -88,6 +96,7 @@ foreach gate $gates {
     [$copy findITerm ENA] connect $enable_net
     [$copy findITerm SE] connect $test_net
     [$copy findITerm GCLK] connect $net
+    lappend copy_nets [$net getName]
     set sum_x 0
     set sum_y 0
     foreach sink $group {
@@ -115,4 +124,33 @@ dict for {key members} $tile_copies {
   }
 }
 utl::report "Clock gates: $cloned split into $copies leaf copies of at most $gate_limit flops in [dict size $tile_copies] tiles"
+# without trees below the copies, each copy drives its flops itself, and every gate of flops is split. Trees are built
+# first on the nets of any gate that was still not split, so that the tree on the clock ports' nets, built after them
+# alone, counts the time behind each gate when it balances its sinks.
+if {!$copy_tree} {
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm GCLK] getNet] eq "NULL"
+        || [[$inst findITerm CLK] getNet] eq "NULL" || [[[$inst findITerm GCLK] getNet] getName] in $copy_nets} {
+      continue
+    }
+    lappend kept [[[$inst findITerm GCLK] getNet] getName]
+  }
+  set roots {}
+  foreach port {clk apb_clk} {
+    set net [[$block findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match clk_port* [[$iterm getInst] getName]]} {
+        set net [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    lappend roots [$net getName]
+  }
+  if {[llength $kept] > 0} {
+    set_dont_use $::env(DONT_USE_CELLS)
+    clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $kept
+  }
+  set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$roots}"
+  utl::report "Clock gates: trees built on the nets of [llength $kept] gates that were not split; the tree on $roots follows"
+}
 detailed_placement
