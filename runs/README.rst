@@ -54,13 +54,28 @@ Run   Commit   Stage reached        WNS    TNS    Hold   Overflow  DRC    Area u
 43    5b38e4d  GDS                  +20.4  0      +8.8   0         0      .           release 1.3: clock port buffer
 44    27b0058  sign-off             +26.5  0      +7.3   0         0      21,842      release 1.3: record run
 45    c0a46bb  sign-off, views      +26.5  0      +7.3   0         0      21,842      release 1.3: release run
+46    6867833  GDS, equiv, power    .      .      .      .         .      .           release 1.3.1: spare flops
+47    c008fe5  views, check         .      .      .      .         .      .           release 1.3.1: check on run 45
+48    none     GDS, power           .      .      .      .         .      .           release 1.3.1: direct copies
+49    none     GDS                  .      .      .      .         .      .           release 1.3.1: leaf slew aim
+50    none     GDS                  .      .      .      .         .      .           release 1.3.1: gate trees kept
+51    none     GDS                  .      .      .      .         .      .           release 1.3.1: gate trees first
+52    none     GDS, power           .      .      .      .         .      .           release 1.3.1: every gate split
+53    none     GDS, power           .      .      .      .         .      .           release 1.3.1: tiles of 48 um
+54    none     clock tree, stopped  .      .      .      .         .      .           release 1.3.1: span of 24 um
+55    none     GDS, power           .      .      .      .         .      .           release 1.3.1: direct, 48 um
+56    none     clock tree, failed   .      .      .      .         .      .           release 1.3.1: span of 40 um
+57    none     GDS                  .      .      .      .         .      .           release 1.3.1: span of 60 um
+58    3fa7cbd  GDS                  .      .      .      .         .      .           release 1.3.1: SRAM tap rounds
+59    3fa7cbd  sign-off             +17.8  0      +9.0   0         0      21,670      release 1.3.1: record run
 ====  =======  ===================  =====  =====  =====  ========  =====  ==========  ===============================
 
 The records are ``first_synthesis.rst`` (runs 1 and 2), ``first_placement.rst`` (runs 3 to 5),
 ``clock_tree_global_route.rst`` (run 6, whose hold figure is the worse of SS and FF), ``first_detailed_route.rst``
 (run 7), ``first_full_pass.rst`` (runs 8 to 11), ``closure.rst`` (runs 12 and 13), ``release_1_3.rst`` (runs 28 to
 44, release 1.3's baseline, its attempts on hold buffers, spares and power, and its record run; slacks of runs 41 and
-43 are the flow's own after detailed route, run 43's from the CI rehearsal of 27b0058, which rebuilt the same layout), ``release.rst`` (runs 14, 19, 23, 27 and 45, the release
+43 are the flow's own after detailed route, run 43's from the CI rehearsal of 27b0058, which rebuilt the same layout), ``release_1_3_1.rst`` (runs 46 to 59, release 1.3.1's spare flops, the hand-off check's comparison with sign-off,
+the attempts on clock power and the record run; runs 46 to 58 ran in scratch build folders), ``release.rst`` (runs 14, 19, 23, 27 and 45, the release
 runs of releases 1.0, 1.1, 1.1.1, 1.2 and 1.3, each from a clean checkout) and ``power.rst`` (runs 15 to 17, the power recovery of
 release 1.1, judged by sign-off's power check alone, and run 18, its whole sign-off on the frozen outline; runs 20 to
 22, power and drop on the workload's streaming window). Runs 20 and 21 are sign-off's power and drop checks alone on
@@ -76,8 +91,8 @@ commit 32e3199, which changed nothing that the layout reads.
 electrical checks and then the layout checks, run 25 the frozen, parasitics and goals checks after the fix, and run 26
 the record run of both configurations. The hold figures of runs 24 and 26 are at FF.
 
-``signoff.csv`` holds the main figures of sign-off: the rows named ``pfe`` from run 44's whole sign-off (commit
-27b0058, release 1.3), and those named ``pfe_eco`` from run 26's (commit ed96d0f, release 1.2's ECO), each written by
+``signoff.csv`` holds the main figures of sign-off: the rows named ``pfe`` from run 59's whole sign-off (commit
+3fa7cbd, release 1.3.1), and those named ``pfe_eco`` from run 26's (commit ed96d0f, release 1.2's ECO), each written by
 ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder, with power on the streaming window. The ``pfe_eco``
 rows are release 1.2's history: that configuration left the tree with release 1.3. The ``pfe`` rows of release 1.1.1
 (run 22, commit 9ad232b) are in the history of the repository. The file is written by ``signoff run --record`` and not edited, and later whole runs

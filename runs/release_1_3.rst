@@ -173,14 +173,16 @@ first spare gate, whose open output the netlist leaves out. The script now puts 
 
 Sign-off's equivalence check proved the outputs, the clocks, resets and macro inputs, and the next state of 28,545 of
 the 28,558 registers that it counts, every register of synthesis among them, and left the next state of 13 spare flops
-undecided. Run alone at a patience of 10 instead of
-3, it left the same 13. A spare flop has no partner in synthesis. Twelve of the 13 are a group's second flop whose scan
-input is its group's first flop's output, the gate enable, and the 13th takes its scan input from logic through two
-repair inverters; three groups whose chains run like the twelve were decided. Their next state is fixed by the cells: with
-``scan_en`` at 0 the flop takes its tied D when the group's gate is open. The project's final equivalence, which takes
-the spares out first and proves the rest equal to synthesis register by register, passed, and the spare strip refused
-the copy with a spare driving a real flop (``make spares-strip-broken``). signoff/pending lists the item with the
-reason 'tool:', and the release run goes without ``--release``.
+undecided. Run alone at a patience of 10 instead of 3, it left the same 13. A spare flop has no partner in synthesis.
+Twelve of the 13 are a group's second flop whose scan input is its group's first flop's output, the gate enable, and
+the 13th takes its scan input from logic through two repair inverters; three groups whose chains run like the twelve
+were decided. With ``scan_en`` at 0 such a flop takes its tied D only while the group's gate is open and otherwise
+keeps its own value, so its next state depends on a start state that nothing sets; an earlier version of this record
+called it fixed by the cells, which it is not. Release 1.3.1 moves the spare flops onto the ungated clock (Release
+1.3.1 record, Spare flops). The project's final equivalence, which takes the spares out first and proves the rest
+equal to synthesis register by register, passed, and the spare strip refused the copy with a spare driving a real flop
+(``make spares-strip-broken``). signoff/pending lists the item with the reason 'tool:', and the release run goes
+without ``--release``.
 
 Power on the streaming window, by unit (``make power-units``), against release 1.1.1's layout (run 22, power.rst):
 
