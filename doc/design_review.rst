@@ -392,7 +392,9 @@ read before the layout changed by a second reviewer with no part in them, who ha
        out of the layout's copy.
      - floorplan check (CI), scan shift simulation, sign-off's clocks and constrained checks, ``make final-equiv``
        and ``make spares-strip-broken``, record run (run 44). In run 44 sign-off's own equivalence check left the
-       next state of 13 spare flops undecided; it is listed as pending with a 'tool:' reason (README, Open items)
+       next state of 13 spare flops undecided. Release 1.3 listed that as a limitation of the check; it was the fix's
+       own fault, since a flop that keeps its state while its gate is closed has a next state that depends on a start
+       state (P1, P2)
    * - H2
      - 8,433 hold buffers in all cannot be reached through the lanes alone: run 13 held 2,546 for the units and 1,272
        for scan, and release 1.1.1 had 1,803 scan buffers, 1,791 on links between leaf nets.
@@ -470,3 +472,61 @@ read before the layout changed by a second reviewer with no part in them, who ha
      - wording
      - The spare gates are named as the exception, and with two flops they are never cloned.
      - none (document only)
+
+Release 1.3.1 review
+--------------------
+
+Release 1.3.1 brings release 1.3's base layers to sign-off: spare flops whose next state sign-off's equivalence check
+can decide, timing models that agree with sign-off at SS, and the clock power that the gate copies added. Its plan
+was read by one reader with no part in it, against the requirements and the block as released in 1.3 (P1 to P5). Each
+row names the run of the release's records that covers it (Release 1.3.1 record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A spare gate with its enable tied high passes no rising edge in the router's timer, so the clock report fails
+       the 88 spare sinks as unclocked and hold repair never buffers the scan links into and out of them, which
+       sign-off times in shift mode at FF.
+     - sign-off
+     - The spare flops' clock pins go on ``clk`` itself before the tree is built, as ungated sinks; the group gate
+       becomes a plain spare with its inputs tied.
+     - run 46 (clock report with every spare flop in the window, hold buffer report), record run (sign-off's hold
+       in shift mode at FF)
+   * - P2
+     - The nearest leaf net can lie behind a lane or stage gate, where a spare loads its constant only while that
+       gate is open, which gives back the form that left 13 registers undecided; the floorplan check also fails
+       every moved flop and gate under its release 1.3 spare rule.
+     - sign-off, CI
+     - Ungated ``clk`` is the spares' clock; the floorplan check's spare rule, the plan and the integration notes
+       change in the same commit.
+     - run 46 (``signoff run --only equiv``, every register decided), floorplan check in CI, record run
+   * - P3
+     - The plan allowed a 'tool:' row to stand while its done criterion asked for SIGNOFF PASS with ``--release``,
+       which admits no open row.
+     - release
+     - A standing 'tool:' row sends the release run without ``--release``, ending SIGNOFF OPEN, and the README says
+       that the release is not signed off and why.
+     - release run record (Releases); no 'tool:' row stands in release 1.3.1
+   * - P4
+     - One of three power candidates, tree buffers sized by load, has been in the flow since release 1.1, so the
+       three-attempt exit would rest on two; and the spares' power derivation left out the gates' clock pins.
+     - goal
+     - The third attempt comes from a cause read in the power report by cell; the derivation counts the 88 flop
+       clock pins and the 44 gate clock pins that leave the tree.
+     - runs 48 to 58, window power for each attempt that decided something; plan, Spare cells
+   * - P5
+     - The hand-off mismatch is in setup and in hold, by the same sign, at all 216 outputs; every arrival term moves
+       setup and hold slack in opposite directions, so fixing one of them brings setup within 16 ps and moves hold
+       the other way.
+     - release
+     - Setup and hold at ``force_data[22]`` compared side by side; only a cause that explains both is taken.
+     - run 47 (sign-off counts each budget from its reference register's late arrival for setup and early for hold,
+       with no credit), the release run's ``make handoff-check`` and its damaged copies
+

@@ -541,7 +541,10 @@ are ORed with the core reset like every other gate.
 The layout flow clones each gate with more than 32 flops at the leaves before the clock tree is built, each copy
 driving at most 32 nearby flops, so that gated and ungated sinks sit at the same depth of the tree and the skew limit
 holds. The copies share their gate's enable register. The flops of every gate are first grouped by square tiles of
-24 um that all gates share, and only then split into groups of at most 32 within a tile.
+48 um that all gates share, and only then split into groups of at most 32 within a tile. Release 1.3 took tiles of
+24 um; each copy then cost about 5.2 uW of clock power on the streaming window, its clock pin and the tree buffer
+below it, against 0.12 uW for a hold buffer, while the smaller tiles bought about three hold buffers for each copy
+that they added, so release 1.3.1 doubles the tile (Release 1.3.1 record, Clock power).
 
 Hold timing at FF carries the 5% early and late derates on both clock paths, and only the part above the last cell
 that the launch and capture paths share is credited back. Two flops on one leaf net differ by a few tenths of a ps.

@@ -5,16 +5,13 @@ array. It takes a home region of up to 128 particles and a neighbor region of up
 every pair in two FP32 pair lanes at one pair per lane per cycle, and returns the partial force on each particle. The
 block is flat on ASAP7 at 1.4 GHz with 16 SRAM macros.
 
-Release 1.3 is commit c0a46bb (tag release-1.3), and it is not signed off. Its record run, run 44 (`make signoff
-SIGNOFF_ARGS=--record` at commit 27b0058 from an empty build folder), and its release run, run 45 (`make signoff`,
-`make handoff`, `make handoff-check` and `make handoff-check-broken` on a clean checkout of c0a46bb with an empty build
-folder), passed every sign-off check but one: sign-off's equivalence check left the next state of 13 of the layout's
-88 spare flops undecided. signoff/pending lists that item as a limitation of the check, with the project's own final
-equivalence standing in for it (Open items), so sign-off's verdict on release 1.3 is `SIGNOFF OPEN`, and the release
-run went without `--release`. The hand-off views were built from release 1.3's database and checked: the check passed
-every item but the comparison with sign-off's port slacks at SS, which 216 output checks miss by up to 6.3 ps beyond
-its 16 ps (Open items), and each damaged copy failed it as it must (runs/release.rst, run 45). Release 1.2, commit
-f4ebe08, is the last release that signed off with `SIGNOFF PASS`.
+Release 1.3.1 is built from commit 3fa7cbd and its records. Its record run, run 59 (`make signoff
+SIGNOFF_ARGS=--record` at commit 3fa7cbd from an empty build folder), gave `SIGNOFF PASS` with every check passing and
+nothing pending: signoff/pending is empty. Its release run (`make signoff SIGNOFF_ARGS=--release`, `make handoff`,
+`make handoff-check` and `make handoff-check-broken` on a clean checkout) is recorded in runs/release.rst; the
+figures below are run 59's. Release 1.3 (commit c0a46bb) is not signed off: sign-off's equivalence check left the next
+state of 13 of its spare flops undecided, which release 1.3 listed as a limitation of the check; the cause was the
+spare flops' own clocking, which release 1.3.1 changes (below).
 
 | Release | Commit | Contains | Power, streaming window | Power, whole-run average |
 |---|---|---|---|---|
@@ -22,92 +19,98 @@ f4ebe08, is the last release that signed off with `SIGNOFF PASS`.
 | 1.1 | 7896271 | kept-slot gating of the lanes, table and register file accesses only for kept pairs, a clock tree sized by load, timing models with reset arcs and derated outputs (run 18) | 97.2 mW (run 20, same layout) | 67.7 mW |
 | 1.1.1 | 3b393ac | power and drop judged on the workload's streaming window, the bench's two window figures, the power goal restated on the window, and release 1.1's layout unchanged (run 22) | 97.2 mW, drop 1.68% on VDD | 67.7 mW (run 18) |
 | 1.2 | f4ebe08 | LAST on `force_data[96]`, made as an ECO on release 1.1.1's database: 18 flops, 121 gates and a port buffer added, a tie cell removed, no start cell moved (run 26) | 97.3 mW, drop 1.68% on VDD | not measured |
-| 1.3 | c0a46bb | a base-layer release: LAST in the sources, 44 groups of spare cells on the chains, and hold buffers recovered at their cause in the clock tree and the scan order (run 44) | 99.2 mW, drop 1.81% on VDD (run 44) | not measured |
+| 1.3 | c0a46bb | a base-layer release: LAST in the sources, 44 groups of spare cells on the chains, and hold buffers recovered at their cause in the clock tree and the scan order (run 44); not signed off (`SIGNOFF OPEN`, run 45) | 99.2 mW, drop 1.81% on VDD (run 44) | not measured |
+| 1.3.1 | 3fa7cbd and its records | release 1.3 signed off: spare flops on the ungated clock, the hand-off check counting port budgets as sign-off does, gate copies in 48 um tiles (run 59) | 99.1 mW, drop 1.58% on VDD (run 59) | not measured |
 
 Releases 1.0 and 1.1 stay rebuildable from their own commits: `make layout-final` on a clean checkout of 8e389e1
 gives run 13's DEF byte for byte, and on 7896271 run 18's final netlist and DEF (runs/release.rst). Release 1.2 stays
 rebuildable from f4ebe08: `make eco` on a clean checkout of it gave release 1.1.1's DEF and the ECO's DEF byte for byte
-in run 28 (runs/release_1_3.rst).
+in run 28 (runs/release_1_3.rst). Release 1.3 stays rebuildable from c0a46bb: its release run (run 45) gave run 44's
+`6_final.def` byte for byte.
 
-## Release 1.3
+## Release 1.3.1
 
-Release 1.3 keeps release 1.2's function exactly and brings it into the base layers. What it changed:
+Release 1.3.1 keeps release 1.3's function, RTL, model, benches, cases, constraints and limits exactly (the lock is
+unchanged). What it changed (runs/release_1_3_1.rst):
 
-* LAST is in the sources: the RTL, the reference model, the bench and its cases are release 1.2's patched copies,
-  locked as this release's sources, and the layout is built from them with the rest of the block. The ECO's patches,
-  its patched copy, its sign-off configuration and its make rules have left the tree. The ECO stage's scripts stay in
-  eco/ for the next change; they last ran in release 1.2 and are not run on this release (eco/README.rst).
-* The eight LAST faults of release 1.2 are patches in tests/faults/ that every whole sign-off plants, each of which
-  must make the bench fail.
-* 44 groups of spare cells, 1,232 cells (88 scan flops on the chains, each group's clock gate, gates, inverters,
-  buffers and ties), 139.2 um2, on a grid of 8 by 4 over the core and denser beside the drain, the east edge and the
-  control logic, named by grid cell, type and number for a metal-only change (plan, Spare cells; integration notes,
-  Spare cells). The floorplan check counts them by group and type.
-* Hold buffers recovered at their cause, clock skew between the copies of consecutive stages' gates and between
-  scan links' leaf nets: the gate copies share 24 um tiles, the SRAM clock gates hang on taps above their launching
-  flops, the scan chains are ordered by the tree, the tree is built with a 15 ps skew bound, and the clock port drives
-  a buffer of the block's own (flow/README.rst). 12,207 hold buffers in release 1.1.1's layout became 8,538.
+* Spare flops on the ungated core clock. Each group's two spare flops hang on `clk` itself before the tree is built,
+  with D tied high and low, so in function mode each loads its constant at every clock edge; the group's clock gate
+  is a plain spare with every input tied. In release 1.3 they ran on their group's gate, whose enable was the first
+  flop's QN, so a flop kept its own state while the gate was closed and sign-off's equivalence check could not decide
+  it. Sign-off's equivalence check now proves all 28,557 registers, and the pending row is gone. The floorplan check's
+  spare rule follows (plan, Spare cells; integration notes, Spare cells).
+* The hand-off check counts each port budget as sign-off does, from its reference register's late arrival for setup
+  and early arrival for hold, with no credit for a shared clock path. At `force_data[22]` this reproduces sign-off's
+  slacks to 0.03 ps; release 1.3's views then agree with sign-off within 5.9 ps at SS, where they had missed by up to
+  22.3 ps.
+* Clock power: three attempts from causes read in the power report by cell (copies that drive their flops without a
+  buffer below, fewer copies, a slower slew aim at the leaves). The released layout takes the gate copies in 48 um
+  tiles instead of 24 um (851 copies instead of 1,243), and the SRAM gate tap search tries a second round where every
+  favoured tap leaves a macro late.
 
-What it kept: the constraints, the locked limits, the outline (the frozen core), the floorplan, the macro places, the
-ports and pins, the hold repair margins, the clock window and the 60 ps skew limit.
+What it kept: the constraints, the locked limits, the outline, the floorplan, the macro places, the pins, the hold
+repair margins (10 ps, 30 ps at the macros), the ports' window margin, the clock window and the 60 ps skew limit.
 
-The release's goals, from the issue that set them, are not sign-off limits (runs/release_1_3.rst, Goals):
+The release's goals, which are not sign-off limits (runs/release_1_3_1.rst, Goals):
 
-| Goal | Bound | Release 1.3 (run 44) | State |
+| Goal | Bound | Release 1.3.1 (run 58, record run 59) | State |
 |---|---|---|---|
-| hold buffers in all | 8,433 (release 1.0, run 13) | 8,538; run 41 reached 7,816 but failed the hand-off check | missed by 105 |
-| hold buffers on the units' register paths | 2,546 (run 13) | 3,592; best attempt 2,867 (run 41) | missed: the remaining copies hang on branches that part high in the tree |
-| hold buffers on scan links | 1,272 (run 13) | 752 | met |
-| no class above release 1.1.1 | scan 1,803, units 5,525, SRAM inputs 3,569, ports 1,310 | scan 752, units 3,592, SRAM inputs 3,010, ports 1,184 | met |
-| power on the streaming window | 97.3 mW (release 1.2) | 99.2 mW | missed by 1.9 mW: the clock network |
+| power on the streaming window, spares included | 97.3 mW (release 1.2) | 99.08 mW; best attempt 98.60 mW (run 55), which broke the clock slew limit | missed by 1.78 mW |
+| hold buffers on scan links | 752 (release 1.3) | 550 | met |
+| hold buffers on the units' register paths | 3,592 (release 1.3); 2,546 (release 1.3's goal) | 3,563 | met against release 1.3; missed against 2,546 |
+| hold buffers at SRAM inputs | 3,010 (release 1.3) | 3,285 | missed |
+| hold buffers at ports | 1,184 (release 1.3) | 1,290 | missed |
+| hold buffers in all | 8,433 (release 1.3's goal) | 8,688 | missed |
 
-The power goal is missed by the clock network. Against release 1.1.1's layout (run 22), the clock tree's buffers take
-14.3 mW against 12.9 and the clock gates 1.8 mW against about 1.0, while the flops, the logic and the macros draw what
-they drew (`make power-units`, runs/release_1_3.rst, Record run). The gate copies that share 24 um tiles, which
-recovered 1,933 hold buffers on the units' register paths, are about twice as many as before, and each is clocked
-every cycle. The spares draw 0.03 mW. No attempt aimed at power alone, so the goal stands missed with this figure and
-cause. The hold buffer goals were met in all by run 41 (7,816), whose tree came out otherwise; its layout failed the
-hand-off check, and the port buffer that fixed that gave run 43's tree (runs/release_1_3.rst, Goals).
+The power goal is missed by the clock network. Run 46, with the spare flops on the ungated clock and release 1.3's
+tiles, drew 99.86 mW; there the tree above the gates took 9.5 mW, the buffers that the tree builder puts below each
+gate copy 4.9 mW, the copies' clock pins 1.6 mW and the flops, mostly at their clock pins, 24.4 mW. Copies that drive
+their flops with no buffer below saved about 1 mW, but no clock gate of the kit drives the fraction-table gates'
+spread flops within the 60 ps clock slew limit, and splitting those gates too cost more than it saved. Fewer copies
+saved 0.9 mW and is released; a slower slew aim saved 0.6 mW and missed the clock window by 61 ps. The spare flops
+draw 0.16 mW. Against release 1.3 the SRAM and port classes of hold buffers rose with the new tree, while scan and the
+units fell.
 
 ![Routed layout of pfe: lane 0 macros along the south edge, lane 1 along the north edge, home buffers at the west](doc/images/pfe_routed.png)
 
-The picture is the routed design of run 43 (commit 5b38e4d), release 1.3's layout, which run 44 rebuilt from the same
-layout inputs with the same hold buffers, clock and loop figures, drawn by scripts/layout_picture.tcl (`make layout-picture-final`) and scaled to 900 pixels wide with ImageMagick's
-`convert -resize 900x`. The supply straps are hidden.
+The picture is the routed design of run 58 (commit 3fa7cbd), release 1.3.1's layout, whose DEF run 59 rebuilt byte
+for byte, drawn by scripts/layout_picture.tcl (`make layout-picture-final`) and scaled to 900 pixels wide with
+ImageMagick's `convert -resize 900x`. The supply straps are hidden.
 
 ## Targets
 
-Figures are from run 44, the whole sign-off run of commit 27b0058 (release 1.3's record run, `make signoff
+Figures are from run 59, the whole sign-off run of commit 3fa7cbd (release 1.3.1's record run, `make signoff
 SIGNOFF_ARGS=--record` from an empty build folder), or from the project's script that the row names, run in the same
-`make signoff` on the same layout. Release 1.2's figures are in runs/eco.rst, release 1.0's in runs/closure.rst.
+`make signoff` on the same layout. Release 1.3's figures are in runs/release_1_3.rst, release 1.2's in runs/eco.rst,
+release 1.0's in runs/closure.rst.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| core clock, setup at SS | 0.714 ns | +26.5 ps worst slack, both modes | sign-off | met |
-| hold at SS, TT and FF | 0 ps | +29.3 ps SS, +16.6 ps TT, +7.3 ps FF | sign-off | met |
-| hold at the SRAM input pins | 15 ps at SS and FF, both modes | +76.7 ps SS, +26.2 ps FF (estimates) | `make macro-hold`, sign-off's tables | met |
-| home accumulate loop | one cycle | +40.1 ps at SS, extracted | `make loops` | met |
-| neighbor read-modify-write loop | one cycle | +80.0 ps at SS, extracted | `make loops` | met |
-| clock insertion, late arrival at SS | 380 ps at every flop and macro clock pin | 343.7 to 371.1 ps (`clk`), 100.3 to 101.3 ps (`apb_clk`) | `make final-clock` | met |
-| window start, early arrival at SS | 295 ps at every sink of `clk` | 298.3 ps and later | `make final-clock` | met |
-| skew of late arrivals | 60 ps | 27.4 ps at SS (flops 25.8), 21.3 ps at FF | `make final-clock` | met |
-| clock slew | 60 ps | 26.4 ps | sign-off | met |
+| core clock, setup at SS | 0.714 ns | +17.8 ps worst slack, both modes | sign-off | met |
+| hold at SS, TT and FF | 0 ps | +26.6 ps SS, +15.4 ps TT, +9.0 ps FF | sign-off | met |
+| hold at the SRAM input pins | 15 ps at SS and FF, both modes | +66.5 ps SS, +26.2 ps FF (estimates) | `make macro-hold`, sign-off's tables | met |
+| home accumulate loop | one cycle | +51.4 ps at SS, extracted | `make loops` | met |
+| neighbor read-modify-write loop | one cycle | +68.1 ps at SS, extracted | `make loops` | met |
+| clock insertion, late arrival at SS | 380 ps at every flop and macro clock pin | 346.0 to 375.4 ps (`clk`), 80.4 to 81.4 ps (`apb_clk`) | `make final-clock` | met |
+| window start, early arrival at SS | 295 ps at every sink of `clk` | 303.3 ps and later | `make final-clock` | met |
+| skew of late arrivals | 60 ps | 29.4 ps at SS (flops 20.2), 24.2 ps at FF | `make final-clock` | met |
+| clock slew | 60 ps | 34.1 ps at TT | sign-off | met |
 | pair_cycles (one full region pair) | 32,768 | 32,768 on the RTL and on the routed netlist | sign-off bench, `make workload` | met |
 | region_cycles (sustained) | 33,536 | 33,337 on the RTL and on the routed netlist, as the model predicts | sign-off bench, `make workload` | met |
-| power on the workload's streaming window at TT | project goal 192 mW, 90% of release 1.0's 213.7 mW there | 99.2 mW (estimate; release 1.2 97.3 mW), of which the spare cells 0.03 mW | sign-off, `make power-units` | met |
-| static IR drop, at the streaming window's power | 3% per rail | 1.81% VDD, 1.49% VSS at 99.2 mW | sign-off | met |
+| power on the workload's streaming window at TT | project goal 192 mW, 90% of release 1.0's 213.7 mW there | 99.1 mW (estimate; release 1.2 97.3 mW, release 1.3 99.2 mW), of which the spare cells 0.16 mW | sign-off, `make power-units` | met |
+| static IR drop, at the streaming window's power | 3% per rail | 1.58% VDD, 1.53% VSS at 99.1 mW | sign-off | met |
 | routing layers | M1 to M7 | 0 nets above M7, 0 opens, 0 shorts, 0 router markers | sign-off | met |
 | DRC and LVS | no class beyond a stock block's | pass; the DRC deck ran on 103 of the die's 512 windows | sign-off | met |
 | coverage | 90% of lines and branches | 100% of lines, 98.4% of branches | sign-off | met |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off | met |
 | LAST faults | each of the eight caught | 8 of 8 caught by the bench | sign-off (faults) | met |
-| SLVT share | 28% of cells | 14.6% of placed cells (19,706 of 135,387); 16.0% of the synthesized cells | `make slvt`, synthesis | met |
+| SLVT share | 28% of cells | 17.2% of placed cells (23,259 of 134,884); 16.0% of the synthesized cells | `make slvt`, synthesis | met |
 | synthesized cells | plan 110,000, sign-off limit 240,000 | 116,828 (116,267 without buffers and ties) | sign-off | over the plan, see runs/first_synthesis.rst |
 | outline | 2:1, 62% at the floorplan | core 305.856 x 153.360 um (1.994:1), frozen; 62.1% for the synthesized netlist, 62.4% with the spares; die 48,909 um2 | sign-off, `make layout-check` | met |
 | macros | 16, at least 11,400 um2 | 16, 11,441 um2 | sign-off | met |
 | scan chains | 16, balanced within 5% | 15 core chains of 1,898 to 1,899 flops, the 88 spare flops among them, APB chain of 90, each flushed | `make scan`, `make layout-check` | met |
 | spare cells | every group of the plan in place | 44 groups of 28 cells, 1,232 cells, 139.2 um2 | `make layout-check` | met |
-| equivalence of the final netlist | proved equal to synthesis, and to the RTL | sign-off: outputs, clocks, resets and macro inputs proved, 13 of 28,558 registers' next states undecided (spare flops); the project's check: the netlist without the spares proved equal to synthesis register by register, with `scan_en` at 0; the RTL check passed | sign-off (equiv, rtl), `make final-equiv` | open: sign-off's equiv fails, listed in signoff/pending as a tool limitation |
+| equivalence of the final netlist | proved equal to synthesis, and to the RTL | sign-off: outputs, clocks, resets, macro inputs and all 28,557 registers proved; the project's check: the netlist without the spares proved equal to synthesis register by register, with `scan_en` at 0; the RTL check passed | sign-off (equiv, rtl), `make final-equiv` | met |
 
 Timing through the SRAM macros rests on their typical view with a 10% derate, and their power on the 1.5 mW per
 macro that the specification counts, so those paths, the power and the drop are estimates, as sign-off notes.
@@ -121,21 +124,17 @@ engine that waits for its next region pair takes about 42.8 mW, derived from the
 213.7 mW, measured on a patched copy of release 1.0 with only the window added (run 21). It was signed off on the
 whole-run average, at which it dropped 1.94%.
 
-The project's scripts that ran beside sign-off in run 44, all passing but one: the four-state reset simulation and its three
+The project's scripts that ran beside sign-off in run 59, all passing: the four-state reset simulation and its three
 patched copies that must fail, the neighbor accumulator bench and its broken copy, the scan shift simulation of every
 chain and its broken copy, the clock report, the loop report, the SLVT share, the floorplan check and its copy
 without a spare group, the final netlist's equivalence and the spare strip's refusal of a used spare, the workload run
 on the routed netlist and its copies with a wrong prediction and without the window's end, the hold buffer report,
-the SRAM hold figure, and the power unit table's broken copy. The power unit table itself stopped on the first spare
-gate, whose open output the netlist leaves out; with the spares as a unit of their own (commit 47d2ec8) it passed on
-run 44's power report. Sign-off itself planted the eight LAST faults, each caught by the bench.
+the SRAM hold figure, the power unit table and its broken copy. Sign-off itself planted the eight LAST faults, each
+caught by the bench.
 
-Run times on this machine (15 cores, the router at 8 threads): run 44's `make signoff SIGNOFF_ARGS=--record` took
-83 minutes from an empty build folder: synthesis and the layout 6 minutes, the workload run on the routed netlist
-1,860 s of its 4,800 s limit, and sign-off 43 minutes with the eight faults. A CI rehearsal of 27b0058 (`.ci/run` on a clean clone with
-an empty `HOME`) passed 21 of 21 steps in 19 minutes beside it, and one of 93ce47a in 18.0 minutes. Run 45, the
-release run, took 97.7 minutes up to the hand-off check on 7 cores beside a first attempt, and its damaged copies 11.3
-minutes more.
+Run times on this machine (15 cores, the router at 8 threads): run 59's `make signoff SIGNOFF_ARGS=--record` took
+55 minutes from an empty build folder, beside a CI rehearsal of the same commit (`.ci/run` on a clean clone with an
+empty `HOME`), which passed 21 of 21 steps in 29.2 minutes. The release run's times are in runs/release.rst.
 
 ## RTL freeze
 
@@ -151,7 +150,7 @@ The outline was derived at the freeze from the frozen netlist: its cells and mac
 specification's 62% utilization asks for a core of 46,883 um2. At the 2:1 aspect the core is 153.1 um tall, rounded to
 153.360 um, a multiple of 2.16 um (eight rows), and the width is rounded to the 0.432 um grid: 305.856 um. The core is
 305.856 x 153.360 um (46,906 um2, 1.994:1) and the die, 2.16 um wider on every side, is 310.176 x 157.680 um (48,909
-um2). The floorplan holds that core as a setting (`CORE_SIZE` in flow/config.mk). Release 1.3's netlist fills 62.1% of
+um2). The floorplan holds that core as a setting (`CORE_SIZE` in flow/config.mk). Release 1.3.1's netlist fills 62.1% of
 it, and 62.4% with the spares. The specification's limits hold the die area as a goal, and signoff/pfe.toml the core
 area and the power.
 
@@ -199,7 +198,7 @@ the clock network's power on a final layout.
 
 ## Hand-off views
 
-`make handoff` writes these into `build/handoff/` from release 1.3's final database, with `manifest.json`, which names
+`make handoff` writes these into `build/handoff/` from release 1.3.1's final database, with `manifest.json`, which names
 the commit, the run and every file with its sha256 and source (flow/README.rst, Hand-off views). The notes for the
 array integrator are doc/integration.rst; they describe the spare cells and say that LAST is in the base layers from
 release 1.3.
@@ -217,7 +216,10 @@ release 1.3.
 `make handoff-check` links the abstract with the netlist, compares the pins of the abstract, the models and the
 netlists, and times the ports on each model against the functional budgets. The result must agree with the router's
 own flat run of the layout within 3 ps and, after a whole sign-off run, with sign-off's port slacks within 16 ps.
-Release 1.3's views pass the first and fail the second at 216 output checks at SS (Open items).
+Sign-off counts each port budget from its reference register's late arrival for setup and its early arrival for
+hold, with no credit for a clock path shared with the launching flop; the check moves each model budget by sign-off's
+midway latency of that register plus or minus half the spread between early and late that the router's flat run gives
+for its own reference register (runs/release_1_3_1.rst, Timing models).
 The models carry a setup arc at `rst_n` and `apb_rst_n` from their maximum-delay bounds and the specification's 5%
 derate on every clock-to-output arc, which the hand-off script adds where the router's model writer leaves them out,
 as the manifest records. `make handoff-check-broken` shows the check failing on three damaged copies, one of them a
@@ -225,29 +227,16 @@ model without the reset arc.
 
 ## Open items
 
-* Sign-off's equivalence check (equiv) leaves the next state of 13 of the 88 spare flops undecided on run 44's layout
-  (spare_c1_r2_a_flop_1 and 12 more), at the configuration's patience of 3 and again at 10 with the check run alone,
-  and fails. The 13 are all the registers that it leaves undecided; it proves the outputs, every register of synthesis, the clocks,
-  resets and macro inputs. A spare flop has no partner in synthesis; 12 of the 13 are a group's second flop whose scan
-  input is the group's first flop's output, and three groups ordered so were decided. The item is listed in
-  signoff/pending as a limitation of the check ('tool:'), and release 1.3 is therefore not signed off. Standing in:
-  `make final-equiv`, which proves the layout's netlist without its spare cells equal to synthesis register by
-  register with `scan_en` at 0, and the spare strip, which refuses a spare that drives anything but spares and scan
-  inputs (`make spares-strip-broken` shows it refusing one). Sign-off's RTL check passed, with 13 compare points, spare
-  flops, resting on its random runs rather than a proof.
-* The hand-off check fails one item on release 1.3's views: against sign-off's port slacks at SS, 216 of 712 port
-  checks lie outside its 16 ps, from -16.9 to -22.3 ps (`force_data[22]` setup), all of them outputs (197 at
-  `force_data`, 17 at `scan_out`, 2 at `force_valid`), and at each the model's slack is below sign-off's, so the
-  model is the more pessimistic in both setup and hold. The same models agree with the router's flat run of the layout
-  within 1.7 ps at all 712 checks, and with sign-off at FF within 10.3 ps. At those outputs the router's flat slack
-  itself lies about 48 ps below sign-off's (81.2 against 129.4 ps at `force_data[22]` setup); the cause was not found.
-  It is not the reference register: sign-off's constraints name another register near the mean arrival, and the flat
-  run with that register moved the slack by 0.3 ps. Release 1.2's views were within 14.7 ps (runs/release.rst).
-* The hold buffer goals of release 1.3 are missed in all (8,538 against 8,433) and on the units' register paths
-  (3,592 against 2,546); the scan goal and the goal of no class above release 1.1.1 are met. The remaining paths'
-  gate copies hang on branches of the tree that part high (runs/release_1_3.rst).
-* The power goal of release 1.3 is missed: 99.2 mW on the streaming window against release 1.2's 97.3 mW, from the
-  clock network (above).
+* Release 1.3 (c0a46bb) is not signed off: its spare flops' next states were left undecided by sign-off's
+  equivalence check, and its views missed sign-off's port slacks at SS by up to 6.3 ps beyond the hand-off check's
+  16 ps under the check's earlier count. Release 1.3.1 mends both.
+* The hold buffer goals: SRAM inputs (3,285 against release 1.3's 3,010), ports (1,290 against 1,184), all (8,688
+  against 8,433) and the units' register paths against release 1.3's goal (3,563 against 2,546) are missed; scan and
+  the units against release 1.3 are met (runs/release_1_3_1.rst, Goals).
+* The power goal is missed: 99.08 mW on the streaming window against release 1.2's 97.3 mW, from the clock network;
+  three attempts saved up to 1.3 mW, the best within every limit 0.8 mW (above).
+* The hand-off check's spread of the reference register's latency is the router's flat run's for its own reference
+  register, which sign-off does not give for its register; on release 1.3's layout the two differed by 1.3 ps.
 * The FIFO entries have no clock gate in synthesis, so LAST's bits take the core tree's leaf nets, not a write gate.
   `force_data[96]` may be 1, or unknown after power-up, between records, which the interface allows.
 * The LAST faults are planted by the whole sign-off (`make signoff`) only; CI does not run them.
