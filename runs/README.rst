@@ -68,6 +68,7 @@ Run   Commit   Stage reached        WNS    TNS    Hold   Overflow  DRC    Area u
 57    none     GDS                  .      .      .      .         .      .           release 1.3.1: span of 60 um
 58    3fa7cbd  GDS                  .      .      .      .         .      .           release 1.3.1: SRAM tap rounds
 59    3fa7cbd  sign-off             +17.8  0      +9.0   0         0      21,670      release 1.3.1: record run
+60    3b333a8  sign-off, release    +17.8  0      +9.0   0         0      21,670      release 1.3.1
 ====  =======  ===================  =====  =====  =====  ========  =====  ==========  ===============================
 
 The records are ``first_synthesis.rst`` (runs 1 and 2), ``first_placement.rst`` (runs 3 to 5),
@@ -75,8 +76,8 @@ The records are ``first_synthesis.rst`` (runs 1 and 2), ``first_placement.rst`` 
 (run 7), ``first_full_pass.rst`` (runs 8 to 11), ``closure.rst`` (runs 12 and 13), ``release_1_3.rst`` (runs 28 to
 44, release 1.3's baseline, its attempts on hold buffers, spares and power, and its record run; slacks of runs 41 and
 43 are the flow's own after detailed route, run 43's from the CI rehearsal of 27b0058, which rebuilt the same layout), ``release_1_3_1.rst`` (runs 46 to 59, release 1.3.1's spare flops, the hand-off check's comparison with sign-off,
-the attempts on clock power and the record run; runs 46 to 58 ran in scratch build folders), ``release.rst`` (runs 14, 19, 23, 27 and 45, the release
-runs of releases 1.0, 1.1, 1.1.1, 1.2 and 1.3, each from a clean checkout) and ``power.rst`` (runs 15 to 17, the power recovery of
+the attempts on clock power and the record run; runs 46 to 58 ran in scratch build folders), ``release.rst`` (runs 14, 19, 23, 27, 45 and 60, the release
+runs of releases 1.0, 1.1, 1.1.1, 1.2, 1.3 and 1.3.1, each from a clean checkout) and ``power.rst`` (runs 15 to 17, the power recovery of
 release 1.1, judged by sign-off's power check alone, and run 18, its whole sign-off on the frozen outline; runs 20 to
 22, power and drop on the workload's streaming window). Runs 20 and 21 are sign-off's power and drop checks alone on
 the window, run 20 on release 1.1's layout and run 21 on release 1.0's, rebuilt from a copy of commit 8e389e1 patched

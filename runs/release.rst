@@ -1,6 +1,68 @@
 Releases
 ========
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is commit 3b333a8 (tag ``release-1.3.1``), whose layout inputs are those of 3fa7cbd and whose later
+commits added the records (release_1_3_1.rst). It brings release 1.3 to sign-off: spare flops on the ungated clock,
+the hand-off check counting port budgets as sign-off does, and gate copies in 48 um tiles. signoff/pending is empty, so
+the run went with ``--release``. Run 60 is a clean checkout of 3b333a8 with an empty build folder, on this machine (15
+cores, the router at 8 threads)::
+
+    make signoff SIGNOFF_ARGS=--release && make handoff HANDOFF_RUN=60 && make handoff-check HANDOFF_RUN=60
+    make handoff-check-broken HANDOFF_RUN=60
+
+``make signoff`` took 46.4 minutes, ``make handoff`` and ``make handoff-check`` 5.3 minutes, and the damaged copies
+13.3 minutes more: 65 minutes in all.
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 323 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pfe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS hold slack at every macro input pin at least 15 ps
+    sign-off and scripts: 0 failed
+    PASS  timing ss                712 port checks within 3 ps of the router's flat run, largest +1.7 ps at scan_in[4] hold
+    PASS  timing ff                712 port checks within 3 ps of the router's flat run, largest +1.2 ps at scan_in[4] hold
+    PASS  sign-off timing ss       712 port checks within 16 ps of sign-off, largest +7.1 ps at scan_in[4] hold
+    PASS  sign-off timing ff       712 port checks within 16 ps of sign-off, largest +4.9 ps at scan_in[4] hold
+    hand-off check: 0 failed
+    lef-pin: the check fails as it should
+    lib-setup: the check fails as it should
+    lib-reset: the check fails as it should
+
+The layout's ``6_final.def`` equals runs 58 and 59's byte for byte (sha256 a540c3a7af596ab2...). The record check
+compared the run's figures with ``signoff.csv``, written by run 59, and passed 19 of 19. Every project script beside
+sign-off passed. The hand-off check passed every item; against sign-off the models lie within 7.1 ps at SS and 4.9 ps
+at FF, counting each budget as sign-off does (release_1_3_1.rst, Timing models). The damaged copy with a setup table
+40 ps larger failed both comparisons, against the router's flat run (-39.4 ps) and against sign-off (-41.1 ps at
+``force_ready`` setup), as the broken-copy target now requires.
+
+The manifest names commit 3b333a8 with a clean work tree and run 60. The views come from release 1.3.1's final
+database, spare cells included, and the first 12 digits of their sha256 are:
+
+========================  ============
+File                      sha256
+========================  ============
+``pfe.gds``               908a18685263
+``pfe.lef``               ce40f6c5d45b
+``pfe.v``                 5802defa8359
+``pfe_physical.v``        70c764c1dca1
+``pfe_func_ss.lib``       425ec9e35afd
+``pfe_func_ff.lib``       c56aa6d66d58
+``pfe_ss.spef``           656087301506
+``pfe_ff.spef``           9f041463eb88
+``pfe_func.sdc``          320bceccbfd1
+``pfe_shift.sdc``         3b31e30ae8df
+``signoff_figures.json``  5629af149227
+========================  ============
+
+Release 1.3 (below) is not signed off. Its pending row named a limitation of sign-off's equivalence check; the cause
+was the spare flops' own clocking, which release 1.3.1 changed, and its hand-off miss at SS was the check's count of
+the port budgets, which release 1.3.1's check mends.
+
 Release 1.3
 -----------
 

@@ -5,11 +5,13 @@ array. It takes a home region of up to 128 particles and a neighbor region of up
 every pair in two FP32 pair lanes at one pair per lane per cycle, and returns the partial force on each particle. The
 block is flat on ASAP7 at 1.4 GHz with 16 SRAM macros.
 
-Release 1.3.1 is built from commit 3fa7cbd and its records. Its record run, run 59 (`make signoff
-SIGNOFF_ARGS=--record` at commit 3fa7cbd from an empty build folder), gave `SIGNOFF PASS` with every check passing and
-nothing pending: signoff/pending is empty. Its release run (`make signoff SIGNOFF_ARGS=--release`, `make handoff`,
-`make handoff-check` and `make handoff-check-broken` on a clean checkout) is recorded in runs/release.rst; the
-figures below are run 59's. Release 1.3 (commit c0a46bb) is not signed off: sign-off's equivalence check left the next
+Release 1.3.1 is commit 3b333a8 (tag release-1.3.1), whose layout inputs are those of 3fa7cbd, and it is signed off.
+Its record run, run 59 (`make signoff SIGNOFF_ARGS=--record` at commit 3fa7cbd from an empty build folder), and its
+release run, run 60 (`make signoff SIGNOFF_ARGS=--release`, `make handoff`, `make handoff-check` and `make
+handoff-check-broken` on a clean checkout of 3b333a8 with an empty build folder), both gave `SIGNOFF PASS`, with
+nothing pending: signoff/pending is empty. The hand-off views were built from release 1.3.1's database and passed
+every item of the hand-off check, and each damaged copy failed it as it must (runs/release.rst, run 60). The figures
+below are run 59's; run 60 rebuilt the same DEF byte for byte. Release 1.3 (commit c0a46bb) is not signed off: sign-off's equivalence check left the next
 state of 13 of its spare flops undecided, which release 1.3 listed as a limitation of the check; the cause was the
 spare flops' own clocking, which release 1.3.1 changes (below).
 
@@ -20,7 +22,7 @@ spare flops' own clocking, which release 1.3.1 changes (below).
 | 1.1.1 | 3b393ac | power and drop judged on the workload's streaming window, the bench's two window figures, the power goal restated on the window, and release 1.1's layout unchanged (run 22) | 97.2 mW, drop 1.68% on VDD | 67.7 mW (run 18) |
 | 1.2 | f4ebe08 | LAST on `force_data[96]`, made as an ECO on release 1.1.1's database: 18 flops, 121 gates and a port buffer added, a tie cell removed, no start cell moved (run 26) | 97.3 mW, drop 1.68% on VDD | not measured |
 | 1.3 | c0a46bb | a base-layer release: LAST in the sources, 44 groups of spare cells on the chains, and hold buffers recovered at their cause in the clock tree and the scan order (run 44); not signed off (`SIGNOFF OPEN`, run 45) | 99.2 mW, drop 1.81% on VDD (run 44) | not measured |
-| 1.3.1 | 3fa7cbd and its records | release 1.3 signed off: spare flops on the ungated clock, the hand-off check counting port budgets as sign-off does, gate copies in 48 um tiles (run 59) | 99.1 mW, drop 1.58% on VDD (run 59) | not measured |
+| 1.3.1 | 3b333a8 (layout inputs of 3fa7cbd) | release 1.3 signed off: spare flops on the ungated clock, the hand-off check counting port budgets as sign-off does, gate copies in 48 um tiles (run 59) | 99.1 mW, drop 1.58% on VDD (run 59) | not measured |
 
 Releases 1.0 and 1.1 stay rebuildable from their own commits: `make layout-final` on a clean checkout of 8e389e1
 gives run 13's DEF byte for byte, and on 7896271 run 18's final netlist and DEF (runs/release.rst). Release 1.2 stays
@@ -134,7 +136,8 @@ caught by the bench.
 
 Run times on this machine (15 cores, the router at 8 threads): run 59's `make signoff SIGNOFF_ARGS=--record` took
 55 minutes from an empty build folder, beside a CI rehearsal of the same commit (`.ci/run` on a clean clone with an
-empty `HOME`), which passed 21 of 21 steps in 29.2 minutes. The release run's times are in runs/release.rst.
+empty `HOME`), which passed 21 of 21 steps in 29.2 minutes. Run 60, the release run, took 46.4 minutes for `make
+signoff`, 5.3 for the views and their check and 13.3 for the damaged copies.
 
 ## RTL freeze
 
@@ -219,7 +222,8 @@ own flat run of the layout within 3 ps and, after a whole sign-off run, with sig
 Sign-off counts each port budget from its reference register's late arrival for setup and its early arrival for
 hold, with no credit for a clock path shared with the launching flop; the check moves each model budget by sign-off's
 midway latency of that register plus or minus half the spread between early and late that the router's flat run gives
-for its own reference register (runs/release_1_3_1.rst, Timing models).
+for its own reference register (runs/release_1_3_1.rst, Timing models). Release 1.3.1's views pass both, within 1.7 ps of the
+router's flat run and within 7.1 ps of sign-off at SS and 4.9 ps at FF (run 60).
 The models carry a setup arc at `rst_n` and `apb_rst_n` from their maximum-delay bounds and the specification's 5%
 derate on every clock-to-output arc, which the hand-off script adds where the router's model writer leaves them out,
 as the manifest records. `make handoff-check-broken` shows the check failing on three damaged copies, one of them a
