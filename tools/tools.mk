@@ -61,13 +61,16 @@ FLOW_MAKE ?= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=
 
 # equivalence of the final netlist with the synthesized one, which the job above proves equal to the rtl. Registers
 # pair by name, the scan flops are held in capture and the scan outputs come off both sides. The spare cells, which
-# synthesis does not have, come out of the layout's copy first, with the scan inputs that they drove tied low.
+# synthesis does not have, come out of the layout's copy first, with the scan inputs that they drove tied low. After
+# a metal-only change SPARES_USED names its tap record, and the spares that it used stay in.
 EQUIV_FINAL_DIR := $(realpath $(BUILD))/eqcheck_final
+SPARES_USED     ?=
 $(EQUIV_FINAL_DIR)/result.txt: $(STAMPS)/equiv_final.sum
 	rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in $(EQUIV_FINAL_DIR)/spares
 	sed -e '/^module pfe(/,/);/{s/, *scan_out\b//;s/\bscan_out, *//}' -e 's/^\( *\)output \(\[15:0\] \)\?scan_out;/\1wire \2scan_out;/' \
 	  $(SYNTH_DIR)/pfe.v > $(EQUIV_FINAL_DIR)/in/synth.v
-	python3 scripts/strip_spares.py $(FINAL_NETLIST) --output $(EQUIV_FINAL_DIR)/spares/pfe.v
+	python3 scripts/strip_spares.py $(FINAL_NETLIST) --output $(EQUIV_FINAL_DIR)/spares/pfe.v \
+	  $(if $(SPARES_USED),--used $(SPARES_USED) --synth $(SYNTH_DIR)/pfe.v)
 	perl -0pe 's/,\s*scan_out\s*\);/);/; s/^(\s*)output (\[15:0\] )?scan_out;/$$1wire $$2scan_out;/m' \
 	  $(EQUIV_FINAL_DIR)/spares/pfe.v > $(EQUIV_FINAL_DIR)/in/pfe.v
 	sed -e 's|@LIBS@|$(SYNTH_LIBS:%=%,)|' -e 's|, *\]|]|' tools/equiv_final_job.yaml > $(EQUIV_FINAL_DIR)/in/job.yaml
