@@ -1,23 +1,29 @@
-ECO scripts
-===========
+ECO
+===
 
-Release 1.2 added the LAST flag of the force stream to release 1.1.1 as an ECO on its routed database (Bogra-PFE
-release 1.2 ECO plan). From release 1.3 the sources carry LAST, and the layout is built from them, so the patches, the
-patched copy, its sign-off configuration and the ECO's make rules have left the tree. The scripts below stay as the
-starting point of the next change. They last ran in release 1.2 (run 26 and the release run 27, commit f4ebe08) and
-are not run on this release.
+Release 1.4 adds STATUS bit 3 (SATURATED) and the metal revision in the ID to release 1.3.1 as a change in the metal
+and via layers alone, on the spare cells of its routed database (Bogra-PFE release 1.4 ECO plan). The committed RTL,
+model, cases and benches stay release 1.3.1's, so that ``make layout-final`` still makes its database byte for byte.
+The change stands in the patches below, which ``make eco-src`` applies to a copy of the sources in build/eco/src, in
+the order given, each without offset or fuzz. The copy's cases are written by its own, patched generator.
 
 ==================  ==========================================================================================
 File                Content
 ==================  ==========================================================================================
-``cone.py``         the new registers and their fan-in cones, from a patched copy's synthesized netlist, as
-                    router commands
-``eco.tcl``         the ECO stage on a final database: new cells, scan order, fill, incremental routing
+``rtl.patch``       the five event registers, the sticky bit and the ID's revision
+``model.patch``     the reference model and its case generator
+``bench.patch``     the testbench's checks and cases of the flag and the ID
+``faults/``         deliberate bugs in the patched copy, planted by the ECO's sign-off
+``eco.mk``          the rules of the patched copy and of the ECO stage, included by the Makefile
+``copy_design.py``  the copy's design description, with its files in build/eco/src
+``taps.py``         the nets that the change taps and the spares that it takes, from the released netlist and DEF
+``eco.tcl``         the ECO stage on release 1.3.1's final database: the spares rewired, the touched nets routed
 ``slack_moves.py``  endpoint slacks that moved from one sign-off run to another
 ==================  ==========================================================================================
 
-Release 1.2 stays rebuildable from its commit: ``make eco`` on a clean checkout of f4ebe08 rebuilds release 1.1.1's
-layout and then the ECO's. The run records are runs/eco.rst and runs/release.rst.
+``make eco`` runs the stage in the layout's eco variant, and ``make eco-taps`` writes the tap record
+(build/eco/taps.json) and the router commands (build/eco/cells.tcl) alone. The ECO's sign-off configuration is
+signoff/pfe_eco.toml, and ``make signoff`` signs off release 1.3.1 and then the ECO. The run record is
+runs/release_1_4.rst.
 
-A next change made as an ECO should use the spare cells of release 1.3 rather than new base-layer cells. They are
-described in the plan (Spare cells) and the integration notes.
+Release 1.2, the LAST flag made as an ECO with new cells on release 1.1.1, stays rebuildable from its commit f4ebe08.

@@ -485,7 +485,7 @@ judge scan_balance [expr {$spread <= 5.0}] \
   $shortest $longest $spread [lindex $lengths 15]]
 
 # spare groups: the content and grid that flow/spares.tcl sets, each group complete, tied by its own tie cells, its
-# flops on the clock port's own net (the ungated core clock, before the tree), its clock gate with every input tied and
+# flops on the clock port's own net (the ungated core clock, before the tree or through its buffers), its clock gate with every input tied and
 # its output open, and every grid cell holding at least one group
 set source [open [file join [file dirname [info script]] .. flow spares.tcl]]
 set text [read $source]
@@ -504,6 +504,36 @@ foreach line [split $content_text \n] {
     dict set content $kind [list $master $count]
   }
 }
+# the spares that a metal-only change used, from its tap record: each must be off its tie, and every other spare on it
+set spares_used [dict create]
+set spares_seen [dict create]
+if {[info exists ::env(SPARES_USED)]} {
+  set record [open $::env(SPARES_USED)]
+  set text [read $record]
+  close $record
+  if {![regexp {"spares": \{([^\}]*)\}} $text -> listed]} {
+    lappend problems "no spare list in $::env(SPARES_USED)"
+    set listed ""
+  }
+  foreach name [regexp -all -inline {"spare_[^"]+"} $listed] {
+    dict set spares_used [string trim $name \"] 1
+  }
+}
+# on the built tree a flop reaches the clock port through buffers and inverters alone
+proc on_free_clock {net clock} {
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    if {$net eq $clock} {
+      return 1
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|CKINV|INV)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 set groups [dict create]
 set spare_area 0.0
 set cell_area 0.0
@@ -540,7 +570,10 @@ dict for {label members} $groups {
   }
   foreach member $members {
     lassign $member kind inst
-    if {$kind eq "flop" && [[$inst findITerm CLK] getNet] ne $spare_clock} {
+    if {[dict exists $spares_used [$inst getName]]} {
+      dict set spares_seen [$inst getName] 1
+    }
+    if {$kind eq "flop" && ![on_free_clock [[$inst findITerm CLK] getNet] $spare_clock]} {
       lappend problems "[$inst getName] is not on the clock port's net"
     }
     if {$kind eq "gate"} {
@@ -554,7 +587,12 @@ dict for {label members} $groups {
         continue
       }
       set driver [expr {[$iterm getNet] eq "NULL" ? "NULL" : [driver_of [$iterm getNet]]}]
-      if {$driver eq "NULL" || ![string match "spare_${label}_tie*" [[$driver getInst] getName]]} {
+      set tied [expr {$driver ne "NULL" && [string match "spare_${label}_tie*" [[$driver getInst] getName]]}]
+      if {[dict exists $spares_used [$inst getName]]} {
+        if {$tied} {
+          lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is listed as used and still tied"
+        }
+      } elseif {!$tied} {
         lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is not tied by its group"
       }
     }
@@ -567,6 +605,11 @@ dict for {label members} $groups {
   }
   dict set covered "c${column}_r${row}" 1
 }
+dict for {name seen} $spares_used {
+  if {![dict exists $spares_seen $name]} {
+    lappend problems "$name is listed as used and is no spare of the layout"
+  }
+}
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
     if {![dict exists $covered "c${column}_r${row}"]} {
@@ -577,8 +620,8 @@ for {set column 0} {$column < $columns} {incr column} {
 set per_group [join [lmap {kind entry} $content {format "%d %s" [lindex $entry 1] $kind}] ", "]
 judge spares [expr {[llength $problems] == 0 && [dict size $groups] > 0}] [expr {[llength $problems] ?
   [join [lrange $problems 0 9] ", "] :
-  [format "%d groups on a %d x %d grid, each %s; %d cells, %.1f um2 (%.2f%% of the placed cells' area); the synthesized netlist with the spares fills %.1f%% of the core" \
-    [dict size $groups] $columns $rows $per_group $spare_cells $spare_area [expr {100.0 * $spare_area / $cell_area}] \
+  [format "%d groups on a %d x %d grid, each %s; %d cells, %d of them used, %.1f um2 (%.2f%% of the placed cells' area); the synthesized netlist with the spares fills %.1f%% of the core" \
+    [dict size $groups] $columns $rows $per_group $spare_cells [dict size $spares_used] $spare_area [expr {100.0 * $spare_area / $cell_area}] \
     [expr {100.0 * ($synth_area + $spare_area) / $core_area}]]}]
 
 puts [expr {$failures ? "floorplan check: $failures items failed" : "floorplan check: all items passed"}]
