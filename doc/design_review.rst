@@ -530,3 +530,60 @@ row names the run of the release's records that covers it (Release 1.3.1 record)
      - run 47 (sign-off counts each budget from its reference register's late arrival for setup and early for hold,
        with no credit), the release run's ``make handoff-check`` and its damaged copies
 
+
+Release 1.4 review
+------------------
+
+Release 1.4 adds STATUS bit 3 (SATURATED) and the metal revision in the ID as a metal-only ECO on release 1.3.1's
+spare cells. Its plan was read by one reader with no part in it, against the requirements and the plan (M1 to M5).
+Each row names the run of the release's records that covers it (Release 1.4 record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The neighbor detect may have no net to tap: after flat synthesis a clamp can take bits 32 and 31 of the
+       difference into each result bit with no select or XOR net, the spares have no XOR cell, and the detect taps
+       the single-cycle loop (+68.1 ps) to a spare flop whose clock the frozen tree fixes, with no cell to add or
+       resize afterwards.
+     - sign-off
+     - Every tap is found by tracing back from the registers that its site loads and timed to its spare flop at that
+       flop's own clock arrival before the patch is written; a site may take one more register stage, and a site
+       that three attempts can't make is recorded and left out of the flag, with no base-layer cell added.
+     - run 61 (taps, the slack of each tap path and the loops), ``make eco-loops`` and sign-off's timing on the
+       ECO's layout in the record run
+   * - M2
+     - A kept pair's component of exactly -2^31 (0xCF000000) converts without loss, but the exponent rule sets
+       SATURATED, so a bench written from "clamped" disagrees with the RTL.
+     - function
+     - The force unit's event is defined by the exponent rule, with exactly -2^31 included, in the interface.
+     - the patched bench's case at -2^31 against the patched model
+   * - M3
+     - Moving a used spare flop's output to a new net leaves the next flop's scan input undriven: up to six chains
+       cut, and the scan shift simulation and sign-off's structure check fail.
+     - sign-off
+     - A used spare flop keeps its output on its chain net, which also takes the new loads; only spare gate outputs
+       go to new nets.
+     - ``make eco-scan`` (every chain flushed on the ECO's netlist), sign-off's structure check
+   * - M4
+     - The router reroutes nets that the ECO did not touch, clock trunks among them (release 1.2), and the frozen
+       table sees no wire below M8; with 4.6 ps left at the window's late end, 8.3 ps at its early end and 9.0 ps of
+       hold at FF, a moved trunk fails with no cell free to repair it.
+     - sign-off
+     - The stage holds every routed net that it did not touch as special wiring while the router runs, and puts
+       the wires back after; the record lists the rerouted nets by class, clock nets at none.
+     - run 61 (103 nets rerouted, all touched, no clock net), ``make eco-final-clock``, loops and hold on the ECO's
+       layout
+   * - M5
+     - With the ECO outside CI, a landing that leaves a tap unrouted or on the wrong net passes CI; with it inside,
+       the equivalence job against the committed RTL fails on read data bits 3 and 8 and the six new registers.
+     - CI
+     - CI runs the ECO stage after the flow and proves its netlist against the patched copy's synthesis, with the
+       patched copy's lock, design and bench checks.
+     - ``.ci/run`` rehearsal

@@ -1,104 +1,113 @@
-Bogra-PFE release 1.2 ECO plan
+Bogra-PFE release 1.4 ECO plan
 ==============================
 
-Release 1.2 adds the LAST flag of the force stream (Bogra-PFE interface, Force stream) to release 1.1.1 as an ECO on
-its routed database. Nothing else of the interface or the function changes. Release 1.1.1's RTL, scripts and layout
-stay as they are, so that the build still makes its database byte for byte. The change stands in patches in eco/ that
-the build applies to a copy of the sources: the RTL, the reference model with its case generator, and the testbench.
-The copy's cases are written by the patched generator. The ECO brings the patched copy's new logic into the routed
-database.
-
-Drain and output stage
-----------------------
-
-The drain holds these parts, which the change passes through. Their reset is the core's synchronized reset.
-
-=====================  ==============================================================================================
-Part                   Function
-=====================  ==============================================================================================
-readout counter        ``running``, ``index`` and ``last_index`` (the loaded neighbor count minus one, taken at
-                       ``start``). A read is issued when ``running`` and the FIFO has room for it, counting the reads
-                       in flight. Reset clears ``running``.
-read stages            four stages of ``tag_valid``, ``tag_last``, ``tag_index`` and ``tag_lane`` behind each read,
-                       while the neighbor register files read the entry. ``tag_last`` is set on the read of
-                       ``index == last_index``. Reset clears ``tag_valid`` and ``tag_last``.
-neighbor stage         ``nbr_valid``, ``nbr_last``, ``nbr_index`` and the three sums, one cycle after the last read
-                       stage. Reset clears ``nbr_valid`` and ``nbr_last``. ``done`` follows ``nbr_valid & nbr_last``
-                       and ends the region pair.
-output FIFO            16 entries of one record each, with ``write_ptr``, ``read_ptr`` and ``fifo_count``. A push
-                       writes the home record when ``home_valid`` is high, else the neighbor record when ``nbr_valid``
-                       is high. The two never coincide, since home records are written only while the lanes run and
-                       neighbor records only after the last slot. The entries have no reset, and reset clears the
-                       pointers and the count. An entry is written through a hold multiplexer on the free-running
-                       core clock: synthesis gives the FIFO entries no clock gate.
-pop                    ``fifo_count != 0`` and the stage not full, where ``stage_full`` is a registered copy of the
-                       stage's occupancy. The head entry is ``fifo_mem[read_ptr]``.
-output stage           ``front`` (the record on the port) and ``back``, each behind its own clock gate
-                       (``u_front_gate``, ``u_back_gate``), whose enables are the load enables of the stage ORed with
-                       reset. ``front`` loads ``back`` when ``back_valid``, else the head. ``back`` loads the head.
-                       Reset clears ``front_valid``, ``back_valid`` and ``stage_full``. The data registers load
-                       during reset, without effect, since the valid flags are clear.
-port                   ``force_valid`` is ``front_valid``. ``force_data`` is the record in ``front``.
-=====================  ==============================================================================================
+Release 1.4 adds STATUS bit 3, SATURATED, and the metal revision in bits 15:8 of the ID (Bogra-PFE interface,
+Registers and Saturation flag) to release 1.3.1 as a change made in the metal and via layers alone, on the spare
+cells of its routed database. Release 1.3.1's RTL, scripts and layout stay as they are, so that the build still makes
+its database byte for byte. The change stands in patches in eco/ that the build applies to a copy of the sources: the
+RTL, the reference model with its case generator, and the benches. The copy's cases are written by the patched
+generator. Release 1.2's plan, for the LAST flag, is kept with its commit.
 
 The change
 ----------
 
-A record in the FIFO and the stage grows from 106 to 107 bits. Bit 106 is LAST.
+Each site and lane has one event register, which loads the OR of the site's qualified detects at every edge of the
+ungated core clock. The sticky bit stands in the register block and is fed by the OR of the five event registers.
 
-* Where LAST is formed: the neighbor record is written with bit 106 equal to ``nbr_last``, which is the read stages'
-  ``tag_last`` one cycle later, so it is 1 exactly on ``j = last_index``. A home record is written with bit 106 at 0.
-* How it travels: bit 106 of the FIFO entry is written with the rest of the record, read out through the same head
-  multiplexer, and loaded into ``back`` and ``front`` by the same enables as the record's other bits.
-* Where it leaves: ``force_data[96]`` is ``front[106]``. Bits 117:97 stay tied to 0.
-* After a core reset the pointers, count and valid flags are cleared, so a LAST bit left in an entry or in ``front``
-  or ``back`` is never sent: an entry is read only after a new push, and the stage shows data only with its valid set.
-  Between records ``force_data[96]`` follows whatever ``front`` last loaded, and may be 1 or, after power-up, unknown
-  while ``force_valid`` is low. Release 1.1.1 held it at 0 by a tie cell.
-  ``nbr_last`` and ``tag_last`` are reset, so a read in flight at the reset can't mark a later record.
+=============================================  ====================================================================
+Register (patched RTL)                         Loads
+=============================================  ====================================================================
+``g_lane[L].u_lane.u_force.saturate_event``    ``kept`` of the slot entering the output registers, AND any of the
+                                               three products with an exponent field of 158 or above
+``g_lane[L].u_nacc.saturate_event``            ``operand_written`` AND a clamp of any component's saturating
+                                               subtract, on the operand that the slot takes (forwarded or read)
+``u_hacc.saturate_event``                      ``sum_last`` AND a clamp of any component from its 48-bit sum
+``u_regs.saturated``                           0 in reset; else 1 on any event; else 0 on a write of 1 to STATUS
+                                               bit 3; else itself
+=============================================  ====================================================================
 
-The patched copy's synthesis, with release 1.1.1's script, gives 18 new registers, ``u_drain.fifo_mem[0..15][106]``,
-``u_drain.back[106]`` and ``u_drain.front[106]``. Their data cones reach 12 registers that the database has:
-``nbr_valid``, ``nbr_last``, ``back_valid``, ``write_ptr[3:0]`` and ``read_ptr[3:0]`` of the drain, and
-``home_valid`` of the home accumulator. The cones hold 121 gates of the synthesized netlist (the write decode of the
-16 entries, their hold multiplexers, the 16-to-1 head multiplexer, the stage's multiplexer and the output
-inverter). ``force_data[96]`` adds one port buffer of the type that drives its neighbors, and its tie cell goes.
+The event registers load at the edge that registers the clamped value at the site, and the sticky bit one edge later.
+The force unit's event register runs on the ungated core clock, where the output registers run on the lane's gated
+clock, because every spare flop sits on the ungated clock. The two agree: the lane gate closes only after the last slot
+has left the output stage, when ``kept`` is already 0. A core reset holds ``sticky`` at 0, and its 80 ns clears the
+site qualifiers (``kept``, ``operand_written``, ``sum_last``), so the event registers load 0 before the reset ends.
+Read data bit 3 of a STATUS read takes ``saturated``, and bit 8 of an ID read takes 1.
 
-The ECO
+Taps
+----
+
+No clamp has a net of its own in the released netlist, so each detect is taken from the gates that the clamp already
+uses. ``eco/taps.py`` traces back from the registers that each site loads (``force_out``, ``write_x`` to ``write_z``,
+``home_x`` to ``home_z``, ``resp_rdata`` and ``overrun``) and keeps the net whose function, evaluated from the kit's
+Liberty functions over 2,000 random register states biased to the edges of each range, equals the detect that the
+change needs. A clamp that synthesis folded into the result bits with no such net would end the stage with an error.
+
+==========================  =======================================================================================
+Site                        Nets tapped in release 1.3.1
+==========================  =======================================================================================
+force unit, each lane       per component, the net that is 1 when the product's exponent field is 158 or above
+                            (one of the clamp's own gates, fed by bits 30:24 of the product register), and the
+                            inverted ``kept`` of the output stage
+neighbor accumulator, each  per component, the two clamp selects of the loop stage, one for a result above 2^31 - 1
+lane                        and one that is 0 for a result below -2^31 (each drives the 31 result bits), and the
+                            inverted ``operand_written``
+home accumulator            per component, the clamp select of the home record, and the inverted ``sum_last``
+register block              the decodes of the ID and STATUS words, the aligned address, the execute state, the write
+                            command and its inverse, the inverted ``command_wdata[3]``, the core reset, and the data
+                            nets of ``resp_rdata[3]`` and ``resp_rdata[8]``
+==========================  =======================================================================================
+
+The neighbor site taps the single-cycle loop. Its two selects are the outputs of strong gates (``AND2x4``, ``OR2x6``)
+that drive 30 loads each, so one more gate input changes their delay by a fraction of a picosecond, and the detect
+reaches its spare flop through three spare gates. The run record gives the slack of each tap path at the spare flop's
+own clock arrival, with the loop's slack beside it. Of the three attempts that the plan allows for a site (a direct
+tap, a tap registered at the site, detects rebuilt from registered operands), the direct tap is the first and
+served at every site.
+
+Spares taken
+------------
+
+The stage places each gate of the change on the free spare of its type nearest the middle of what it joins: event
+flops at the middle of their site's taps, then each gate at the middle of its inputs and loads. The change takes 6 of
+the 88 spare flops and 31 spare gates, in 10 groups.
+
+=======================  =====  ===================================================================================
+Logic                    Cells  Spare types
+=======================  =====  ===================================================================================
+force unit, each lane    3      ``NOR3`` of the three detects, ``NOR2`` with the inverted ``kept``, flop
+neighbor, each lane      5      ``NOR3`` of the high selects, ``NAND3`` of the low selects with an ``INV``,
+                                ``AOI22`` with the inverted ``operand_written``, flop
+home accumulator         3      ``NOR3``, ``NOR2`` with the inverted ``sum_last``, flop
+event OR                 4      ``NAND3``, ``NAND2``, ``OR2``, and a ``BUFx4`` for the 100 um to the register block
+sticky bit               7      ``NAND3`` and ``NAND2`` for the clearing write, three ``NOR2``, a ``NOR2`` with the
+                                reset, flop
+read data                8      ``NAND2``, ``INV``, ``NOR2`` and ``AND2`` for the read selects, an ``AO21`` before
+                                each of ``resp_rdata[3]`` and ``resp_rdata[8]``, ``AND2`` for the ID word
+=======================  =====  ===================================================================================
+
+A used spare flop keeps its clock on the ungated tree, its scan input and scan enable, and its output on its chain
+net, which also takes the new loads, so that no chain is cut. Only its data input leaves the group's tie. A used gate's
+inputs leave the tie and its open output drives a new net. ``resp_rdata[3]`` and ``resp_rdata[8]`` take the output
+of their ``AO21`` on their data input, and the ``AO21`` takes the data net that they had.
+
+Routing
 -------
 
-The ECO is a scripted stage on release 1.1.1's final database.
+The stage destroys the wires of every net that gained or lost a pin (the taps, the ties that lost an input, the new
+nets and the two data nets) and routes them again. Every other routed net, clock nets among them, is held: its wire is
+detached and stands in as special wiring while the router runs, and is put back after, so that the router can't move
+it. The record lists the rerouted nets by class. Every cell stays where it is, no cell is added, removed or resized,
+and the fill is the same.
 
-1. The patched copy is synthesized with release 1.1.1's synthesis script.
-2. The new registers' fan-in cones and the output inverter of ``force_data[96]`` are copied from that netlist into the
-   database, under new gate and net names. The new registers keep their synthesized names. Each cone input joins the
-   output net of the database's register of the same name. The tie cell of ``force_data[96]`` is removed, and a port
-   buffer drives the port from the cone's output.
-3. Each new flop is an SDFH scan flop, like every other flop of the core.
-4. Clocks. A new FIFO bit takes its clock from the leaf net of the core tree that clocks bit 105 of the same entry, the
-   entry's record-kind bit, since the entries have no clock gate. ``front[106]`` and ``back[106]`` take the gated
-   clock of the copy of ``u_front_gate`` and ``u_back_gate`` that clocks ``front[105]`` and ``back[105]``. The gate
-   is chosen by the register, never by where the flop lands, and each new flop is placed beside the flop whose clock
-   net it shares, so that its arrival stays inside the clock window (295 to 380 ps at SS, 60 ps of skew). A gate copy
-   drives at most 32 flops: the stage counts the flops of the chosen copy and stops if the new flop would exceed that,
-   in which case another copy of the same gate, which shares its enable register, must be chosen.
-5. Scan. Each new flop is put into the chain of the flop whose clock net it shares, right after that flop. The 18
-   flops go to the core chains, which hold 1,891 or 1,892 flops, so the chains stay within 5% of one another. The
-   chain report is written again from the database.
-6. Placement. Every cell of the start database is held in place. The fill cells are taken out where new cells need
-   room and put back after, and only the new cells are legalized.
-7. Routing. The new and changed nets are routed incrementally, and the rest of the wiring is kept where the router
-   allows. The new paths are the cones' paths into the 18 flops, ``back[106]`` to ``front[106]`` (two gate copies),
-   ``front[106]`` to the port, and in shift mode the two scan hops of each new flop (from its predecessor, on the
-   net that fed the successor before, with any buffer that it holds, and from the new flop to its successor). Hold at
-   FF in both modes is judged on them, and any miss is repaired on those paths alone.
-8. The stage writes its own final database, DEF, netlist, GDS and chain report, and sign-off judges them with the
-   ECO's configuration, which holds release 1.1.1's limits, a frozen table against its final database, equivalence
-   of the final netlist with the patched copy's synthesis, and its comparison with the patched RTL. Its own goals
-   bound the cells added and removed, from the cone's size, and the cells moved at 0.
-9. The project's scripts run on the ECO's database as on release 1.1.1's: the four-state reset simulation and the
-   neighbor accumulator bench on the patched copy, the scan shift simulation of every chain from the new chain report,
-   the clock and loop reports, the SLVT share, the floorplan check, the final netlist's equivalence, the workload run
-   on the routed netlist with both cycle figures, and the SRAM hold figure.
+Checks
+------
 
-Release 1.1.1 has no spare cells, so the ECO adds cells in the base layers, and is not a metal-only change.
+Sign-off judges the ECO's database with its own configuration, which holds release 1.3.1's limits, a frozen table of a
+metal-only change against release 1.3.1's final DEF (base layers, ports, pins, their order, the outline and the clock
+tree kept, nothing changed in V7 to M9), equivalence of the final netlist with the patched copy's synthesis, and its
+comparison with the patched RTL. Its own goals hold the cells added, removed, moved and resized at 0 and bound the
+rerouted nets. The project's scripts run on the ECO's database as on release 1.3.1's: the four-state reset simulation
+and the neighbor accumulator bench on the patched copy, the scan shift simulation of every chain, the clock and loop
+reports, the SLVT share, the floorplan check and the spare strip with the spares that the stage lists as used, the
+final netlist's equivalence, the workload run on the routed netlist with both cycle figures, the hold buffer report
+and the SRAM hold figure.

@@ -128,10 +128,11 @@ saturate at 0xFFFF, and are cleared by any write.
 ======  ================  =====  ========  ======================================================================
 Offset  Name              Type   Reset     Fields
 ======  ================  =====  ========  ======================================================================
-0x000   ID                RO     .         0x50FE0000 + LANES
+0x000   ID                RO     .         0x50FE0000 + 0x100 × REVISION + LANES
 0x004   CTRL              RW     0         bit 0 ENABLE: region pairs may start
 0x008   STATUS            RO     0         bit 0 BUSY (a region pair is in progress), bit 1 LOADED (a region pair
-                                           waits), bit 2 OVERRUN (sticky, cleared by writing 1 to bit 2)
+                                           waits), bit 2 OVERRUN (sticky, cleared by writing 1 to bit 2), bit 3
+                                           SATURATED (sticky, cleared by writing 1 to bit 3; from release 1.4)
 0x00C   CUTOFF_LO         RW     kept      bits 31:0 of the cutoff square
 0x010   CUTOFF_HI         RW     kept      bits 9:0 are bits 41:32 of the cutoff square
 0x014   TABLE_BASE        RW     kept      bits 5:0, the r² exponent at function table entry 0
@@ -145,8 +146,36 @@ Offset  Name              Type   Reset     Fields
 0x060   WIN_DATA0 .. 7    RW     kept      words 0 to 7 of the entry, at 0x060 + 4w
 ======  ================  =====  ========  ======================================================================
 
-Type RC is read-only and cleared by any write. STATUS bit 2 is the only writable bit of STATUS. The ID's low byte gives
-the lane count.
+Type RC is read-only and cleared by any write. STATUS bits 2 and 3 are the only writable bits of STATUS, and each is
+cleared on its own. The ID's low byte gives the lane count, and bits 15:8 the metal revision (REVISION): 0 up to
+release 1.3.1 and 1 from release 1.4, so that the two-lane engine of release 1.4 reads 0x50FE0102 and its one-lane
+build 0x50FE0101. Release 1.3.1 reads STATUS bit 3 as 0.
+
+Saturation flag
+~~~~~~~~~~~~~~~
+
+STATUS.SATURATED (release 1.4) tells the host that a force on its way to the force port was clamped to the signed
+32-bit range since the flag was last cleared. Three sites set it:
+
+====================  ===============================================================================================
+Site                  Event
+====================  ===============================================================================================
+force unit, each      a kept pair's force component whose FP32 value, before the conversion to an integer, has an
+lane                  exponent field of 158 or above (a magnitude of 2^31 or more). The rule is the exponent's, so a
+                      component of exactly -2^31 (0xCF000000), which converts without loss, sets the flag too. A pair
+                      that is not kept never sets it.
+neighbor              a neighbor partial force component clamped by the saturating subtract of the read-modify-write
+accumulator, each     stage, on the forwarded or the read operand, for a slot that writes its result back
+lane
+home accumulator      a home record with a component clamped from its 48-bit sum
+====================  ===============================================================================================
+
+Each site loads its event into an event register at the core clock edge that registers the clamped value (the force
+unit's output registers, the neighbor write stage and the home record). The flag is set at the next core clock edge,
+so a STATUS read whose command executes at or after the second edge after the clamped value's returns it. Writing 1
+to bit 3 clears the flag, and writing 1 to bit 2 alone leaves it. When an event and a clearing write meet in one cycle
+the event wins and the flag stays set, as for OVERRUN. A core reset clears the flag and every event register, so an
+event in flight at the reset is lost. An APB reset alone leaves it as it is.
 
 Table window
 ~~~~~~~~~~~~

@@ -329,6 +329,17 @@ records that wait there are lost, and with them the LAST flag of a region pair w
 by the port. After the reset the next record that the engine sends is the home record ``i = 0`` of the next region
 pair that is loaded.
 
+Saturation flag
+---------------
+
+From release 1.4 STATUS bit 3 (SATURATED) records that a force was clamped to the signed 32-bit range on its way to
+the force port (Bogra-PFE interface, Saturation flag). A force is clamped in three places: the force unit's conversion
+of each lane, the saturating subtract of each lane's neighbor read-modify-write stage, and the home record's clamp from
+its 48-bit sum. Each place and lane loads an event register at the edge that registers the clamped value, and the
+sticky bit beside the register block is set one edge later from the OR of the five. The ID's bits 15:8 carry the metal
+revision, 1 from release 1.4. Release 1.4 makes the change in metal alone on release 1.3.1's spare cells (Bogra-PFE
+release 1.4 ECO plan), so the committed RTL stays release 1.3.1's and the change stands in the ECO's patches.
+
 Throughput
 ----------
 
