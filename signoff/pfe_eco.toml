@@ -140,3 +140,73 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 129
+
+# LAST faults of release 1.3.1, moved under the patched copy
+[[fault]]
+patch = "build/eco/faults/last_second_last.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/eco/faults/last_early_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/eco/faults/last_stuck_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/eco/faults/last_on_home.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/eco/faults/last_bit97.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/eco/faults/last_lost_front.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/eco/faults/last_lost_back.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/eco/faults/last_stale_back.patch"
+fails = "bench"
+
+# SATURATED faults
+[[fault]]
+patch = "build/eco/faults/saturated_no_home.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/eco/faults/saturated_lane0_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/eco/faults/saturated_read_operand_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/eco/faults/saturated_partial_home.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/eco/faults/saturated_not_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/eco/faults/saturated_clear_bit2.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/eco/faults/saturated_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/eco/faults/saturated_apb_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/eco/faults/revision_zero.patch"
+fails = "bench"
