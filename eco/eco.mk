@@ -170,11 +170,11 @@ eco-slvt: $(ECO_GDS)
 ECO_CHECK = env DEF_FILE=$(1) SYNTH_NETLIST=$(ECO_SYNTH_DIR)/pfe.v SPARES_USED=$(2) $(FLOW_OPEN) \
   $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
-eco-layout-check: $(ECO_GDS) $(ECO_CELLS)
+eco-layout-check: $(ECO_GDS) $(ECO_CELLS) eco-synth
 	$(call ECO_CHECK,$(ECO_DEF),$(ECO_TAPS))
 
 # the same on a copy in which one spare group has lost its names, and with a record that lists one unused spare more
-eco-layout-check-spares-broken: $(ECO_GDS) $(ECO_CELLS)
+eco-layout-check-spares-broken: $(ECO_GDS) $(ECO_CELLS) eco-synth
 	sed 's/spare_$(SPARE_BROKEN_GROUP)_/moved_$(SPARE_BROKEN_GROUP)_/g' $(ECO_DEF) > $(ECO_DIR)/spares_broken.def
 	$(call ECO_CHECK,$(ECO_DIR)/spares_broken.def,$(ECO_TAPS)) > $(ECO_DIR)/spares_broken.log 2>&1; \
 	  echo "exit $$?" >> $(ECO_DIR)/spares_broken.log
@@ -182,7 +182,7 @@ eco-layout-check-spares-broken: $(ECO_GDS) $(ECO_CELLS)
 	@grep -qE '^FAIL spares .*grid cell $(subst _a,,$(SPARE_BROKEN_GROUP)) holds no spare group' $(ECO_DIR)/spares_broken.log \
 	  && ! grep -qx 'exit 0' $(ECO_DIR)/spares_broken.log || { echo 'the check does not fail on the broken copy'; exit 1; }
 
-eco-layout-check-used-broken: $(ECO_GDS) $(ECO_CELLS)
+eco-layout-check-used-broken: $(ECO_GDS) $(ECO_CELLS) eco-synth
 	sed 's/"spares": {/"spares": {"unused": "spare_c0_r0_a_nand2_0", /' $(ECO_TAPS) > $(ECO_DIR)/taps_broken.json
 	$(call ECO_CHECK,$(ECO_DEF),$(ECO_DIR)/taps_broken.json) > $(ECO_DIR)/used_broken.log 2>&1; \
 	  echo "exit $$?" >> $(ECO_DIR)/used_broken.log
@@ -191,7 +191,7 @@ eco-layout-check-used-broken: $(ECO_GDS) $(ECO_CELLS)
 	  && ! grep -qx 'exit 0' $(ECO_DIR)/used_broken.log || { echo 'the check does not fail on the broken record'; exit 1; }
 
 # the spares' copy has to refuse the ECO's netlist when the record leaves out a spare that the change uses
-eco-spares-strip-broken: $(ECO_GDS) $(ECO_CELLS)
+eco-spares-strip-broken: $(ECO_GDS) $(ECO_CELLS) eco-synth
 	mkdir -p $(ECO_DIR)/spares
 	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); del r["spares"]["read_8"]; json.dump(r, sys.stdout)' \
 	  $(ECO_TAPS) > $(ECO_DIR)/spares/taps_short.json
