@@ -69,7 +69,7 @@ Spares taken
 
 The stage places each gate of the change on the free spare of its type nearest the middle of what it joins: event
 flops at the middle of their site's taps, then each gate at the middle of its inputs and loads. The change takes 6 of
-the 88 spare flops and 31 spare gates, in 10 groups.
+the 88 spare flops and 31 spare gates, in 12 groups.
 
 =======================  =====  ===================================================================================
 Logic                    Cells  Spare types

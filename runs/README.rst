@@ -69,6 +69,10 @@ Run   Commit   Stage reached        WNS    TNS    Hold   Overflow  DRC    Area u
 58    3fa7cbd  GDS                  .      .      .      .         .      .           release 1.3.1: SRAM tap rounds
 59    3fa7cbd  sign-off             +17.8  0      +9.0   0         0      21,670      release 1.3.1: record run
 60    3b333a8  sign-off, release    +17.8  0      +9.0   0         0      21,670      release 1.3.1
+61    f6ce64c  ECO, sign-off parts  +11.8  0      +8.8   .         0      21,670      release 1.4: ECO stage, trial
+62    2ebadf3  bench, faults        .      .      .      .         .      .           release 1.4: patched copy
+63    2ebadf3  CI, failed           .      .      .      .         .      .           release 1.4: CI rehearsal
+64    2ebadf3  sign-off             +11.8  0      +8.8   0         0      21,670      release 1.4: record run
 ====  =======  ===================  =====  =====  =====  ========  =====  ==========  ===============================
 
 The records are ``first_synthesis.rst`` (runs 1 and 2), ``first_placement.rst`` (runs 3 to 5),
@@ -76,7 +80,7 @@ The records are ``first_synthesis.rst`` (runs 1 and 2), ``first_placement.rst`` 
 (run 7), ``first_full_pass.rst`` (runs 8 to 11), ``closure.rst`` (runs 12 and 13), ``release_1_3.rst`` (runs 28 to
 44, release 1.3's baseline, its attempts on hold buffers, spares and power, and its record run; slacks of runs 41 and
 43 are the flow's own after detailed route, run 43's from the CI rehearsal of 27b0058, which rebuilt the same layout), ``release_1_3_1.rst`` (runs 46 to 59, release 1.3.1's spare flops, the hand-off check's comparison with sign-off,
-the attempts on clock power and the record run; runs 46 to 58 ran in scratch build folders), ``release.rst`` (runs 14, 19, 23, 27, 45 and 60, the release
+the attempts on clock power and the record run; runs 46 to 58 ran in scratch build folders), ``release_1_4.rst`` (runs 61 to 64, release 1.4's ECO on the spare cells: taps, spares, the trial stage, the patched copy's bench and faults, the CI rehearsal and the record run), ``release.rst`` (runs 14, 19, 23, 27, 45 and 60, the release
 runs of releases 1.0, 1.1, 1.1.1, 1.2, 1.3 and 1.3.1, each from a clean checkout) and ``power.rst`` (runs 15 to 17, the power recovery of
 release 1.1, judged by sign-off's power check alone, and run 18, its whole sign-off on the frozen outline; runs 20 to
 22, power and drop on the workload's streaming window). Runs 20 and 21 are sign-off's power and drop checks alone on
@@ -93,9 +97,9 @@ electrical checks and then the layout checks, run 25 the frozen, parasitics and 
 the record run of both configurations. The hold figures of runs 24 and 26 are at FF.
 
 ``signoff.csv`` holds the main figures of sign-off: the rows named ``pfe`` from run 59's whole sign-off (commit
-3fa7cbd, release 1.3.1), and those named ``pfe_eco`` from run 26's (commit ed96d0f, release 1.2's ECO), each written by
-``make signoff SIGNOFF_ARGS=--record`` from an empty build folder, with power on the streaming window. The ``pfe_eco``
-rows are release 1.2's history: that configuration left the tree with release 1.3. The ``pfe`` rows of release 1.1.1
+3fa7cbd, release 1.3.1, from an empty build folder; run 64 wrote the same figures again), and those named ``pfe_eco``
+from run 64's (commit 2ebadf3, release 1.4's ECO), each written by ``make signoff SIGNOFF_ARGS=--record``, with power on
+the streaming window. Release 1.2's ``pfe_eco`` rows (run 26) are in the history of the repository. The ``pfe`` rows of release 1.1.1
 (run 22, commit 9ad232b) are in the history of the repository. The file is written by ``signoff run --record`` and not edited, and later whole runs
 are compared with it. The files of runs 11, 13 and 18 are in the history of the repository.
 

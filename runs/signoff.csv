@@ -20,16 +20,16 @@ pfe_eco,bench_pair_cycles,32768
 pfe_eco,bench_region_cycles,33337
 pfe_eco,bench_stream_end_ns,207949
 pfe_eco,bench_stream_start_ns,112462
-pfe_eco,cell_area_um2,21790.2
+pfe_eco,cell_area_um2,21670
 pfe_eco,core_area_um2,46906.1
 pfe_eco,die_area_um2,48908.6
 pfe_eco,excepted_endpoints,332
 pfe_eco,exceptions,22
-pfe_eco,hold_slack_ns,0.008443
+pfe_eco,hold_slack_ns,0.008753
 pfe_eco,max_delays_ns,0.714
 pfe_eco,period_ns,0.714
-pfe_eco,power_mw,97.2789
-pfe_eco,setup_slack_ns,0.022052
-pfe_eco,synth_cells,116828
-pfe_eco,timed_endpoints,120042
-pfe_eco,wire_length_um,884038
+pfe_eco,power_mw,99.0866
+pfe_eco,setup_slack_ns,0.011803
+pfe_eco,synth_cells,117196
+pfe_eco,timed_endpoints,120648
+pfe_eco,wire_length_um,859658
