@@ -586,4 +586,4 @@ Each row names the run of the release's records that covers it (Release 1.4 reco
      - CI
      - CI runs the ECO stage after the flow and proves its netlist against the patched copy's synthesis, with the
        patched copy's lock, design and bench checks.
-     - ``.ci/run`` rehearsal
+     - ``.ci/run`` rehearsals (runs 63 and 66)

@@ -1,6 +1,74 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is commit bfa6b2f (tag ``release-1.4``), whose later commits add records and documents
+(release_1_4.rst). It adds STATUS bit 3 (SATURATED) and the metal revision in the ID to release 1.3.1 as an ECO on its
+spare cells, in metal alone. signoff/pending is empty, so the run went with ``--release``. Run 65 is a clean checkout
+of bfa6b2f with an empty build folder, on this machine (15 cores, the router at 8 threads), beside the CI rehearsal of
+the same commit (run 66)::
+
+    make signoff SIGNOFF_ARGS=--release && make handoff HANDOFF_RUN=65 && make handoff-check HANDOFF_RUN=65
+    make handoff-check-broken HANDOFF_RUN=65
+
+``make signoff`` rebuilt release 1.3.1's layout from the sources (its ``6_final.def`` equals runs 58, 59 and 64's byte
+for byte, sha256 a540c3a7af596ab2...), signed it off (``SIGNOFF PASS pfe``, 30 passed, lock 3 of 3, record 19 of 19),
+built the ECO on it (its ``6_final.def`` equals run 64's byte for byte, sha256 8e00a839a7d22a90...) and ran every
+project script on both with none failing. Its ECO sign-off then failed one check, not on the design: 45 minutes in,
+the disk filled while sign-off's faults check planted the faults in copies of the project and its build, and a copy's
+bench stopped with "No space left on device" (faults: 7 of 8 items, the missing report named). The machine held two
+CI clones and three earlier build folders beside the run; these were removed, which left 60 GB free, and the ECO's
+sign-off and the scripts after it were run again in the same folder with the commands that ``make signoff`` gives
+them, then the hand-off. The first pass took about 103 minutes to that point; the second about 43 minutes for sign-off and
+its scripts, 6 for the views and their check and 10 for the damaged copies, read from its files' times::
+
+    signoff run signoff/pfe_eco.toml --release
+    make eco-macro-hold eco-power-units eco-power-units-broken eco-slack-moves
+
+::
+
+    SIGNOFF PASS pfe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  faults       17 of 17 items passed, 430 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pfe_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    PASS hold slack at every macro input pin at least 15 ps
+    endpoints compared: 723804, moved by more than 5 ps: 10057 (10013 outside the ECO's own endpoints)
+    PASS  timing ss                712 port checks within 3 ps of the router's flat run, largest +1.7 ps at scan_in[4] hold
+    PASS  timing ff                712 port checks within 3 ps of the router's flat run, largest +1.1 ps at scan_in[4] hold
+    PASS  sign-off timing ss       712 port checks within 16 ps of sign-off, largest +6.0 ps at scan_in[4] hold
+    PASS  sign-off timing ff       712 port checks within 16 ps of sign-off, largest +5.6 ps at scan_in[4] hold
+    hand-off check: 0 failed
+    lef-pin: the check fails as it should
+    lib-setup: the check fails as it should
+    lib-reset: the check fails as it should
+
+The record check compared both runs' figures with ``signoff.csv``, written by run 64, and passed 19 of 19 each. The
+manifest names commit bfa6b2f with a clean work tree, run 65, and release 1.3.1's final database as the ECO's start
+(sha256 8b19499b6b10...). The views come from the ECO's final database. ``pfe.lef`` equals release 1.3.1's (run 60)
+byte for byte, since the ECO kept every base layer, pin and blockage; the GDS, netlists, parasitics and models differ.
+The first 12 digits of their sha256:
+
+========================  ============
+File                      sha256
+========================  ============
+``pfe.gds``               52f8b71ea88b
+``pfe.lef``               ce40f6c5d45b
+``pfe.v``                 03f346fdae13
+``pfe_physical.v``        9ef6c0411c9f
+``pfe_func_ss.lib``       32b44862b03e
+``pfe_func_ff.lib``       9400774d01a9
+``pfe_ss.spef``           e36f05451f1b
+``pfe_ff.spef``           f9b51fdd034e
+``pfe_func.sdc``          320bceccbfd1
+``pfe_shift.sdc``         3b31e30ae8df
+``signoff_figures.json``  98243101342a
+========================  ============
+
+The CI rehearsal of the same commit (run 66), ``.ci/run`` on a clean clone with an empty ``HOME``, ended with 31
+passed, 0 failed, in 36.4 minutes beside run 65.
+
 Release 1.3.1
 -------------
 

@@ -105,6 +105,12 @@ Run    Commit    Change, and what it gave
                  stage inputs equal run 61's, so its database is run 61's; the ECO's scripts all passing;
                  ``SIGNOFF PASS pfe_eco`` (30 passed: faults 17 of 17, goals 11 of 11, frozen 10 of 10); sign-off and
                  scripts 0 failed; ``runs/signoff.csv`` takes the ``pfe_eco`` rows of this run
+65     bfa6b2f   release run from a clean checkout with an empty build folder (runs/release.rst): both DEFs equal
+                 run 64's byte for byte; ``SIGNOFF PASS pfe``; the ECO's sign-off first failed its faults check on a
+                 full disk, and passed when run again in the same folder after space was freed (``SIGNOFF PASS
+                 pfe_eco``, 31 passed); hand-off check 0 failed, its LEF equal to release 1.3.1's, damaged copies
+                 failing as they must
+66     bfa6b2f   CI rehearsal beside run 65: 31 passed, 0 failed, 36.4 minutes
 =====  ========  ====================================================================================================
 
 Record run

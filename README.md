@@ -8,8 +8,13 @@ block is flat on ASAP7 at 1.4 GHz with 16 SRAM macros.
 Release 1.4 adds STATUS bit 3, SATURATED, and the metal revision in ID bits 15:8 to release 1.3.1 as a change in the
 metal and via layers alone, on release 1.3.1's spare cells (doc/eco_plan.rst). Its record run, run 64 (`make signoff
 SIGNOFF_ARGS=--record` at commit 2ebadf3, in the build folder of release 1.3.1's record run), signed off release 1.3.1
-again and then the ECO's database, each with `SIGNOFF PASS` and nothing pending; signoff/pending is empty.
-The release run of release 1.4 is recorded in runs/release.rst.
+again and then the ECO's database, each with `SIGNOFF PASS` and nothing pending; signoff/pending is empty. Release 1.4 is commit bfa6b2f (tag release-1.4).
+Its release run, run 65 (`make signoff SIGNOFF_ARGS=--release`, `make handoff`, `make handoff-check` and `make
+handoff-check-broken` on a clean checkout of bfa6b2f with an empty build folder), gave `SIGNOFF PASS` for release 1.3.1's
+layout and for the ECO's, and the ECO's views passed every item of the hand-off check, the damaged copies failing it as
+they must. Its first pass of the ECO's sign-off failed in the faults check on a full disk, not on the design; after
+space was freed the ECO's sign-off and the scripts after it ran again in the same folder and passed (runs/release.rst,
+run 65). Both DEFs of run 65 equal run 64's byte for byte.
 The figures below are run 64's ECO sign-off (`pfe_eco`) unless a row says otherwise.
 
 Release 1.3.1 is commit 3b333a8 (tag release-1.3.1), whose layout inputs are those of 3fa7cbd, and it is signed off
@@ -26,7 +31,7 @@ clock.
 | 1.2 | f4ebe08 | LAST on `force_data[96]`, made as an ECO on release 1.1.1's database: 18 flops, 121 gates and a port buffer added, a tie cell removed, no start cell moved (run 26) | 97.3 mW, drop 1.68% on VDD | not measured |
 | 1.3 | c0a46bb | a base-layer release: LAST in the sources, 44 groups of spare cells on the chains, and hold buffers recovered at their cause in the clock tree and the scan order (run 44); not signed off (`SIGNOFF OPEN`, run 45) | 99.2 mW, drop 1.81% on VDD (run 44) | not measured |
 | 1.3.1 | 3b333a8 (layout inputs of 3fa7cbd) | release 1.3 signed off: spare flops on the ungated clock, the hand-off check counting port budgets as sign-off does, gate copies in 48 um tiles (run 59) | 99.1 mW, drop 1.58% on VDD (run 59) | not measured |
-| 1.4 | RELEASE_COMMIT | STATUS bit 3 SATURATED and ID revision 1, made in metal alone on release 1.3.1's spares: 6 spare flops and 31 spare gates used, 103 nets rerouted, no cell added, removed, moved or resized, every base layer kept (run 64) | 99.1 mW, drop 1.58% on VDD (run 64) | not measured |
+| 1.4 | bfa6b2f | STATUS bit 3 SATURATED and ID revision 1, made in metal alone on release 1.3.1's spares: 6 spare flops and 31 spare gates used, 103 nets rerouted, no cell added, removed, moved or resized, every base layer kept (run 64) | 99.1 mW, drop 1.58% on VDD (run 64) | not measured |
 
 Releases 1.0 and 1.1 stay rebuildable from their own commits: `make layout-final` on a clean checkout of 8e389e1
 gives run 13's DEF byte for byte, and on 7896271 run 18's final netlist and DEF (runs/release.rst). Release 1.2 stays
@@ -112,7 +117,7 @@ units fell.
 ![Routed layout of pfe: lane 0 macros along the south edge, lane 1 along the north edge, home buffers at the west](doc/images/pfe_routed.png)
 
 The picture is the routed design of run 58 (commit 3fa7cbd), release 1.3.1's layout, whose DEF run 59 rebuilt byte
-for byte, drawn by scripts/layout_picture.tcl (`make layout-picture-final`) and scaled to 900 pixels wide with
+for byte; release 1.4 keeps its base layers and reroutes 103 nets, and the picture was not drawn again for it. It was drawn by scripts/layout_picture.tcl (`make layout-picture-final`) and scaled to 900 pixels wide with
 ImageMagick's `convert -resize 900x`. The supply straps are hidden.
 
 ## Targets
@@ -273,6 +278,10 @@ model without the reset arc.
 
 ## Open items
 
+* Release 1.4's release run did not pass in one uninterrupted `make signoff`: its first pass failed the ECO's faults
+  check on a full disk, and the ECO's sign-off and the scripts after it passed when run again in the same folder
+  (runs/release.rst, run 65). Release 1.3.1's sign-off and every script before the ECO's sign-off passed in the first
+  pass.
 * Release 1.4's bench cannot reach the neighbor site's `operand_written` term from the top level: a slot that does not
   write back carries a zero force, which never clamps. The neighbor accumulator's own bench checks it.
 * Only the drops run checks SATURATED after each region pair of the saturation case and the cycle-level cases; the
