@@ -36,16 +36,16 @@ register block               ``_096780_``, ``_096768_``, ``_078485_``  ID word, 
 The change takes 6 spare flops and 31 spare gates in 12 groups (``spare_c3_r2_a``, ``c4_r2_a``, ``c4_r3_a``,
 ``c4_r3_b``, ``c5_r2_a``, ``c6_r1_a``, ``c6_r2_a``, ``c6_r3_a``, ``c7_r1_a``, ``c7_r1_c``, ``c7_r2_c``, ``c7_r3_a``):
 
-========================================  =======================
-Register                                  Spare flop
-========================================  =======================
-``g_lane[0].u_lane.u_force.saturate_event``  ``spare_c7_r1_a_flop_0``
-``g_lane[1].u_lane.u_force.saturate_event``  ``spare_c7_r2_c_flop_0``
-``g_lane[0].u_nacc.saturate_event``       ``spare_c6_r1_a_flop_0``
-``g_lane[1].u_nacc.saturate_event``       ``spare_c6_r3_a_flop_0``
-``u_hacc.saturate_event``                 ``spare_c6_r2_a_flop_0``
-``u_regs.saturated``                      ``spare_c4_r2_a_flop_1``
-========================================  =======================
+=============================================  =========================
+Register                                       Spare flop
+=============================================  =========================
+``g_lane[0].u_lane.u_force.saturate_event``    ``spare_c7_r1_a_flop_0``
+``g_lane[1].u_lane.u_force.saturate_event``    ``spare_c7_r2_c_flop_0``
+``g_lane[0].u_nacc.saturate_event``            ``spare_c6_r1_a_flop_0``
+``g_lane[1].u_nacc.saturate_event``            ``spare_c6_r3_a_flop_0``
+``u_hacc.saturate_event``                      ``spare_c6_r2_a_flop_0``
+``u_regs.saturated``                           ``spare_c4_r2_a_flop_1``
+=============================================  =========================
 
 Tap timing
 ----------
