@@ -108,15 +108,11 @@ SIGNOFF_ARGS ?=
 SIGNOFF_SCRIPTS := reset reset-broken nacc nacc-broken scan scan-broken final-clock loops slvt layout-check \
   layout-check-spares-broken final-equiv spares-strip-broken workload workload-broken workload-window-broken hold-buffers
 
-# Release 1.3.1's database is signed off first, then the ECO is built on it and signed off with its own configuration.
 signoff: layout-final
 	@failed=0; for step in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "failed: make $$step"; }; done; \
 	signoff run $(SIGNOFF) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
-	for step in macro-hold power-units power-units-broken eco $(ECO_SCRIPTS); do \
-	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "failed: make $$step"; }; done; \
-	signoff run $(ECO_SIGNOFF) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
-	for step in $(ECO_AFTER_SIGNOFF); do \
+	for step in macro-hold power-units power-units-broken; do \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "failed: make $$step"; }; done; \
 	echo "sign-off and scripts: $$failed failed"; [ $$failed = 0 ]
 
@@ -135,8 +131,7 @@ macro-hold-tight:
 # what CI runs
 test:
 	@passed=0; failed=0; for step in model sim reset reset-broken nacc nacc-broken check bench synth equiv layout early clock \
-	  route final-equiv scan scan-broken loops final-clock slvt eco-model eco-sim eco-check eco-bench eco eco-loops \
-	  eco-final-clock eco-layout-check eco-final-equiv eco-scan handoff-ci; do \
+	  route final-equiv scan scan-broken loops final-clock slvt handoff-ci; do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "failed: make $$step"; fi; done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed = 0 ]
@@ -303,7 +298,3 @@ reset-broken: $(RESET_LOGS)
 	    failed=$$((failed + 1)); echo "FAIL  $$name does not fail as $$expect says ($$log)"; fi; \
 	done; \
 	echo "reset-broken: $$passed passed, $$failed failed"; [ $$failed = 0 ] && [ $$passed != 0 ]
-
-
-# release 1.4, the ECO on release 1.3.1
-include eco/eco.mk

@@ -1,11 +1,11 @@
 # sources
 # an archived run is handed off by naming its folder of final results, its sign-off folder, the register file abstract
 # that it was routed with, and its number. An empty HANDOFF_SIGNOFF hands off a layout that has no whole sign-off run,
-# and the manifest records that no sign-off figures are included. The released design is release 1.4's, the ECO's
-# database, and the manifest names release 1.3.1's final database, which the ECO started from.
-HANDOFF_SOURCE  ?= $(FLOW_BUILD)/results/asap7/pfe/eco
-HANDOFF_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/pfe_eco
-HANDOFF_START   ?= $(FLOW_RESULTS)/6_final.odb
+# and the manifest records that no sign-off figures are included. A layout made by an ECO names the database that it
+# started from in HANDOFF_START; the released layout comes from the sources and has none.
+HANDOFF_SOURCE  ?= $(FLOW_RESULTS)
+HANDOFF_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/pfe
+HANDOFF_START   ?=
 HANDOFF_REGFILE ?= $(FLOW_REGFILE)
 HANDOFF_RUN     ?=
 

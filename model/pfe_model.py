@@ -12,6 +12,9 @@ INT32_MAX = (1 << 31) - 1
 HOME_BEATS = 64
 NEIGHBOR_RECORDS = 512
 
+# bits 15:8 of the ID
+METAL_REVISION = 1
+
 # register offsets
 ID = 0x000
 CTRL = 0x004
@@ -28,6 +31,19 @@ WIN_CMD = 0x044
 WIN_DATA = 0x060
 
 COUNTERS = {DISCARD_COUNT: "discard", CLAMP_COUNT: "clamp", STALL_COUNT: "stall", REGION_COUNT: "region"}
+
+# STATUS bits
+LOADED = 2
+OVERRUN = 4
+SATURATED = 8
+
+# sites that set SATURATED, one bit each in a region pair's saturation word
+FORCE_SITE = 1       # shifted by the lane
+NEIGHBOR_SITE = 4    # shifted by the lane
+HOME_SITE = 16
+
+# A force conversion saturates by its exponent field alone, so -2^31 counts although it converts exactly.
+SATURATED_FIELD = 158
 
 FUNCTION = 0
 SPECIES = 1
@@ -209,7 +225,7 @@ def pair_trace(home, neighbor, tables, cutoff, table_base, self_region=False, i=
     keep = bool(valid_i and valid_j and (not self_region or j > i) and r2 != 0 and r2 < cutoff)
     step.update(dx=dx, dy=dy, dz=dz, r2=r2, keep=keep)
     if r2 == 0:
-        step.update(clamped=False, fx=0, fy=0, fz=0)
+        step.update(clamped=False, saturated=False, fx=0, fy=0, fz=0)
         return step
 
     # normalization and table index
@@ -259,6 +275,7 @@ def pair_trace(home, neighbor, tables, cutoff, table_base, self_region=False, i=
     f = fsub(s, d)
     fx_fp, fy_fp, fz_fp = (fmul(f, fixed_to_fp32(delta)) for delta in (dx, dy, dz))
     step.update(a=a, b=b, rep=rep, c=c, d=d, s=s, f=f, fx_fp=fx_fp, fy_fp=fy_fp, fz_fp=fz_fp)
+    step["saturated"] = keep and any(word >> 23 & 0xFF >= SATURATED_FIELD for word in (fx_fp, fy_fp, fz_fp))
     if keep:
         step.update(fx=fp32_to_int32(fx_fp), fy=fp32_to_int32(fy_fp), fz=fp32_to_int32(fz_fp))
     else:
@@ -321,6 +338,7 @@ def run_region_pair(home_records, neighbor_records, self_region, lanes, tables, 
     records = []
     clamps = 0
     kept = 0
+    sites = 0
     for i, home in enumerate(home_records):
         xi, yi, zi, _, valid_i = unpack_record(home)
         home_sum = [0, 0, 0]
@@ -328,22 +346,31 @@ def run_region_pair(home_records, neighbor_records, self_region, lanes, tables, 
             xj, yj, zj, _, valid_j = neighbor_coordinates[j]
             r2 = (xi - xj) ** 2 + (yi - yj) ** 2 + (zi - zj) ** 2
             force = (0, 0, 0)
+            lane = j % lanes
             if valid_i and valid_j and (not self_region or j > i) and 0 < r2 < cutoff:
                 step = pair_trace(home, neighbor, tables, cutoff, table_base, self_region, i, j)
                 force = (step["fx"], step["fy"], step["fz"])
                 clamps += step["clamped"]
                 kept += 1
+                if step["saturated"]:
+                    sites |= FORCE_SITE << lane
 
             # zero replacement at i = 0 and saturating subtract
             old = [0, 0, 0] if i == 0 else neighbor_sums[j]
-            neighbor_sums[j] = [sat32(old[axis] - force[axis]) for axis in range(3)]
+            difference = [old[axis] - force[axis] for axis in range(3)]
+            neighbor_sums[j] = [sat32(value) for value in difference]
+            if neighbor_sums[j] != difference:
+                sites |= NEIGHBOR_SITE << lane
             for axis in range(3):
                 home_sum[axis] += force[axis]
-        records.append(pack_force(*(sat32(value) for value in home_sum), i, False))
+        home_record = [sat32(value) for value in home_sum]
+        if home_record != home_sum:
+            sites |= HOME_SITE
+        records.append(pack_force(*home_record, i, False))
     for j, total in enumerate(neighbor_sums):
         records.append(pack_force(*total, j, True, j == len(neighbor_sums) - 1))
     slots = len(neighbor_records) // lanes
-    return records, clamps, issue_stalls(len(home_records), slots), kept
+    return records, clamps, issue_stalls(len(home_records), slots), kept, sites
 
 
 # engine at the transaction level
@@ -361,6 +388,7 @@ class Engine:
     def core_reset(self):
         self.enable = False
         self.overrun = False
+        self.saturated = False
         self.counters = dict(discard=0, clamp=0, stall=0, region=0)
         self.stall_exact = True
         self.state = "first"
@@ -370,6 +398,7 @@ class Engine:
         self.loaded = deque()
         self.records = []
         self.kept_pairs = []
+        self.saturation = []
 
     def count(self, name, amount=1):
         self.counters[name] = min(0xFFFF, self.counters[name] + amount)
@@ -411,13 +440,15 @@ class Engine:
     def start(self):
         while self.enable and self.loaded:
             home, neighbors, self_region = self.loaded.popleft()
-            records, clamps, stalls, kept = run_region_pair(
+            records, clamps, stalls, kept, sites = run_region_pair(
                 home, neighbors, self_region, self.lanes, self.tables, self.cutoff, self.table_base
             )
             if len(neighbors) // self.lanes < 2:
                 self.stall_exact = False
             self.records += records
             self.kept_pairs.append(kept)
+            self.saturation.append(sites)
+            self.saturated |= bool(sites)
             self.count("clamp", clamps)
             self.count("stall", stalls)
             self.count("region")
@@ -436,8 +467,10 @@ class Engine:
             self.enable = bool(data & 1)
             self.start()
         elif address == STATUS:
-            if data & 4:
+            if data & OVERRUN:
                 self.overrun = False
+            if data & SATURATED:
+                self.saturated = False
         elif address == CUTOFF_LO:
             self.cutoff = self.cutoff & ~0xFFFFFFFF | data
         elif address == CUTOFF_HI:
@@ -463,11 +496,11 @@ class Engine:
 
     def apb_read(self, address):
         if address == ID:
-            return 0x50FE0000 + self.lanes
+            return 0x50FE0000 | METAL_REVISION << 8 | self.lanes
         if address == CTRL:
             return int(self.enable)
         if address == STATUS:
-            return int(bool(self.loaded)) << 1 | int(self.overrun) << 2
+            return LOADED * bool(self.loaded) | OVERRUN * self.overrun | SATURATED * self.saturated
         if address == CUTOFF_LO:
             return self.cutoff & 0xFFFFFFFF
         if address == CUTOFF_HI:
@@ -489,6 +522,7 @@ class Engine:
             self.counters["discard"],
             self.counters["region"],
             int(self.overrun),
+            int(self.saturated),
         ]
 
 

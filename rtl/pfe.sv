@@ -103,6 +103,9 @@ module pfe #(
   logic [LANES-1:0]       out_kept;
   logic [LANES-1:0]       lane_busy;
   logic [LANES-1:0]       nacc_busy;
+  logic [LANES-1:0]       lane_saturate;
+  logic [LANES-1:0]       nacc_saturate;
+  logic                   hacc_saturate;
   logic                   hacc_busy;
 
   logic                   home_valid;
@@ -176,6 +179,7 @@ module pfe #(
     .stall_event     (stall_event),
     .region_event    (region_event),
     .clamp_event     (out_valid & out_clamp),
+    .saturate_event  ((|lane_saturate) | (|nacc_saturate) | hacc_saturate),
     .enable          (enable),
     .cutoff          (cutoff),
     .table_base      (table_base),
@@ -297,6 +301,7 @@ module pfe #(
       .out_zero        (out_zero[lane]),
       .out_clamp       (out_clamp[lane]),
       .out_kept        (out_kept[lane]),
+      .out_saturate    (lane_saturate[lane]),
       .busy            (lane_busy[lane])
     );
 
@@ -316,7 +321,8 @@ module pfe #(
       .drain_x   (drain_x[lane]),
       .drain_y   (drain_y[lane]),
       .drain_z   (drain_z[lane]),
-      .busy      (nacc_busy[lane])
+      .busy      (nacc_busy[lane]),
+      .saturate_event(nacc_saturate[lane])
     );
   end
 
@@ -338,7 +344,8 @@ module pfe #(
     .home_x    (home_x),
     .home_y    (home_y),
     .home_z    (home_z),
-    .busy      (hacc_busy)
+    .busy      (hacc_busy),
+    .saturate_event(hacc_saturate)
   );
 
   pfe_drain #(

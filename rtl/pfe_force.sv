@@ -7,6 +7,8 @@ module pfe_force #(
 ) (
   // the output registers run on the lane's clock, every stage before them on its own gated clock
   input  logic        clk,
+  // the core clock, ungated: the saturation event register loads on every edge
+  input  logic        event_clk,
   input  logic [VALUE_STAGE+REPULSION_STAGES+2*ADD_STAGES+MUL_STAGES:DELTA_STAGE+1] stage_clk,
 
   // kept bit of the slot that enters the output registers
@@ -26,7 +28,9 @@ module pfe_force #(
 
   output logic [31:0] force_x,
   output logic [31:0] force_y,
-  output logic [31:0] force_z
+  output logic [31:0] force_z,
+  // a kept slot's component converted with its exponent field at 158 or above, one edge after the conversion
+  output logic        saturate_event
 );
 
   // stages of the results
@@ -159,6 +163,16 @@ module pfe_force #(
     always_ff @(posedge clk)
       force_out[axis] <= kept ? component_integer[axis] : 32'd0;
   end
+
+  // the conversion saturates by the exponent field alone (pfe_fp_to_int), so the event follows the same rule
+  logic [2:0] component_saturate;
+
+  for (genvar axis = 0; axis < 3; axis++) begin : g_saturate
+    assign component_saturate[axis] = component[axis][30:23] >= 8'd158;
+  end
+
+  always_ff @(posedge event_clk)
+    saturate_event <= kept & (|component_saturate);
 
   assign force_x = force_out[0];
   assign force_y = force_out[1];

@@ -17,7 +17,10 @@ module pfe_home_accum #(
   output logic [31:0]            home_x,
   output logic [31:0]            home_y,
   output logic [31:0]            home_z,
-  output logic                   busy
+  output logic                   busy,
+
+  // a home record with a clamped component, on the edge that loads the record
+  output logic                   saturate_event
 );
 
   localparam int SUM_BITS = 34;
@@ -128,6 +131,13 @@ module pfe_home_accum #(
   always_ff @(posedge clk) begin
     sum_i <= pre_i;
   end
+
+  function automatic logic clamps(input logic signed [47:0] value);
+    return value[47:31] != {17{value[47]}};
+  endfunction
+
+  always_ff @(posedge clk)
+    saturate_event <= sum_last & (clamps(sum_x) | clamps(sum_y) | clamps(sum_z));
 
   // saturated home record
   always_ff @(posedge clk) begin

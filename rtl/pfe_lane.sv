@@ -45,6 +45,7 @@ module pfe_lane #(
   output logic         out_zero,
   output logic         out_clamp,
   output logic         out_kept,
+  output logic         out_saturate,
   output logic         busy
 );
 
@@ -306,6 +307,7 @@ module pfe_lane #(
     .VALUE_STAGE     (VALUE_STAGE)
   ) u_force (
     .clk      (lane_clk),
+    .event_clk(clk),
     .stage_clk(stage_clk[LATENCY-1:INDEX_STAGE+1]),
     .kept     (kept_pipe[LATENCY-1]),
     .value_c  (value_c),
@@ -318,7 +320,8 @@ module pfe_lane #(
     .delta_z  (delta_z),
     .force_x  (out_x),
     .force_y  (out_y),
-    .force_z  (out_z)
+    .force_z  (out_z),
+    .saturate_event(out_saturate)
   );
 
   // clamp flag follows the slot from the table index on, and counts only for a kept pair

@@ -17,7 +17,10 @@ module pfe_nbr_accum (
   output logic [31:0] drain_y,
   output logic [31:0] drain_z,
 
-  output logic        busy
+  output logic        busy,
+
+  // a clamp in the read-modify-write loop stage of a slot that writes back, one edge after the loop stage
+  output logic        saturate_event
 );
 
   logic        read_valid;
@@ -88,6 +91,12 @@ module pfe_nbr_accum (
       return 32'h8000_0000;
     else
       return 32'h7fff_ffff;
+  endfunction
+
+  function automatic logic subtract_clamps(input logic [31:0] a, input logic [31:0] b);
+    logic [32:0] difference;
+    difference = {a[31], a} - {b[31], b};
+    return difference[32] != difference[31];
   endfunction
 
   // read address stage, shared with the drain
@@ -174,6 +183,17 @@ module pfe_nbr_accum (
   assign next_x = operand_forward[0] ? subtract_saturate(write_x, operand_x) : subtract_saturate(operand_old_x, operand_x);
   assign next_y = operand_forward[1] ? subtract_saturate(write_y, operand_y) : subtract_saturate(operand_old_y, operand_y);
   assign next_z = operand_forward[2] ? subtract_saturate(write_z, operand_z) : subtract_saturate(operand_old_z, operand_z);
+
+  logic clamp_x;
+  logic clamp_y;
+  logic clamp_z;
+
+  assign clamp_x = subtract_clamps(operand_forward[0] ? write_x : operand_old_x, operand_x);
+  assign clamp_y = subtract_clamps(operand_forward[1] ? write_y : operand_old_y, operand_y);
+  assign clamp_z = subtract_clamps(operand_forward[2] ? write_z : operand_old_z, operand_z);
+
+  always_ff @(posedge clk)
+    saturate_event <= operand_written & (clamp_x | clamp_y | clamp_z);
 
   always_ff @(posedge clk) begin
     write_k <= operand_k;

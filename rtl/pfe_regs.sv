@@ -22,6 +22,7 @@ module pfe_regs #(
   input  logic             stall_event,
   input  logic             region_event,
   input  logic [LANES-1:0] clamp_event,
+  input  logic             saturate_event,
 
   output logic             enable,
   output logic [41:0]      cutoff,
@@ -54,7 +55,8 @@ module pfe_regs #(
   localparam logic [9:0] ADDR_WIN_CMD    = 10'h011;
   localparam logic [6:0] ADDR_WIN_DATA   = 7'h03;
 
-  localparam logic [31:0] ID_VALUE = 32'h50FE_0000 + 32'(LANES);
+  // bits 15:8 hold the metal revision, 1 from release 1.4
+  localparam logic [31:0] ID_VALUE = 32'h50FE_0100 + 32'(LANES);
 
   logic [2:0]        state;
   logic              req_sync;
@@ -85,6 +87,7 @@ module pfe_regs #(
   logic [15:0]       stall_count;
   logic [15:0]       region_count;
   logic              overrun;
+  logic              saturated;
   logic [7:0]        window_select;
 
   function automatic logic [15:0] count_up(input logic [15:0] count, input logic [1:0] amount);
@@ -191,7 +194,7 @@ module pfe_regs #(
       case (word)
         ADDR_ID:         read_value = ID_VALUE;
         ADDR_CTRL:       read_value = {31'd0, enable};
-        ADDR_STATUS:     read_value = {29'd0, overrun, loaded, busy};
+        ADDR_STATUS:     read_value = {28'd0, saturated, overrun, loaded, busy};
         ADDR_CUTOFF_LO:  read_value = cutoff[31:0];
         ADDR_CUTOFF_HI:  read_value = {22'd0, cutoff[41:32]};
         ADDR_TABLE_BASE: read_value = {26'd0, table_base};
@@ -213,6 +216,7 @@ module pfe_regs #(
     if (rst) begin
       enable <= 1'b0;
       overrun <= 1'b0;
+      saturated <= 1'b0;
     end else begin
       if (write_now & (word == ADDR_CTRL))
         enable <= command_wdata[0];
@@ -220,6 +224,10 @@ module pfe_regs #(
         overrun <= 1'b1;
       else if (write_now & (word == ADDR_STATUS) & command_wdata[2])
         overrun <= 1'b0;
+      if (saturate_event)
+        saturated <= 1'b1;
+      else if (write_now & (word == ADDR_STATUS) & command_wdata[3])
+        saturated <= 1'b0;
     end
   end
 

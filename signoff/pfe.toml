@@ -142,3 +142,40 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/last_stale_back.patch"
 fails = "bench"
+
+# SATURATED and ID revision faults
+[[fault]]
+patch = "tests/faults/saturated_no_home.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/saturated_lane0_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/saturated_read_operand_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/saturated_partial_home.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/saturated_not_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/saturated_clear_bit2.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/saturated_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/saturated_apb_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revision_zero.patch"
+fails = "bench"

@@ -11,7 +11,7 @@ module reset_tb;
   localparam int RecordWaitLimit = 2000;
   localparam int ReportLimit = 3;
 
-  localparam logic [31:0] IdValue = 32'h50FE_0002;
+  localparam logic [31:0] IdValue = 32'h50FE_0102;
   localparam logic [11:0] RegId = 12'h000;
   localparam logic [11:0] RegCtrl = 12'h004;
   localparam logic [11:0] RegStatus = 12'h008;

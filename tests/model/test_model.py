@@ -389,7 +389,8 @@ def test_core_reset():
 
 def test_register_window():
     engine = configured()
-    assert engine.apb_read(model.ID) == 0x50FE0002
+    assert engine.apb_read(model.ID) == 0x50FE0102
+    assert configured(lanes=1).apb_read(model.ID) == 0x50FE0101
     assert not engine.apb_write(model.WIN_CMD, 1)
     engine.apb_write(model.CTRL, 0)
     engine.apb_write(model.WIN_SEL, model.FRACTION << 6 | 37)
@@ -398,6 +399,66 @@ def test_register_window():
     assert words == model.default_tables().fraction[5] + [0] * 6
     engine.apb_write(model.DISCARD_COUNT, 0)
     assert engine.apb_read(model.CUTOFF_LO) | engine.apb_read(model.CUTOFF_HI) << 32 == values.CUTOFF_SQUARE
+
+
+# SATURATED: the sites of each region pair, and the sticky bit
+
+def saturation_engine(lanes=2):
+    engine = model.Engine(lanes)
+    tables = gen_cases.saturation_tables()
+    for address, data in gen_cases.setup_writes(tables, cutoff=gen_cases.WIDEST_CUTOFF,
+                                                table_base=gen_cases.EXTREME_BASE):
+        assert engine.apb_write(address, data)
+    return engine, tables
+
+
+def test_saturation_threshold():
+    _, tables = saturation_engine()
+    for difference, field, saturated, converted in ((gen_cases.BELOW_SATURATING, 157, False, (1 << 31) - 4096),
+                                                    (gen_cases.EXACT, 158, True, (1 << 31) - 1),
+                                                    (-gen_cases.EXACT, 158, True, -(1 << 31)),
+                                                    (gen_cases.SATURATING, 158, True, (1 << 31) - 1)):
+        start = gen_cases.SATURATION_HIGH if difference > 0 else gen_cases.SATURATION_LOW
+        home = gen_cases.point(0, start)
+        neighbor = gen_cases.point(0, start - difference)
+        step = model.pair_trace(home, neighbor, tables, gen_cases.WIDEST_CUTOFF, gen_cases.EXTREME_BASE)
+        assert step["fx_fp"] >> 23 & 0xFF == field and step["saturated"] == saturated
+        assert step["fx"] == converted
+    home = gen_cases.point(0, gen_cases.SATURATION_HIGH)
+    neighbor = gen_cases.point(0, gen_cases.SATURATION_HIGH - gen_cases.SATURATING)
+    dropped = model.pair_trace(home, neighbor, tables, 1 << 20, gen_cases.EXTREME_BASE)
+    assert not dropped["keep"] and not dropped["saturated"]
+
+
+def test_saturation_sites():
+    for lanes in (2, 1):
+        for lane in range(2):
+            engine, _ = saturation_engine(lanes)
+            stream(engine, gen_cases.region_pair(*gen_cases.force_alone(lane, 2, -1)))
+            assert engine.saturation == [model.FORCE_SITE << lane % lanes]
+            stream(engine, gen_cases.region_pair(*gen_cases.neighbor_alone(lane, 1, 1, True)))
+            assert engine.saturation[1] == model.NEIGHBOR_SITE << lane % lanes
+        stream(engine, gen_cases.region_pair(*gen_cases.home_alone(0, -1)))
+        assert engine.saturation[2] == model.HOME_SITE
+
+
+def test_saturated_bit():
+    engine, _ = saturation_engine()
+    quiet = gen_cases.force_alone(0, 0, 1, gen_cases.BELOW_SATURATING)
+    stream(engine, gen_cases.region_pair(*quiet))
+    assert engine.saturation == [0] and engine.apb_read(model.STATUS) == 0
+    stream(engine, gen_cases.region_pair(*gen_cases.home_alone(1, 1, 2 * model.HOME_BEATS + 1)))
+    assert engine.apb_read(model.STATUS) == model.SATURATED | model.OVERRUN
+    assert engine.status_words()[4:] == [1, 1]
+    engine.apb_write(model.STATUS, ~model.SATURATED)
+    assert engine.apb_read(model.STATUS) == model.SATURATED
+    stream(engine, gen_cases.region_pair(*quiet))
+    assert engine.apb_read(model.STATUS) == model.SATURATED
+    engine.apb_write(model.STATUS, model.SATURATED)
+    assert engine.apb_read(model.STATUS) == 0
+    stream(engine, gen_cases.region_pair(*gen_cases.force_alone(1, 0, 1)))
+    engine.core_reset()
+    assert engine.apb_read(model.STATUS) == 0 and engine.status_words()[5] == 0
 
 
 # generated cases are current and reproducible
