@@ -28,6 +28,7 @@ module pfe_apb_bridge (
 
   logic       psel_q;
   logic       penable_q;
+  logic       bus_access;
   logic       access;
   logic [1:0] state;
   logic       ack_sync;
@@ -35,14 +36,12 @@ module pfe_apb_bridge (
 
   pfe_sync u_ack_sync (
     .clk(apb_clk),
-    .rst(apb_rst),
     .d  (ack),
     .q  (ack_sync)
   );
 
   pfe_sync u_core_rst_sync (
     .clk(apb_clk),
-    .rst(apb_rst),
     .d  (core_rst),
     .q  (core_rst_sync)
   );
@@ -57,11 +56,15 @@ module pfe_apb_bridge (
     end
   end
 
-  assign access = psel_q & penable_q;
+  // An access is taken only at an edge where the bus still shows the access phase that was registered at the edge
+  // before, and the command words are loaded only from a bus that shows an access phase, so a request always carries
+  // the transfer that the master issued, never what an idle bus holds.
+  assign bus_access = apb_psel & apb_penable;
+  assign access = psel_q & penable_q & bus_access;
 
   // held for the core while the request is up
   always_ff @(posedge apb_clk) begin
-    if ((state == STATE_IDLE) & ~apb_rst) begin
+    if ((state == STATE_IDLE) & ~apb_rst & bus_access) begin
       req_addr <= apb_paddr;
       req_wdata <= apb_pwdata;
       req_write <= apb_pwrite;

@@ -101,7 +101,6 @@ module pfe_regs #(
 
   pfe_sync u_req_sync (
     .clk(clk),
-    .rst(rst),
     .d  (req),
     .q  (req_sync)
   );

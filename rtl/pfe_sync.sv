@@ -1,8 +1,7 @@
-module pfe_sync #(
-  parameter logic RESET_VALUE = 1'b0
-) (
+// Two-flop synchronizer of a level from the other clock domain. It has no reset: through a reset of its own domain it
+// keeps sampling, so that its output always shows the other side's level, two edges late.
+module pfe_sync (
   input  logic clk,
-  input  logic rst,
   input  logic d,
   output logic q
 );
@@ -10,13 +9,8 @@ module pfe_sync #(
   logic first_stage;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      first_stage <= RESET_VALUE;
-      q <= RESET_VALUE;
-    end else begin
-      first_stage <= d;
-      q <= first_stage;
-    end
+    first_stage <= d;
+    q <= first_stage;
   end
 
 endmodule

@@ -1468,6 +1468,7 @@ module pfe_tb;
     join
     finish_records();
     check_status();
+    cut_trials();
   endtask
 
   // core reset in every cycle of a read and of a write
@@ -1645,6 +1646,159 @@ module pfe_tb;
     stream_beats(0, beat_count);
     finish_records();
     check_status();
+    overlap_trials();
+  endtask
+
+  // APB reset in each cycle of a transfer, at three points of the cycle. The master is in reset too: from the edge where
+  // apb_rst_n falls it drives apb_psel and apb_penable low, and its idle bus holds a write of another value to another
+  // window data register. No register but the cut write's own may change, and that one only to the written value.
+  task automatic cut_trials();
+    logic [31:0] window [0:7];
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] idle_data;
+    logic error;
+    bit abandoned;
+    bit write;
+    int cycles;
+    int write_cycles;
+    int read_cycles;
+    int length;
+    int target;
+    int idle_target;
+    int trials = 0;
+    int cut = 0;
+    real offset;
+    real cut_offsets [0:2] = '{0.3, 3.7, 7.1};
+
+    set_apb_period(ApbTrueNs);
+    for (int n = 0; n < 8; n++) begin
+      window[n] = 32'h1111_0000 | 32'(n);
+      apb_write(RegWinData + 12'(4 * n), window[n]);
+    end
+    apb_align();
+    apb_transfer(1'b1, RegWinData, window[0], data, error, abandoned, write_cycles);
+    apb_align();
+    apb_transfer(1'b0, RegId, '0, data, error, abandoned, read_cycles);
+    $display("APB write takes %0d cycles, read %0d", write_cycles, read_cycles);
+
+    for (int kind = 0; kind < 2; kind++) begin
+      write = kind == 0;
+      length = write ? write_cycles : read_cycles;
+      for (int c = 0; c <= length; c++)
+        for (int point = 0; point < 3; point++) begin
+          target = (3 * trials) % 8;
+          idle_target = (target + 1 + trials % 7) % 8;
+          value = 32'h5A5A_0000 | 32'(trials);
+          idle_data = 32'hDEAD_BEEF ^ 32'(trials);
+          // a transfer starts at a falling edge, so its setup edge lies half a cycle later
+          offset = ApbTrueNs / 2.0 + c * ApbTrueNs + cut_offsets[point];
+          trials++;
+          apb_align();
+          fork
+            apb_transfer(write, write ? RegWinData + 12'(4 * target) : RegId, value, data, error, abandoned, cycles);
+            begin
+              #(offset);
+              apb_rst_n = 1'b0;
+              apb_psel = 1'b0;
+              apb_penable = 1'b0;
+              apb_pwrite = 1'b1;
+              apb_paddr = RegWinData + 12'(4 * idle_target);
+              apb_pwdata = idle_data;
+              #(ResetNs);
+              apb_rst_n = 1'b1;
+            end
+          join
+          if (abandoned)
+            cut++;
+          else if (error !== 1'b0)
+            fail($sformatf("cut trial %0d: the %s completed before the APB reset with PSLVERR", trials,
+                           pick(write, "write", "read")));
+          else if (!write && data !== IdValue)
+            fail($sformatf("cut trial %0d: ID reads %08h before the APB reset", trials, data));
+          for (int n = 0; n < 8; n++) begin
+            apb_read(RegWinData + 12'(4 * n), data);
+            if (write && n == target && !abandoned && data !== value)
+              fail($sformatf("cut trial %0d: completed write of %08h, WIN_DATA%0d reads %08h", trials, value, n, data));
+            else if (write && n == target && abandoned && data !== window[n] && data !== value)
+              fail($sformatf("cut trial %0d: write of %08h cut in cycle %0d, WIN_DATA%0d reads %08h, expected %08h or %08h",
+                             trials, value, c, n, data, window[n], value));
+            else if (!(write && n == target) && data !== window[n])
+              fail($sformatf("cut trial %0d: %s cut %0.1f ns after its setup edge, WIN_DATA%0d reads %08h, expected %08h%s",
+                             trials, pick(write, "write", "read"), offset - ApbTrueNs / 2.0, n, data, window[n],
+                             pick(data === idle_data, " (the idle bus's data)", "")));
+            window[n] = data;
+          end
+        end
+    end
+    $display("APB reset cut trials: %0d, %0d of them abandoned", trials, cut);
+  endtask
+
+  // Both resets at their minimum length, the core reset falling from 12 ns before to 48 ns after the APB reset, and a
+  // write to CUTOFF_LO whose setup edge lies one or two cycles after the APB reset ends, at three phases of the clock.
+  // A write that ends with PSLVERR must have no effect, and one that ends without it must have taken effect.
+  task automatic overlap_trials();
+    logic [31:0] kept;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic error;
+    bit abandoned;
+    int cycles;
+    int trials = 0;
+    int refused = 0;
+    real lead;
+    real phases [0:2] = '{2.1, 5.3, 8.7};
+    // the sequence starts 20 ns after an edge, so that a core reset that falls first still falls after that edge
+    real base = 2.0 * ApbTrueNs;
+
+    set_apb_period(ApbTrueNs);
+    // the engine is idle once ENABLE is 0, so that a write to CUTOFF_LO that reaches the core is not refused
+    apb_write(RegCtrl, 32'h0);
+    kept = 32'h9171_FFFF;
+    apb_write(RegCutoffLow, kept);
+    for (int step = 0; step < 19; step++) begin
+      lead = step < 2 ? -12.0 + 8.0 * step : 3.0 * (step - 2);
+      for (int phase = 0; phase < 3; phase++)
+        for (int k = 1; k <= 2; k++) begin
+          value = 32'h9171_0000 | 32'(trials);
+          trials++;
+          @(posedge apb_clk);
+          fork
+            begin
+              #(base + phases[phase]);
+              apb_rst_n = 1'b0;
+              #(ResetNs);
+              apb_rst_n = 1'b1;
+            end
+            begin
+              #(base + phases[phase] + lead);
+              rst_n = 1'b0;
+              #(ResetNs);
+              rst_n = 1'b1;
+            end
+            begin
+              #(base + ResetNs + k * ApbTrueNs - 1.0);
+              apb_transfer(1'b1, RegCutoffLow, value, data, error, abandoned, cycles);
+            end
+          join
+          #(30.0 * ApbTrueNs);
+          apb_read(RegCutoffLow, data);
+          if (abandoned)
+            fail($sformatf("overlap trial %0d: the write was abandoned", trials));
+          else if (error === 1'b1 && data !== kept)
+            fail($sformatf("overlap trial %0d (core reset %0.1f ns after the APB reset, setup edge %0.1f ns after it ends): write of %08h ended with PSLVERR, and CUTOFF_LO reads %08h, expected %08h",
+                           trials, lead, k * ApbTrueNs - phases[phase], value, data, kept));
+          else if (error === 1'b0 && data !== value)
+            fail($sformatf("overlap trial %0d (core reset %0.1f ns after the APB reset, setup edge %0.1f ns after it ends): write of %08h ended without PSLVERR, and CUTOFF_LO reads %08h",
+                           trials, lead, k * ApbTrueNs - phases[phase], value, data));
+          else if (error !== 1'b0 && error !== 1'b1)
+            fail($sformatf("overlap trial %0d: apb_pslverr is %b with apb_pready", trials, error));
+          if (error === 1'b1)
+            refused++;
+          kept = data;
+        end
+    end
+    $display("reset overlap trials: %0d, %0d of them ended with PSLVERR", trials, refused);
   endtask
 
   // SATURATED
