@@ -4,8 +4,9 @@ create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 21 [get_clocks {clk apb_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk apb_clk}]
 
-# shift mode holds every scan flop on its scan input and every clock gate open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held in shift mode: its budget below is timed to the SE pin of every scan flop and the test enable
+# of every clock gate, setup and hold, and so is its change between shift and capture at the shift clock. Both inputs
+# of every scan mux are timed, the scan input and the functional data.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -24,7 +25,7 @@ set_timing_derate -late 1.10 -cell_delay $macro_cells
 
 source /opt/signoff/sdc.tcl
 
-# scan enable, to both domains
+# scan enable, to both domains: every scan flop and clock gate of either domain samples it
 set core_arrival [at_mean_arrival clk]
 set apb_arrival [at_mean_arrival apb_clk]
 set_input_delay {*}$core_arrival -max 4500 [get_ports scan_en]

@@ -32,13 +32,18 @@ apb_pwdata          in     32      apb_clk    north       4.5 ns input delay
 apb_prdata          out    32      apb_clk    north       4.5 ns output delay
 apb_pready          out    1       apb_clk    north       4.5 ns output delay
 apb_pslverr         out    1       apb_clk    north       4.5 ns output delay
-scan_en             in     1       .          north       4.5 ns, shift mode
+scan_en             in     1       both       north       4.5 ns, shift mode
 scan_in             in     16      .          north       4.5 ns, shift mode
 scan_out            out    16      .          north       4.5 ns, shift mode
 ==================  =====  ======  =========  ==========  ================================================
 
-Every data input is registered in the first flop after its pin, and every output comes straight from a flop. The one
-exception is ``force_ready``, which drives the load enable of the two-entry output stage.
+Every data input is registered in the first flop after its pin, and every output comes straight from a flop. The
+exceptions are ``force_ready``, which drives the load enable of the two-entry output stage, ``apb_psel`` and
+``apb_penable``, which also take part in the bridge's decision to start a request and in the load enable of its
+command words (APB transfers), and ``scan_en``, which reaches the SE pin of every scan flop and the test enable of
+every clock gate through a buffer tree. In shift mode ``scan_en`` is timed against both clocks at each of those pins,
+setup and hold, within its 4.5 ns budget, which times its change between shift and capture at the shift clock; in
+function it must be held at 0.
 
 Particle stream
 ---------------

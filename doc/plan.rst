@@ -501,23 +501,31 @@ core clock ``clk``         clk         0.714 ns      10 ns
 APB clock ``apb_clk``      apb_clk     10 ns         10 ns
 =========================  ==========  ============  ============
 
-The two clocks are asynchronous. The modes are ``func`` (scan_en held at 0) and ``shift`` (scan_en held at 1, both clocks
-at 100 MHz from the tester). Uncertainty is 21 ps for setup and 10 ps for hold on every clock in both modes.
+The two clocks are asynchronous. The modes are ``func`` (scan_en held at 0) and ``shift`` (both clocks at 100 MHz from
+the tester). Shift mode holds ``scan_en`` at no value: its 4.5 ns budget is timed on both clocks, setup and hold, at the
+SE pin of every scan flop and the test enable of every clock gate, so its change between shift and capture is timed at
+the shift clock, and both inputs of every scan mux are timed. Uncertainty is 21 ps for setup and 10 ps for hold on
+every clock in both modes.
 
 Resets
 ~~~~~~
 
 Each domain has its own reset, ``rst_n`` for the core and ``apb_rst_n`` for the APB side, both active low and
 asynchronous at the pins. Each passes through a two-flop synchronizer of its domain, whose output is the synchronous
-reset of every flop in that domain. Every clock gate's enable is ORed with its domain's synchronized reset, so that the
-reset reaches every flop, and every pipeline valid flop has a reset.
+reset of every flop in that domain that has one. The synchronizers of the crossing, which take the APB request into
+the core and the acknowledge and the core reset state into the APB side, have none: through a reset of its own domain
+each keeps sampling, so that the logic behind it acts on the other side's level as it is, two edges late, and never on a
+value that its own reset has put there. Every clock gate's enable is ORed with its domain's synchronized reset, so that
+the reset reaches every flop, and every pipeline valid flop has a reset.
 
 * A core reset alone clears the loader, the issue sequencer, the lanes' control, the accumulators' control and the drain.
   It drops ``part_ready`` and ``force_valid``, and it keeps the table contents and the configuration registers that it
   does not list as reset (the interface specification gives each register's reset). The loader then expects a
   ``part_first`` beat.
-* An APB reset alone clears the APB side of the bridge and leaves the core running. An access in progress is abandoned
-  without a response.
+* An APB reset alone clears the APB side of the bridge and leaves the core running. The bridge starts a request only at
+  an edge where the bus still shows the access phase that it registered at the edge before, and loads the command words
+  only from a bus that shows an access phase, so the request carries the transfer that the master issued and never what
+  an idle bus holds. An access in progress is abandoned without a response.
 * The core reset state is synchronized into the APB side. An access that is pending when the core enters reset, or that
   starts while it is in reset, ends with PSLVERR and has no effect. After its reset the core side waits for the request
   to be low before it accepts another.

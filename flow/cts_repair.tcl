@@ -435,6 +435,8 @@ set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) $macro_clock_pins
 utl::report "Clock tree: hold uncertainty $::env(MACRO_HOLD_UNCERTAINTY) ps at [llength $macro_clock_pins] macro clock pins"
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] scan_enable.tcl]
+
 slack_summary "before repair"
 set hold_report $::env(REPORTS_DIR)/4_hold_before_repair.rpt
 report_checks -path_delay min -group_path_count 40 -format end -digits 1 > $hold_report
