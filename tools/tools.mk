@@ -95,3 +95,7 @@ workload_simulation = $(POPPY) sim --timescale 1ns/1ps -nospecify --threads 1 --
 
 # neighbor accumulator bench, followed by the module's files and the bench's plusargs
 NACC_SIM = $(POPPY) sim --timescale 1ns/1ps --cache $(NACC_DIR)/cache --threads 1 --top nbr_accum_tb --seed 1
+
+# the bench with the gate monitor as a second top, followed by the design's files, the bench's and the monitor
+gating_simulation = $(POPPY) sim --timescale 1ns/1ps --cache $(GATING_DIR)/cache --threads 1 --top $(BENCH_TOP) \
+  --top pfe_gate_monitor --seed 1
