@@ -105,7 +105,7 @@ check:
 # the whole sign-off on a layout rebuilt from the sources, with the project's own scripts beside it. SIGNOFF_ARGS=--record
 # writes the run's figures into runs/signoff.csv, which later runs are compared with.
 SIGNOFF_ARGS ?=
-SIGNOFF_SCRIPTS := reset reset-broken nacc nacc-broken scan scan-broken final-clock loops slvt layout-check \
+SIGNOFF_SCRIPTS := reset reset-broken nacc nacc-broken gating gating-broken scan scan-broken final-clock loops slvt layout-check \
   layout-check-spares-broken final-equiv spares-strip-broken workload workload-broken workload-window-broken hold-buffers
 
 signoff: layout-final
@@ -130,7 +130,7 @@ macro-hold-tight:
 
 # what CI runs
 test:
-	@passed=0; failed=0; for step in model sim reset reset-broken nacc nacc-broken check bench synth equiv layout early clock \
+	@passed=0; failed=0; for step in model sim reset reset-broken nacc nacc-broken gating gating-broken check bench synth equiv layout early clock \
 	  route final-equiv scan scan-broken loops final-clock slvt handoff-ci; do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "failed: make $$step"; fi; done; \
@@ -249,6 +249,9 @@ include tb/workload.mk
 
 # neighbor accumulator bench
 include tests/nbr_accum/nbr_accum.mk
+
+# kept-slot gating monitor
+include tests/gating/gating.mk
 
 # reset simulation
 # each patch in tests/reset takes the reset off one flop in a copy of the rtl, and its run must fail with every line
