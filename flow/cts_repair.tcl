@@ -165,6 +165,66 @@ set arrival [mean [flop_arrivals]]
 utl::report [format "Clock tree: chain of %d buffers at the port%s, room %.1f ps to the targets" $length \
   [expr {$length > 0 ? ", the one at the port a $cell" : ""}] $best_room]
 
+# A tree that runs later than the late target with no chain at all cannot be moved by the chain. The port buffer and
+# the tree's root buffer, which every sink passes, then try the larger cells of CLOCK_TRUNK_CELLS, both alike, which
+# moves every sink earlier by about the same amount; the size that leaves most room to both targets stays.
+set late [lindex [chain_room $early_pin $late_pin $early_target $late_target] 2]
+if {$length == 0 && $late > $late_target} {
+  # the buffers that the port's net drives, and those that theirs drive
+  set trunk {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set port_buffer [$iterm getInst]
+      lappend trunk $port_buffer
+      foreach load [[[$port_buffer findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+          lappend trunk [$load getInst]
+        }
+      }
+    }
+  }
+  if {[llength $trunk] != 2} {
+    utl::error FLW 7105 "Clock tree: expected the port buffer and one root buffer below it, found [llength $trunk] buffers"
+  }
+  # the port buffer is don't-touch and fixed beside the port from the tree's first stage; it is resized and placed
+  # again here, and kept so after
+  set touch [lmap buffer $trunk {$buffer isDoNotTouch}]
+  set status [lmap buffer $trunk {$buffer getPlacementStatus}]
+  foreach buffer $trunk {
+    $buffer setDoNotTouch 0
+    $buffer setPlacementStatus PLACED
+  }
+  set kept [lmap buffer $trunk {[$buffer getMaster] getName}]
+  set best_trunk $kept
+  set trunk_room $best_room
+  foreach cell $::env(CLOCK_TRUNK_CELLS) {
+    foreach buffer $trunk {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+    }
+    detailed_placement
+    lassign [chain_room $early_pin $late_pin $early_target $late_target] room early late
+    utl::report [format "Clock tree: port and root buffers %s, earliest flop %.1f ps, latest late %.1f ps" $cell \
+      $early $late]
+    if {$room > $trunk_room} {
+      set trunk_room $room
+      set best_trunk [lrepeat [llength $trunk] $cell]
+    }
+  }
+  foreach buffer $trunk cell $best_trunk {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+  }
+  detailed_placement
+  foreach buffer $trunk flag $touch placement $status {
+    $buffer setPlacementStatus $placement
+    $buffer setDoNotTouch $flag
+  }
+  estimate_parasitics -placement
+  set arrival [mean [flop_arrivals]]
+  set best_room $trunk_room
+  utl::report [format "Clock tree: port and root buffers %s, room %.1f ps to the targets" [join $best_trunk /] \
+    $best_room]
+}
+
 # legalizing around the repair buffers later would push these away from the port and slow the whole tree.
 foreach buffer $delays {
   $buffer setPlacementStatus FIRM
