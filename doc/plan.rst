@@ -337,8 +337,8 @@ the force port (Bogra-PFE interface, Saturation flag). A force is clamped in thr
 of each lane, the saturating subtract of each lane's neighbor read-modify-write stage, and the home record's clamp from
 its 48-bit sum. Each place and lane loads an event register at the edge that registers the clamped value, and the
 sticky bit beside the register block is set one edge later from the OR of the five. The ID's bits 15:8 carry the metal
-revision, 1 from release 1.4. Release 1.4 makes the change in metal alone on release 1.3.1's spare cells (Bogra-PFE
-release 1.4 ECO plan), so the committed RTL stays release 1.3.1's and the change stands in the ECO's patches.
+revision, 1 from release 1.4. Release 1.4 made the change in metal alone on release 1.3.1's spare cells (Bogra-PFE
+release 1.4 ECO plan); from release 1.5 it stands in the RTL and is laid out with the rest of the block.
 
 Throughput
 ----------
