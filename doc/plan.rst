@@ -628,10 +628,11 @@ Cell                   Count  Use
 A group takes 28 cells and 3.16 um2. The groups stand on a grid of 8 columns by 4 rows over the core, one at the
 centre of each grid cell. A grid cell that holds a tenth of the drain's registers takes four groups, and one in the
 east column, beside the force port, or with a tenth of the registers of the issue logic, the register block or the
-register bridge takes two. On the placed design this gives 44 groups: 8 in the two grid cells of the drain, 4 more in
-the east column, 8 at the control logic and 24 elsewhere. The drain's two grid cells then hold 16 spare flops, 64
+register bridge takes two. On release 1.5's placed design this gives 43 groups: 8 in the two grid cells of the drain,
+4 more in the east column, 6 at the control logic and 25 elsewhere (release 1.3.1's gave 44, with 8 at the control
+logic). The drain's two grid cells then hold 16 spare flops, 64
 two- and three-input gates, 40 complex gates, 16 inverters and 24 buffers, and the east column's other two cells 8
-flops more, which covers a change of release 1.2's size. In all, 1,232 cells, 88 of them flops, and 139 um2, about
+flops more, which covers a change of release 1.2's size. In all, 1,204 cells, 86 of them flops, and 136 um2, about
 0.7% of the placed cells' area. The synthesized netlist fills 62.1% of the frozen core, and 62.4% with the spares.
 
 Each spare is named ``spare_cC_rR_S_TYPE_N`` after its grid cell, its slot in the cell, its type and its number, and
