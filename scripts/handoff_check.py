@@ -135,8 +135,11 @@ def wrapper(bits, buses, path, top):
 
 
 # sign-off's worst slack at each port: {(port, check): ns}, and the reference latency of each clock in ps
+# sign-off's timing table: {(port, check): ns}, {clock: midway latency in ps}, and {(endpoint, check): (ns, startpoint)}.
+# The table holds the worst path of each endpoint alone, so a port whose paths all end where another start is worse
+# has no row of its own there.
 def signoff_slacks(path, ports):
-    slacks, reference = {}, {}
+    slacks, reference, ends = {}, {}, {}
     with open(path) as stream:
         for line in stream:
             fields = line.rstrip("\n").split("\t")
@@ -145,31 +148,34 @@ def signoff_slacks(path, ports):
             elif fields[0] == "slack":
                 check = fields[2].split()[-1]
                 value, end, start = float(fields[4]), fields[5], fields[6]
+                if (end, check) not in ends or value < ends[(end, check)][0]:
+                    ends[(end, check)] = (value, start)
                 port = start if start in ports else end if end in ports else None
                 if port:
                     key = (port, check)
                     slacks[key] = min(value, slacks.get(key, value))
-    return slacks, reference
+    return slacks, reference, ends
 
 
 # the router's flat run: {(port, check): ns}, the arrival that each budget counted from, the credit for the shared clock
 # path in it, {clock: (early, late)}
 def flat_slacks(path):
-    slacks, origins, credits, reference = {}, {}, {}, {}
+    slacks, origins, credits, reference, far = {}, {}, {}, {}, {}
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             fields = line.rstrip("\n").split("\t")
             if len(fields) == 5 and fields[0] == "reference":
                 reference[fields[1]] = (float(fields[3]), float(fields[4]))
-            elif len(fields) == 6 and fields[0] == "slack" and fields[2] in ("setup", "hold"):
+            elif len(fields) == 7 and fields[0] == "slack" and fields[2] in ("setup", "hold"):
                 slacks[(fields[1], fields[2])] = float(fields[3])
                 origins[(fields[1], fields[2])] = float(fields[4])
                 credits[(fields[1], fields[2])] = float(fields[5])
+                far[(fields[1], fields[2])] = fields[6].replace("\\", "")
             else:
                 raise ValueError(f"{path} line {number} not understood")
     if not slacks:
         raise ValueError(f"{path} holds no port slack")
-    return slacks, origins, credits, reference
+    return slacks, origins, credits, reference, far
 
 
 # worst slack at each port on the model, {(port, check): ns}, or None when the run fails
@@ -407,11 +413,11 @@ def main():
         unused = ""
 
     # timing of the ports on the models against the router's flat run
-    credits, spreads = {}, {}
+    credits, spreads, fars = {}, {}, {}
     for corner, driver in zip(CORNERS, arguments.driver_lib):
         table = pathlib.Path(arguments.flat) / f"flat_{corner}.tsv"
         try:
-            flat, origins, credits[corner], reference = flat_slacks(table)
+            flat, origins, credits[corner], reference, fars[corner] = flat_slacks(table)
         except (OSError, ValueError) as error:
             judge(f"timing {corner}", False, f"router table not read: {error}")
             continue
@@ -440,7 +446,7 @@ def main():
         if not table.is_file():
             judge(f"sign-off timing {corner}", False, f"no sign-off timing table {table}")
             continue
-        flat, reference = signoff_slacks(table, bits)
+        flat, reference, ends = signoff_slacks(table, bits)
         if sorted(reference) != ["apb_clk", "clk"]:
             judge(f"sign-off timing {corner}", False, f"{table} names no reference register for each clock")
             continue
@@ -458,6 +464,19 @@ def main():
         if model is None:
             judge(f"sign-off timing {corner}", False, f"the timing run failed, see {work / f'signoff_timing_{corner}.log'}")
             continue
+        # An input whose worst path in the router's flat run ends where sign-off's table gives another start as the
+        # worst has no row of its own at that endpoint: it is compared with that endpoint's worst in sign-off, which
+        # its own path can only meet or exceed, when the model lies below its rows elsewhere.
+        for key in sorted(flat):
+            port, check = key
+            end = fars.get(corner, {}).get(key)
+            if bits.get(port) != "input" or key not in model or (end, check) not in ends:
+                continue
+            value, start = ends[(end, check)]
+            if start != port and (model[key] - flat[key]) * 1000 < -arguments.tolerance:
+                print(f"      {corner} {port} {check}: sign-off's table lists its worst endpoint {end} from {start} "
+                      f"({value * 1000:.1f} ps), below its own rows ({flat[key] * 1000:.1f} ps); compared with that")
+                flat[key] = value
         compare(f"sign-off timing {corner}", corner, model, flat, arguments.tolerance, "sign-off",
                 "; references " + ", ".join(f"{clock} {early:.1f} to {late:.1f} ps"
                                             for clock, (early, late) in sorted(sides.items(), reverse=True)))

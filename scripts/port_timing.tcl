@@ -42,8 +42,8 @@ foreach clock {clk apb_clk} {
   puts [format "reference register of %s: %.1f ps early, %.1f ps late, %s" $clock $early $late $name]
 }
 
-# worst slack at each port, the clock arrival that its budget counted from on that path, and the slack that the credit
-# in it gives, in ns
+# worst slack at each port, the clock arrival that its budget counted from on that path, the slack that the credit
+# in it gives, in ns, and the far end of that path: its endpoint for an input, its startpoint for an output
 # an input budget counts from the reference register's late arrival for setup and its early one for hold. An output
 # budget counts from the early arrival for setup and the late one for hold, and takes the credit for the clock path
 # that the reference register shares with the launching flop, which a timing model cannot hold.
@@ -76,8 +76,9 @@ foreach port [get_ports *] {
       set origin [expr {[sta::time_sta_ui [$worst_end target_clk_delay]] + $crpr}]
       set credit [expr {$check eq "setup" ? $crpr : -$crpr}]
     }
-    puts $result [format "slack\t%s\t%s\t%.6f\t%.6f\t%.6f" $name $check [expr {$worst / 1000.0}] \
-                    [expr {$origin / 1000.0}] [expr {$credit / 1000.0}]]
+    set far [get_full_name [get_property $worst_end [expr {$input ? "endpoint" : "startpoint"}]]]
+    puts $result [format "slack\t%s\t%s\t%.6f\t%.6f\t%.6f\t%s" $name $check [expr {$worst / 1000.0}] \
+                    [expr {$origin / 1000.0}] [expr {$credit / 1000.0}] $far]
     incr timed
   }
 }
