@@ -80,6 +80,7 @@ Run   Commit   Stage reached        WNS    TNS    Hold   Overflow  DRC    Area u
 69    6b8db75  sign-off, stopped    +12.8  0      +8.9   0         0      .           release 1.5: trunk buffers
 70    c3b911a  sign-off             +21.9  0      +8.7   0         0      21,920      release 1.5: record run
 71    c3b911a  CI                   .      .      .      .         .      .           release 1.5: CI rehearsal
+72    a02926f  sign-off, release    +21.9  0      +8.7   0         0      21,920      release 1.5
 ====  =======  ===================  =====  =====  =====  ========  =====  ==========  ===============================
 
 The records are ``first_synthesis.rst`` (runs 1 and 2), ``first_placement.rst`` (runs 3 to 5),
@@ -87,8 +88,8 @@ The records are ``first_synthesis.rst`` (runs 1 and 2), ``first_placement.rst`` 
 (run 7), ``first_full_pass.rst`` (runs 8 to 11), ``closure.rst`` (runs 12 and 13), ``release_1_3.rst`` (runs 28 to
 44, release 1.3's baseline, its attempts on hold buffers, spares and power, and its record run; slacks of runs 41 and
 43 are the flow's own after detailed route, run 43's from the CI rehearsal of 27b0058, which rebuilt the same layout), ``release_1_3_1.rst`` (runs 46 to 59, release 1.3.1's spare flops, the hand-off check's comparison with sign-off,
-the attempts on clock power and the record run; runs 46 to 58 ran in scratch build folders), ``release_1_4.rst`` (runs 61 to 66, release 1.4's ECO on the spare cells: taps, spares, the trial stage, the patched copy's bench and faults, the CI rehearsal and the record run), ``release_1_5.rst`` (runs 67 to 71, release 1.5: the bridge's reset repairs and their tests, ``scan_en`` timed in shift mode with its delay chain, the port and root clock buffers, the record run and the CI rehearsal; the slacks of runs 67 and 68 are the flow's own after global route, run 67's hold the shift mode's at SS from sign-off's timing groups, rounded to a whole ps, and run 69's the flow's after detailed route), ``release.rst`` (runs 14, 19, 23, 27, 45, 60 and 65, the release
-runs of releases 1.0, 1.1, 1.1.1, 1.2, 1.3, 1.3.1 and 1.4, each from a clean checkout) and ``power.rst`` (runs 15 to 17, the power recovery of
+the attempts on clock power and the record run; runs 46 to 58 ran in scratch build folders), ``release_1_4.rst`` (runs 61 to 66, release 1.4's ECO on the spare cells: taps, spares, the trial stage, the patched copy's bench and faults, the CI rehearsal and the record run), ``release_1_5.rst`` (runs 67 to 71, release 1.5: the bridge's reset repairs and their tests, ``scan_en`` timed in shift mode with its delay chain, the port and root clock buffers, the record run and the CI rehearsal; the slacks of runs 67 and 68 are the flow's own after global route, run 67's hold the shift mode's at SS from sign-off's timing groups, rounded to a whole ps, and run 69's the flow's after detailed route), ``release.rst`` (runs 14, 19, 23, 27, 45, 60, 65 and 72, the release
+runs of releases 1.0, 1.1, 1.1.1, 1.2, 1.3, 1.3.1, 1.4 and 1.5, each from a clean checkout) and ``power.rst`` (runs 15 to 17, the power recovery of
 release 1.1, judged by sign-off's power check alone, and run 18, its whole sign-off on the frozen outline; runs 20 to
 22, power and drop on the workload's streaming window). Runs 20 and 21 are sign-off's power and drop checks alone on
 the window, run 20 on release 1.1's layout and run 21 on release 1.0's, rebuilt from a copy of commit 8e389e1 patched

@@ -1,6 +1,70 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 is commit a02926f (tag ``release-1.5``), whose later commits mend the hand-off check and add records and
+documents (release_1_5.rst). It is a base-layer release: release 1.4's function in the sources, the register bridge's
+reset repairs, ``scan_en`` timed in shift mode. signoff/pending is empty, so the run went with ``--release``. Run 72
+is a clean clone of a02926f beside the lock folder, with an empty build folder, on this machine (15 cores, the router
+at 8 threads)::
+
+    make signoff SIGNOFF_ARGS=--release && make handoff HANDOFF_RUN=72 && make handoff-check HANDOFF_RUN=72
+    make handoff-check-broken HANDOFF_RUN=72
+
+``make signoff`` rebuilt the layout from the sources (its ``6_final.def`` equals run 70's byte for byte, sha256
+6766ddb294837815...), ran every project script with none failing and signed it off in about 55 minutes::
+
+    PASS  faults       17 of 17 items passed, 434 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pfe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    sign-off and scripts: 0 failed
+
+The record check compared the run's figures with ``signoff.csv``, written by run 70, and passed 19 of 19.
+
+The hand-off check then failed two items, its own comparison with sign-off's port slacks at ``apb_psel`` setup,
+-124.9 ps at SS and -71.6 ps at FF, every other port within 16 ps and the models within 1.3 ps of the router's flat
+run. ``apb_psel`` now reaches the bridge's command word load enables through the same gate as ``apb_penable``, and
+sign-off's timing table holds each endpoint's worst path only, which there starts at ``apb_penable``, so the check
+took ``apb_psel``'s minimum over its own rows elsewhere (5.181 ns at ``u_apb.state[1]``) for its worst. Commit 5785f06
+has the router's flat port timing write each port's far endpoint, and the check compare an input that lies below its
+own rows with sign-off's worst at that endpoint. The same clone was brought to 5785f06, which changes only the two
+scripts of the check, and the views and checks were run again on run 72's layout and sign-off folder::
+
+    make handoff HANDOFF_RUN=72 && make handoff-check HANDOFF_RUN=72 && make handoff-check-broken HANDOFF_RUN=72
+
+::
+
+    PASS  timing ss                712 port checks within 3 ps of the router's flat run, largest +1.3 ps at apb_pwdata[28] setup
+    PASS  timing ff                712 port checks within 3 ps of the router's flat run, largest +0.8 ps at apb_pslverr hold
+          ss apb_psel setup: sign-off's table lists its worst endpoint u_apb.req_wdata[19]$_DFFE_PP_/D from apb_penable (5059.6 ps), below its own rows (5181.3 ps); compared with that
+    PASS  sign-off timing ss       667 port checks within 16 ps of sign-off, largest +7.5 ps at scan_in[13] hold
+          ff apb_psel setup: sign-off's table lists its worst endpoint u_apb.req_wdata[19]$_DFFE_PP_/D from apb_penable (5251.0 ps), below its own rows (5321.4 ps); compared with that
+    PASS  sign-off timing ff       667 port checks within 16 ps of sign-off, largest -4.2 ps at scan_in[3] setup
+    hand-off check: 0 failed
+    lef-pin: the check fails as it should
+    lib-setup: the check fails as it should
+    lib-reset: the check fails as it should
+
+The manifest names commit 5785f06 with a clean work tree and run 72; sign-off ran at a02926f, whose layout inputs and
+constraints 5785f06 leaves as they are. The views come from the layout that the flow builds from the sources, so all
+of them differ from release 1.4's, the LEF too (the pin placer placed the pins anew). The first 12 digits of their
+sha256:
+
+========================  ============
+File                      sha256
+========================  ============
+``pfe.gds``               33f5fc0992ac
+``pfe.lef``               4a3116000800
+``pfe.v``                 c0540e4e5ab3
+``pfe_physical.v``        99d219c6c30a
+``pfe_func_ss.lib``       ce58656e7240
+``pfe_func_ff.lib``       4fb45a0acf31
+``pfe_ss.spef``           c531d88935b1
+``pfe_ff.spef``           af4409465409
+========================  ============
+
 Release 1.4
 -----------
 

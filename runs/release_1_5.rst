@@ -125,3 +125,11 @@ CI rehearsal
 Run 71 is ``.ci/run`` (``make test``) on a clean clone of c3b911a with an empty build folder and an empty ``HOME``,
 beside run 70: 23 passed, 0 failed, in 40.7 minutes. The clone had no lock folder beside it, so its lock check was
 not applicable there.
+
+Release run
+-----------
+
+Run 72, the release run on a clean checkout of a02926f with an empty build folder, rebuilt run 70's DEF byte for byte
+and gave ``SIGNOFF PASS`` with ``--release`` (30 passed, record 19 of 19). Its hand-off check failed the comparison
+with sign-off at ``apb_psel`` setup, a limit of the check's reading of sign-off's table that commit 5785f06 mends; the
+views of run 72 then pass the check and its damaged copies fail it (runs/release.rst, Release 1.5).

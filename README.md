@@ -8,7 +8,7 @@ block is flat on ASAP7 at 1.4 GHz with 16 SRAM macros.
 Release 1.5 is a base-layer release built by the flow from the sources. The sources carry release 1.4's function
 (STATUS bit 3, SATURATED, and the metal revision in the ID, which release 1.4 made as an ECO on release 1.3.1's spare
 cells) and two repairs of the register bridge's reset handling, and the shift constraints now time `scan_en` (Release
-1.5, below). Its record run, run 70 (`make signoff SIGNOFF_ARGS=--record` at commit c3b911a, on the layout that the flow builds from the sources since 6b8db75), gave `SIGNOFF PASS` with nothing pending, and every project script beside it passed; signoff/pending is empty. The CI rehearsal of c3b911a (run 71, `make test` on a clean clone) passed 23 of 23 steps. Release 1.5's release run, from a clean checkout with an empty build folder, follows this record (runs/release.rst).
+1.5, below). Its record run, run 70 (`make signoff SIGNOFF_ARGS=--record` at commit c3b911a, on the layout that the flow builds from the sources since 6b8db75), gave `SIGNOFF PASS` with nothing pending, and every project script beside it passed; signoff/pending is empty. The CI rehearsal of c3b911a (run 71, `make test` on a clean clone) passed 23 of 23 steps. Release 1.5 is commit a02926f (tag release-1.5). Its release run, run 72 (`make signoff SIGNOFF_ARGS=--release` on a clean checkout of a02926f with an empty build folder), rebuilt run 70's DEF byte for byte and gave `SIGNOFF PASS` (30 passed, record 19 of 19); the hand-off check then failed its own comparison with sign-off at `apb_psel`, which commit 5785f06 mended in the check, and the views of run 72 pass it there, the damaged copies failing as they must (runs/release.rst).
 
 | Release | Commit | Contains | Power, streaming window | Power, whole-run average |
 |---|---|---|---|---|
@@ -19,7 +19,7 @@ cells) and two repairs of the register bridge's reset handling, and the shift co
 | 1.3 | c0a46bb | a base-layer release: LAST in the sources, 44 groups of spare cells on the chains, and hold buffers recovered at their cause in the clock tree and the scan order (run 44); not signed off (`SIGNOFF OPEN`, run 45) | 99.2 mW, drop 1.81% on VDD (run 44) | not measured |
 | 1.3.1 | 3b333a8 (layout inputs of 3fa7cbd) | release 1.3 signed off: spare flops on the ungated clock, the hand-off check counting port budgets as sign-off does, gate copies in 48 um tiles (run 59) | 99.1 mW, drop 1.58% on VDD (run 59) | not measured |
 | 1.4 | bfa6b2f | STATUS bit 3 SATURATED and ID revision 1, made in metal alone on release 1.3.1's spares: 6 spare flops and 31 spare gates used, 103 nets rerouted, no cell added, removed, moved or resized, every base layer kept (run 64) | 99.1 mW, drop 1.58% on VDD (run 64) | not measured |
-| 1.5 | the commit that records run 70 | a base-layer release: release 1.4's function in the sources, an APB reset that cuts an access never carries out the idle bus, overlapping resets never end a write that took effect with PSLVERR, `scan_en` timed in shift mode with a delay chain at its root, larger port and root clock buffers (run 70) | 100.8 mW, drop 2.01% on VDD (run 70) | not measured |
+| 1.5 | a02926f (hand-off check of 5785f06) | a base-layer release: release 1.4's function in the sources, an APB reset that cuts an access never carries out the idle bus, overlapping resets never end a write that took effect with PSLVERR, `scan_en` timed in shift mode with a delay chain at its root, larger port and root clock buffers (run 70) | 100.8 mW, drop 2.01% on VDD (run 70) | not measured |
 
 Earlier releases stay rebuildable from their own commits: `make layout-final` on a clean checkout of 8e389e1 gives run
 13's DEF byte for byte, and on 7896271 run 18's final netlist and DEF (runs/release.rst); `make eco` on f4ebe08 gave
@@ -193,7 +193,8 @@ Sign-off counts each port budget from its reference register's late arrival for 
 hold, with no credit for a clock path shared with the launching flop; the check moves each model budget by sign-off's
 midway latency of that register plus or minus half the spread between early and late that the router's flat run gives
 for its own reference register (runs/release_1_3_1.rst, Timing models). Release 1.4's views passed both, within 1.7 ps of the router's flat run and
-within 6.0 ps of sign-off at SS and 5.6 ps at FF (run 65); release 1.5's views are checked in its release run.
+within 6.0 ps of sign-off at SS and 5.6 ps at FF (run 65); release 1.5's pass both, within 1.3 ps of the router's
+flat run and within 7.5 ps of sign-off at SS and 4.2 ps at FF (run 72 with the check of 5785f06).
 The models carry a setup arc at `rst_n` and `apb_rst_n` from their maximum-delay bounds and the specification's 5%
 derate on every clock-to-output arc, which the hand-off script adds where the router's model writer leaves them out,
 as the manifest records. `make handoff-check-broken` shows the check failing on three damaged copies, one of them a
