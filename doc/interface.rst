@@ -3,7 +3,9 @@ Bogra-PFE interface
 
 The engine has a particle input stream on the west edge, a force output stream on the east edge, an APB slave and the
 scan ports on the north edge. Both streams use valid/ready: a transfer happens at a rising edge of ``clk`` where valid
-and ready are both high. The function behind these ports is defined in the Bogra-PFE specification.
+and ready are both high. Once ``force_valid`` is high, it and ``force_data`` hold until the transfer. The loader takes
+a beat only at a transfer, so the sender may lower ``part_valid`` or change the beat before then. The function behind
+these ports is defined in the Bogra-PFE specification.
 
 Ports
 -----
@@ -77,8 +79,10 @@ neighbor           512 records      256
                    lane)
 =================  ===============  ==========================
 
-The loader takes a neighbor beat per cycle with two lanes. A home beat takes two cycles, since the home buffer stores one
-record per word, and ``part_ready`` is low in the second. ``part_ready`` is also low while the core is in reset.
+``part_ready`` is low only while the loader's two-entry input queue is full, so a run can start with two beats on
+consecutive cycles. A stored home beat leaves the queue in two cycles, since the home buffer stores one record per
+word, and a neighbor beat in one with two lanes and in two with one lane. ``part_ready`` is also low while the core is
+in reset.
 
 The loader writes only the half that the lanes are not using. A complete region pair that the lanes have not started
 holds the loader, even when the other half is empty because nothing has run since reset: the loader then takes at most
@@ -125,7 +129,9 @@ Registers
 ---------
 
 The registers are 32 bits wide at word-aligned byte addresses. They live in the core domain and are reached through the
-APB crossing. Reads of an unlisted address return 0, and writes to it are ignored, both without error. The reset column
+APB crossing. Reads of an unlisted address return 0, and writes to it are ignored, both without error. Bits that the
+table does not name read as 0 and ignore writes, WIN_CMD reads as 0, and an address that is not a multiple of 4 is
+unlisted. The reset column
 is the value after a core reset, and "kept" marks a register that a core reset leaves as it was (its power-up value is
 undefined). A write to a read-only register is ignored without error. Counters are 16 bits,
 saturate at 0xFFFF, and are cleared by any write.
@@ -189,21 +195,24 @@ A table entry is written whole: the host selects the entry in ``WIN_SEL``, write
 to ``WIN_CMD``. A read command copies the entry into the data registers, from lane 0's copy. Both lanes' copies of a table
 are written by one commit. The fraction table has 32 entries of two words (``F0`` in word 0, ``F1`` in word 1). A
 fraction entry select above 31 wraps to its low five bits, and data words 2 to 7 are ignored for it and read back as 0.
-Table select 3 is ignored by both commands. The data registers keep their value after a commit.
+Table select 3 is ignored by both commands. Other WIN_CMD values do nothing and are not table commands. The data
+registers keep their value after a commit.
 
 APB transfers
 ~~~~~~~~~~~~~
 
 The slave follows APB with wait states: ``apb_pready`` is low in the access phase until the transfer completes in the
-core domain, which takes a few cycles of each clock. ``apb_pslverr`` is high with ``apb_pready`` when the transfer had
-no effect, for one of the reasons in the next section.
+core domain, which takes five wait states outside resets. ``apb_pslverr`` is high with ``apb_pready`` when the
+transfer had no effect, or when a core reset cut it (see the next section), for one of the reasons in the next
+section.
 
 ``apb_prdata`` takes a new value only at the rising edge of ``apb_clk`` at which ``apb_pready`` rises. The value is the
 register's for a read, and 0 for a write or for a transfer that ends with PSLVERR. It then holds in every cycle until
 the next transfer completes, through idle cycles, wait states, core resets and APB resets. It is undefined from
-power-up until the first transfer completes. One case differs: when an APB reset abandons a read whose response is
-just reaching the bridge, that read's data (0 if the core is in reset) can appear on ``apb_prdata`` at the edge where the
-reset takes effect, the third rising edge of ``apb_clk`` after ``apb_rst_n`` falls, while ``apb_pready`` stays low.
+power-up until the first transfer completes. One case differs: when an APB reset abandons a transfer whose response
+is just reaching the bridge, that transfer's data (a read's value, 0 for a write, and 0 if the core is in reset) can
+appear on ``apb_prdata`` at the edge where the reset takes effect, the third rising edge of ``apb_clk`` after
+``apb_rst_n`` falls, while ``apb_pready`` stays low.
 
 Where requests meet
 -------------------
@@ -217,15 +226,18 @@ write to CTRL while a region pair runs          Takes effect at once. Clearing E
                                                 finish, and stops the next from starting.
 neighbor entry repeated within the              Distance 1 is forwarded. Distances 2 and 3 stall the issue, one
 read-to-write distance                          bubble per cycle, counted in STALL_COUNT.
-APB access started while the core is in reset   Ends with PSLVERR and has no effect.
+APB access started while the core is in reset   The core is in reset from the fall of ``rst_n`` to the second ``clk``
+                                                edge after its rise. An access whose setup edge falls in that
+                                                interval ends with PSLVERR and has no effect, or is served when the
+                                                core has left reset before the bridge passes it on.
 APB access pending when the core enters reset   Ends with PSLVERR, or without it if the core had completed it. A
                                                 write that ends with PSLVERR here may or may not have taken effect,
                                                 and a read that ends with PSLVERR returns 0.
 APB reset during an access                      The access is abandoned without a response. A write that the core
                                                 has already taken stays done, one that it has not is dropped, and
                                                 which one happens is not defined.
-APB access in the first cycle after either      Served normally, once the core has seen the request low.
-reset ends
+APB access in the first cycle after either      Served normally, once the core has seen the request low, when the
+reset ends                                      core is not in reset (previous rows otherwise).
 ``part_first`` while a region pair is           Abandons the incomplete region pair. The beat starts a new home set
 incomplete (inside a set or between its two     and is stored.
 sets)

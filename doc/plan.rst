@@ -412,7 +412,7 @@ range reduction, then the fraction table lookup                2
 FP32 to int32 into the lane's output flops                     1
 =============================================================  ======
 
-A slot presented to a lane gives its result 39 cycles later. The home record follows its last slot by 45 cycles, and the
+A slot presented to a lane gives its result 39 cycles later. The home record follows its last slot by 44 cycles, and the
 drain starts 48 cycles after the last slot. The output FIFO holds 16 records. A home record holds its credit for the
 lane latency plus 8 cycles, and with ``m >= 2`` a home particle takes at least 4 cycles, so up to 12 credits are in use
 and two entries are spare.
@@ -526,9 +526,11 @@ the reset reaches every flop, and every pipeline valid flop has a reset.
   an edge where the bus still shows the access phase that it registered at the edge before, and loads the command words
   only from a bus that shows an access phase, so the request carries the transfer that the master issued and never what
   an idle bus holds. An access in progress is abandoned without a response.
-* The core reset state is synchronized into the APB side. An access that is pending when the core enters reset, or that
-  starts while it is in reset, ends with PSLVERR and has no effect. After its reset the core side waits for the request
-  to be low before it accepts another.
+* The core reset state is synchronized into the APB side. An access that starts while the core is in reset ends with
+  PSLVERR and has no effect. An access that is pending when the core enters reset ends with PSLVERR, or without it if
+  the core had completed it; a write that ends with PSLVERR there may or may not have taken effect, and a read that
+  ends with PSLVERR returns 0. After its reset the core side waits for the request to be low before it accepts
+  another.
 
 The minimum length of either reset is 80 ns. The APB side needs two ``apb_clk`` cycles to see the core reset through its
 synchronizer and one more to end a pending access, 30 ns with a cycle of phase uncertainty. The core side needs two

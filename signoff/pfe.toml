@@ -56,7 +56,7 @@ model = ["sim/fakeregfile_128x64.sv"]
 [[allow]]
 what = "constant_output"
 names = ["force_data[97]", "force_data[98]", "force_data[99]", "force_data[100]", "force_data[101]", "force_data[102]", "force_data[103]", "force_data[104]", "force_data[105]", "force_data[106]", "force_data[107]", "force_data[108]", "force_data[109]", "force_data[110]", "force_data[111]", "force_data[112]", "force_data[113]", "force_data[114]", "force_data[115]", "force_data[116]", "force_data[117]"]
-reason = "bits 117 to 96 of every force record are zero by the interface"
+reason = "bits 117 to 97 of every force record are zero by the interface"
 
 # reset pins, in both modes: shift mode holds scan_en at no value, so the pins reach their first stages there too
 [[crossing]]
